@@ -1,0 +1,241 @@
+Tile interface
+==============
+
+``glb_tile`` is one tile of the accelerator's mesh. It receives input
+activations, weights and partial sums from the mesh router over the fill link,
+runs a 3x3 convolution (stride 1) of up to 32 input channels on ``N_COL``
+output channels, and returns the updated partial sums over the drain link. You
+program a job over the AHB-Lite port. This page gives everything that can be
+seen at the ports and registers. The internal design is in
+:doc:`specification`.
+
+Ports
+-----
+
+============== ===== ===== ======== =============================================
+Port           Dir   Width Clock    Function
+============== ===== ===== ======== =============================================
+core_clk       in    1              core clock, 943 ps
+core_rst_n     in    1     async    core reset, active low
+fill_valid     in    1     core     fill beat offered
+fill_ready     out   1     core     fill beat accepted when both are high
+fill_tag       in    2     core     0 input, 1 weight, 2 partial sum, 3 reserved
+fill_data      in    128   core     half of a line
+drain_valid    out   1     core     drain beat offered
+drain_ready    in    1     core     drain beat accepted when both are high
+drain_data     out   128   core     half of a partial-sum line
+fab_clk        in    1              fabric clock, 2.5 ns
+fab_rst_n      in    1     async    fabric reset, active low
+ahb_hsel       in    1     fabric   AHB-Lite slave select
+ahb_haddr      in    12    fabric   byte address in the 4 KiB window
+ahb_htrans     in    2     fabric   transfer type
+ahb_hwrite     in    1     fabric   write when high
+ahb_hsize      in    3     fabric   transfer size, only 2 (word) is legal
+ahb_hwdata     in    32    fabric   write data
+ahb_hready     in    1     fabric   previous transfer complete
+ahb_hreadyout  out   1     fabric   this slave's transfer complete
+ahb_hresp      out   1     fabric   0 OKAY, 1 ERROR
+ahb_hrdata     out   32    fabric   read data
+scan_en        in    1              scan shift enable, 0 in functional mode
+scan_mode      in    1              scan test mode, 0 in functional mode
+scan_in        in    8     shift    scan chain inputs
+scan_out       out   8     shift    scan chain outputs
+============== ===== ===== ======== =============================================
+
+``N_COL`` is a parameter of ``glb_tile``. The delivered tile has
+``N_COL`` = 8. The design accepts 6 to 8 (one line holds the data of up to 8
+columns).
+
+The two clocks are asynchronous to each other. The fabric clock may stop
+while the core runs a job. Both links are registered at the pins. A signal
+named in this page changes only after a rising edge of its clock.
+
+Lines and beats
+---------------
+
+The tile stores data in lines of 256 bits. A line travels as two 128-bit
+beats on either link, the low half (bits 127:0) first. A line is divided into
+eight 32-bit slices, slice ``k`` being bits ``32k+31:32k``. Byte ``j`` of a
+slice is bits ``8j+7:8j`` of it. Activations and weights are signed 8-bit
+integers, and partial sums are signed 32-bit integers in two's complement.
+
+The job computes, for every output pixel ``(y, x)`` with ``0 <= y < H`` and
+``0 <= x < W`` and every column ``c < N_COL``::
+
+    out[y][x][c] = psum[y][x][c]
+                 + sum over g < G, m < 4, r < 3, s < 3 of
+                   in[y+r][x+s][4g+m] * wt[c][4g+m][r][s]
+
+modulo 2^32. The input image has ``H+2`` rows of ``W+2`` pixels (the host
+pads it), and ``C = 4G`` channels.
+
+================= ================================= ====================================
+Line              Order on the fill link            Content of slice ``k``
+================= ================================= ====================================
+Weight (tag 1)    ``t = 3(3g + r) + s`` for g, r, s  bytes ``m`` = ``wt[k][4g+m][r][s]``
+Input (tag 0)     input row by row, pixel by pixel  bytes ``m`` = ``in[row][col][4k+m]``,
+                                                    for ``k < G``
+Partial sum       output row by row, pixel by       ``psum[y][x][k]``
+(tag 2)           pixel
+================= ================================= ====================================
+
+Slices ``k >= N_COL`` of a weight line, and slices ``k >= G`` of an input
+line, are ignored. Slices ``k >= N_COL`` of a partial-sum line are returned
+on the drain link as they were filled.
+
+Fill link
+---------
+
+A beat is accepted at a rising edge of ``core_clk`` at which ``fill_valid``
+and ``fill_ready`` are both high. ``fill_ready`` does not depend on
+``fill_valid`` in the same cycle. Once offered, a beat need not be held: the
+router may withdraw it or change it while ``fill_ready`` is low.
+
+The beats of each tag pair up into lines by themselves: the first beat with a
+tag after reset is a low half, the next beat with that tag is the high half
+of the same line, and so on. Beats of different tags may therefore
+interleave. A line becomes available to the tile when its high half is
+accepted.
+
+A beat with tag 3 is accepted, discarded, and sets ``STATUS.TAG_ERROR``. It
+does not change the pairing of the other tags.
+
+The three buffets hold 256 input lines, 256 weight lines and 128 partial-sum
+lines. A beat whose buffet has no free line is not accepted, and holds every
+beat behind it, because the link is one ordered stream. To avoid a deadlock
+the router must send the lines of a job in this order:
+
+#. the ``9G`` weight lines,
+#. the partial-sum lines of output row 0, then input rows 0, 1 and 2,
+#. for each output row ``y`` from 1 to ``H-1``: the partial-sum lines of row
+   ``y``, then input row ``y+2``.
+
+A job may be filled before it is started, in whole or in part, and the lines
+of the next job may follow the lines of the current one in the same order.
+With ``W <= 32`` the order never needs more than four input rows and three
+partial-sum rows in the buffets at once, which the capacities allow.
+
+Drain link
+----------
+
+``drain_valid`` and ``drain_data`` are registered. A beat is transferred at a
+rising edge of ``core_clk`` at which ``drain_valid`` and ``drain_ready`` are
+both high. While ``drain_valid`` is high and ``drain_ready`` is low, the beat
+is held unchanged. ``drain_data`` is not defined while ``drain_valid`` is low.
+
+The tile returns ``out[y][x]`` as one line for each output pixel, row by row
+and pixel by pixel, in ``2HW`` beats. The router may hold ``drain_ready`` low
+for any time. The tile then stops and resumes without loss.
+
+Registers
+---------
+
+The registers are 32 bits wide. ``ID`` is in the fabric domain, and the
+others are in the core domain. Every field not listed reads 0, and writes to
+it are ignored.
+
+======= ============ ====== ==================================================
+Offset  Name         Access Content
+======= ============ ====== ==================================================
+0x000   ID           RO     ``0x474C01nn``, where ``nn`` is ``N_COL``
+0x004   CTRL         WO     bit 0 START. Reads return 0.
+0x008   STATUS       RO/W1C bit 0 BUSY (RO), bit 1 DONE, bit 2 TAG_ERROR,
+                            bit 3 SHAPE_ERROR
+0x00C   SHAPE        RW     bits 5:0 ``W`` (1 to 32), bits 15:8 ``H`` (1 to
+                            255), bits 19:16 ``G`` (1 to 8)
+0x010   CYCLES       RO     core cycles for which BUSY was set in the last job
+0x014   MAC_CYCLES   RO     core cycles of the last job in which the columns
+                            started a multiply-accumulate
+======= ============ ====== ==================================================
+
+Writing 1 to ``CTRL.START`` while BUSY is clear and SHAPE is legal starts a
+job: BUSY is set, DONE is cleared, CYCLES and MAC_CYCLES restart from 0, and
+the job takes its shape from SHAPE at that moment. With an illegal SHAPE (any
+field out of its range) the write sets SHAPE_ERROR and starts nothing. While
+BUSY is set, START is ignored. BUSY clears and DONE is set in the cycle after
+the last drain beat of the job has been transferred. At that point the job has
+freed every line it used in the three buffets.
+
+DONE, TAG_ERROR and SHAPE_ERROR are cleared by writing 1 to them. All core
+registers reset to 0.
+
+AHB-Lite port
+-------------
+
+A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
+high at a rising edge of ``fab_clk``. IDLE and BUSY transfer types get a
+zero-wait OKAY and have no effect. The response is one of these:
+
+* OKAY with no wait state, for a legal write while the crossing has room (it
+  holds four accesses), and for a read of ``ID``.
+* OKAY after wait states, for a legal write while the crossing is full, and
+  for a read of a core register. A read waits until the core has executed it,
+  which takes at most 8 ``fab_clk`` cycles while ``core_clk`` runs.
+* ERROR (two cycles, ``ahb_hreadyout`` low then high, ``ahb_hresp`` high in
+  both), for ``ahb_hsize`` other than 2, an address with bits 1:0 not zero, an
+  offset not in the table above, a write to ``ID``, ``CYCLES`` or
+  ``MAC_CYCLES``, and any access to a core register while the core is in
+  reset. A write to ``STATUS`` is legal (BUSY ignores it), and so is a read of
+  ``CTRL``.
+
+``ahb_hrdata`` is valid in the last cycle of an OKAY read and is 0 otherwise.
+
+Accesses to core registers are executed in the core domain in the order in
+which they were issued, writes and reads alike. A read returns the value
+after every earlier write has taken effect. A write completes on the bus
+before it takes effect in the core, so a read that follows it is the way to
+know that it has.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. Either reset may be asserted alone, at any time, also in the
+middle of traffic on all ports.
+
+================ ======================================== ========================================
+Port or state    ``core_rst_n`` low                       ``fab_rst_n`` low
+================ ======================================== ========================================
+fill_ready       low from the assertion, high again       unchanged
+                 within 4 ``core_clk`` cycles of release
+drain_valid      low from the assertion                   unchanged
+fill and drain   buffets emptied, half-lines discarded,   unchanged, a job in progress continues
+state            the job ends without DONE
+core registers   reset to 0                               unchanged
+crossing         flushed, accesses not yet executed are   flushed, accesses not yet executed are
+                 lost                                     lost
+AHB port         ERROR for core registers until the       ``ahb_hreadyout`` high, ``ahb_hresp``
+                 release has crossed, at most 4           OKAY, ``ahb_hrdata`` 0, transfers
+                 ``fab_clk`` cycles after the release.    ignored until 2 to 3 ``fab_clk`` cycles
+                 A read in progress ends with ERROR.      after the release
+                 ``ID`` reads OKAY.
+================ ======================================== ========================================
+
+A beat offered at the edge where ``core_rst_n`` falls is not accepted, and no
+drain beat is transferred at that edge. After a core reset the router must
+start again with the first beat of a line for every tag.
+
+Where requests meet
+-------------------
+
+================================================ =============================================
+Requests                                         Outcome
+================================================ =============================================
+A fill and a read of the same single-port bank   The read goes first. The fill waits, and
+in one cycle                                     ``fill_ready`` may drop.
+A fill of a partial-sum line and an update       The update goes first.
+write in one cycle
+A read of a line that has an outstanding         The read waits until the update is written,
+update                                           then returns the updated line.
+A shrink that frees a line with an outstanding   The shrink waits until the update is written.
+update
+A shrink and updates of lines that stay          Neither waits for the other.
+A read of an offset beyond the filled lines      The read waits for the fill.
+A fill of a full buffet                          The fill waits for a shrink.
+AHB write, then read of the same register        The read returns the written value.
+START written while a job runs                   Ignored.
+Two accesses in flight from AHB                  Executed in issue order.
+================================================ =============================================
+
+The order in which lines of different buffets are filled, read or drained,
+beyond what the fill order above requires, is free.

@@ -1,0 +1,317 @@
+Specification
+=============
+
+``glb_tile`` is a global buffer of three buffets in 12 SRAM macros, feeding
+an array of ``N_COL`` multiply-accumulate columns of four INT8 lanes each. It
+runs at 1.06 GHz (943 ps) on ASAP7 and is one flat level. The ports, the data
+formats and the registers are in :doc:`interface`. The buffet semantics (fill
+at the tail, read at an offset from the head, read+update, shrink) follow the
+buffer-management chapter of the reference on efficient processing of deep
+neural networks (section 5.8.3, explicit decoupled data orchestration) and the
+buffets paper in ASPLOS 2019 that it cites.
+
+Dataflow
+--------
+
+A job is a 3x3 convolution with stride 1 of ``C = 4G`` input channels
+(``G`` from 1 to 8) onto ``N_COL`` output channels, over ``H`` output rows of
+``W`` pixels. Column ``c`` computes output channel ``c``. Lane ``m`` of every
+column multiplies input channel ``4g+m`` while channel group ``g`` is
+processed. An L0 input entry is one 32-bit slice of an input line (four
+channels of one pixel), and an L0 weight entry is one slice of a weight line
+(four weights of one tap for one column).
+
+The work of an output row is split into ``3G`` passes, one for each channel
+group ``g`` and filter row ``r`` (``p = 3g + r``). In a pass the columns step
+through the ``W`` pixels of the row, and for each pixel through the three taps
+``s`` of the filter row, one tap a cycle. Each cycle a column reads one L0
+input entry and one L0 weight entry, forms four products and adds their sum
+into its accumulator. After the third tap the column adds its accumulator into
+the pixel's partial sum with a read+update of the partial-sum buffet.
+
+A pass therefore reads ``W+2`` input entries (pixels 0 to ``W+1`` of input
+row ``y+r``, slice ``g``) and 3 weight entries (taps ``s`` = 0, 1, 2 of
+filter row ``r`` in group ``g``). The L0 input buffet holds a window of three
+entries per pixel (offsets 0, 1 and 2) that slides by one entry after each
+pixel. The L0 weight buffet holds the same three entries for the whole pass.
+
+One weight line carries one tap for all columns, so one global read fans out
+to all 32 multipliers (each column takes its own slice). One partial-sum line
+carries the sums of all columns at one pixel, and partial-sum bank ``b`` holds
+the sums of columns ``2b`` and ``2b+1``.
+
+Units
+-----
+
+============================ =================== =======================================================
+Unit                         Module              Content
+============================ =================== =======================================================
+Fill                         ``glb_fill``        link register, tag decode, half-line pairing, hand-off
+                                                 to the target buffet, back-pressure
+Global buffet (x3)           ``glb_buffet``      four banks, head, occupancy, fill and read ports,
+                                                 read register, and its scoreboard
+Scoreboard                   ``glb_scoreboard``  the one-cycle hazard check of each command
+SRAM wrappers                ``sram_sp_256x64``, the only modules that instance ``fakeram_256x64`` and
+                             ``sram_1r1w_128x64`` ``fakeregfile_128x64``
+Column (x ``N_COL``)         ``pe_column``       L0 input and L0 weight buffets, four multipliers, the
+                                                 reduction, the INT32 accumulator, its slice of the
+                                                 partial-sum staging and update adder
+L0 buffet (x 2 per column)   ``l0_buffet``       8 entries of 32 bits
+Sequencer                    ``glb_sequencer``   core registers, the loop nests of the four command
+                                                 streams, L0 and destination counters
+Drain                        ``glb_drain``       two-line buffer, line to two beats, link register
+AHB slave                    ``glb_ahb``         AHB-Lite protocol and ``ID`` in the fabric domain
+Crossing                     ``glb_cdc``         asynchronous command FIFO and response handshake
+Primitives                   ``clock_gate``,     ICG cell, synchronizer flops, reset synchronizer
+                             ``sync_2ff``,
+                             ``reset_sync``
+============================ =================== =======================================================
+
+Buffets and scoreboard
+----------------------
+
+Each global buffet is a circular buffer of lines with a head pointer and an
+occupancy count. Entry ``(head + o) mod capacity`` is at offset ``o``. The
+input and weight buffets have 256 lines in four single-port ``fakeram_256x64``
+banks, the partial-sum buffet has 128 lines in four 1R1W
+``fakeregfile_128x64`` banks. Bank ``b`` holds bits ``64b+63:64b`` of every
+line.
+
+The scoreboard of a buffet takes one command a cycle from the buffet's command
+stream, in order. A command that can't issue holds its stream. The rules:
+
+* A fill half waits while the occupancy equals the capacity. The low half is
+  written at the tail entry, and the line is counted when its high half is
+  written.
+* A read of offset ``o`` waits while ``o`` >= occupancy, while entry
+  ``head+o`` has an outstanding update, or while its destination has no
+  credit.
+* A read+update also waits while the update table is full. It enters the
+  entry into the table, which has 8 slots.
+* A shrink of ``n`` waits while ``n`` > occupancy, or while an outstanding
+  update lies in the ``n`` entries it frees. It never waits on updates of
+  entries that stay.
+* An update writes the line at the oldest table entry and frees its slot.
+  Updates arrive in the order of their read+updates.
+
+Each destination has a credit counter, which holds its free entries minus the
+reads in flight to it. A read takes a credit when it issues, and the
+destination returns credits when it frees entries. The read pipeline
+therefore never stalls, and no destination is written while full.
+
+=================== ============ ======= ====================================
+Destination         Buffet       Credits Returned when
+=================== ============ ======= ====================================
+L0 input buffets    input        8       a column command shrinks them
+L0 weight buffets   weight       8       a column command shrinks them
+Partial-sum staging partial sum  4       the update of that line is written
+Drain line buffer   partial sum  2       the second beat of the line leaves
+=================== ============ ======= ====================================
+
+The columns run in lockstep, so one counter serves all L0 input buffets and
+one all L0 weight buffets.
+
+The check reads only registered state (occupancy, head, table, credits) and
+the registered command, and its decision is registered, so it costs exactly
+one cycle and commands can issue back to back. A fill half and a read can't
+use a single-port bank in the same cycle: the read goes first and the fill
+waits. On the partial-sum banks, update writes go before fill writes on the
+write port.
+
+The ordering rules were model-checked before the RTL was written. The models
+and their results are in :doc:`scoreboard_model`.
+
+Command streams
+---------------
+
+The sequencer runs four command streams from the job's shape. Each is a loop
+nest with its own output register, and each stalls on its own.
+
+Input stream (input buffet)::
+
+    for y, for g, for r: for x in 0 .. W+1: read  r(W+2) + x, slice g -> L0 input
+                         (after the last pass of row y) shrink W+2, or 3(W+2) after row H-1
+
+Weight stream (weight buffet)::
+
+    for y, for g, for r: for s in 0 .. 2:   read  3(3g + r) + s -> L0 weight
+    (after the last row) shrink 9G
+
+Partial-sum stream (partial-sum buffet)::
+
+    for y, for p in 0 .. 3G-1, for x in 0 .. W-1:
+        p = 0 and y > 0:  read+update W + x, then read x -> drain
+        otherwise:        read+update x
+        (after pass 0 of a row y > 0) shrink W
+    (after the last row) for x: read x -> drain, then shrink W
+
+Column stream (all columns)::
+
+    for y, for g, for r, for x in 0 .. W-1, for s in 0 .. 2:
+        input offset s, weight offset s, first = (s = 0), last = (s = 2)
+        input shrink  = 1 after s = 2, or 3 when x = W-1
+        weight shrink = 3 after s = 2 when x = W-1
+
+A column command issues when its input and weight offsets are below the
+number of entries written into the L0 buffets (counted by the sequencer) and,
+for a last tap, when the partial-sum staging holds a line that no earlier last
+tap has claimed. The shrink takes effect after the read, so the sliding window
+costs no cycle, and an L0 buffet accepts one command and one fill in the same
+cycle.
+
+The drain reads of row ``y-1`` run during pass 0 of row ``y``, between the
+read+updates of the new row, so the drain overlaps the computation. The lines
+of row ``y`` sit at offsets ``W`` to ``2W-1`` until row ``y-1`` is shrunk.
+
+The job ends when every stream has finished, the update table is empty and
+the last drain beat has left.
+
+Pipelines
+---------
+
+Global read to the L0 buffets, with no bank conflict:
+
+===== ===========================================================
+Cycle Step
+===== ===========================================================
+0     hazard check and issue (registered)
+1     bank address and enable from flops beside the bank
+2     SRAM access (218 ps typical, 240 ps with the 10% derate) into
+      the read register beside the bank
+3     slice select into the distribution register beside the columns
+4     written into the L0 buffets
+===== ===========================================================
+
+That is 5 cycles against the required 7, which leaves 2 cycles for a second
+distribution stage if placement needs one. The credit loop (a shrink returns a
+credit, the next read issues, its data is written and can be read) is at most
+7 cycles with that stage.
+
+Column, for a command in cycle ``t``:
+
+====== ==================================================================
+Cycle  Step
+====== ==================================================================
+t      L0 read into the operand registers, shrink applied
+t+1    four 8x8 signed products into the product registers
+t+2    4-way reduction into the sum register (18 bits)
+t+3    accumulator: the sum on the first tap, else accumulator plus sum
+t+4    on the last tap, staged partial sum plus accumulator into the update
+       register, staging entry freed
+t+5    update valid at the partial-sum buffet, written at the end of t+6
+====== ==================================================================
+
+L0 depths
+---------
+
+The depths must hide the full 7-cycle credit loop at every pass boundary, so
+that a pass switch costs at most 2 cycles.
+
+Input. Inside a pass the window slides by one entry every 3 cycles, so the
+buffet must hold the 3 entries of the window plus the entries consumed during
+one credit loop, ``3 + ceil(7/3) = 6``. At a pass boundary the last pixel
+frees 3 entries at once, and the first pixel of the next pass needs 3 new
+entries at once. The entries of the next pass needed before the freed credits
+come back as data (cycles 0 to 6 after the boundary, which reach entries
+``f0`` to ``f4``) must already be resident, which gives ``3 + 5 = 8``.
+
+Weight. A pass holds its 3 entries to the end and frees them together, so the
+next pass's 3 entries must be resident before the boundary, which gives 6. The
+credit loop then refills the following pass well within one pass for
+``W >= 3``. The depth is 8, so the L0 pointers wrap in binary.
+
+With both depths at 8 a pass switch costs no cycle once the streams are
+running.
+
+Throughput
+----------
+
+Peak is ``4 N_COL`` multiply-accumulates per cycle, 32 for ``N_COL`` = 8. One
+output row takes ``3G x 3W`` column cycles at peak: with ``G`` = 8 and
+``W`` = 16, 8 x 3 x 16 x 3 = 1152 cycles. Seven eighths of peak allows 165
+cycles of loss per row. The losses are:
+
+* the start of the job, until the first weight, input and partial-sum lines
+  are in (about 150 fill beats, under 1% of the workload),
+* the end of the job, the last updates and the drain of the last row (about
+  45 cycles),
+* pass switches, which cost nothing with the depths above,
+* fill-link gaps, which the buffets hide, because per output row the fill link
+  carries 36 input beats and 32 partial-sum beats and the drain link 32 beats,
+  under 10% of either link.
+
+The testbench's workload (``G`` = 8, ``H`` = ``W`` = 16, an input of 18 x 18
+pixels, larger than the input buffet) therefore expects about 97% of peak
+against the specification's 87.5%.
+
+Clocking and reset
+------------------
+
+``core_clk`` (943 ps) drives everything but the AHB slave and the fabric side
+of the crossing, which run on ``fab_clk`` (2.5 ns). Clock gates
+(``clock_gate``, an ICG cell with its test enable on ``scan_en``) gate the L0
+storage of each column, the pipeline registers of each column while idle, and
+the sequencer while idle.
+
+Each reset pin goes through a ``reset_sync`` in its own domain. Its output is
+asserted asynchronously and released after two edges, and the logic uses it
+as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+``scan_mode`` bypasses the synchronizers. Every clock-gate enable is ORed with
+its domain's reset, so gated registers see clock edges while in reset.
+``fill_ready`` and ``drain_valid`` are ANDed after their last flop with the
+asynchronously asserted output of the core reset synchronizer, so that no beat
+is accepted or offered on the edge at which reset asserts.
+
+The crossing has its own pair of reset synchronizers, one in each domain,
+both fed by the AND of ``core_rst_n`` and ``fab_rst_n``. A reset of either
+domain alone therefore resets both sides of the crossing, and the fabric side
+answers ERROR for core registers while its crossing reset is asserted.
+
+Crossing
+--------
+
+AHB accesses to core registers pass through a 4-entry asynchronous FIFO
+(Gray-coded pointers, two-flop synchronizers) that carries writes and reads
+alike, so a read never overtakes a write. The core side executes one entry a
+cycle. For a read it puts the data into a response register and toggles a
+flag, which the fabric side synchronizes and then takes the data from the
+held register. The AHB slave waits for that response before it completes the
+read. The FIFO words and the response data are held stable while their
+qualifying synchronized signal changes, so only the pointers and the flag
+cross through synchronizers. Their paths are bounded by one core period
+(943 ps) in the constraints.
+
+Test
+----
+
+Full scan with 8 chains, balanced to within 1% in length. Flops are swapped to
+scan flops after the floorplan and stitched by location after global
+placement. A chain that changes clock does so once, through a lock-up latch.
+No chain ends on the first stage of a synchronizer. In shift mode both clocks
+run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with the long side north, sized for 52%
+starting utilization (standard cells after scan insertion and macros, over
+the core).
+
+============= ===============================================================
+Region        Content
+============= ===============================================================
+South row     the 8 ``fakeram_256x64`` in 4 face-to-face pairs, input bank
+              ``b`` mirrored beside weight bank ``b``, pins facing a shared
+              channel, pair ``b`` under columns ``2b`` and ``2b+1``
+Middle band   the columns side by side from west to east, L0 buffets at the
+              foot of each column
+North band    the 4 ``fakeregfile_128x64``, partial-sum bank ``b`` above
+              columns ``2b`` and ``2b+1``, the fill register under the west
+              half of the north edge and the drain register under the east
+              half
+West band     AHB slave, crossing, sequencer, scan ports
+============= ===============================================================
+
+The core clock enters at the southwest corner. Fill and drain pins are on the
+north edge, AHB and scan pins on the west edge. Signals route on M1 to M7, and
+M8 and M9 carry the accelerator's power.
