@@ -42,9 +42,10 @@ scan_in        in    8     shift    scan chain inputs
 scan_out       out   8     shift    scan chain outputs
 ============== ===== ===== ======== =============================================
 
-``N_COL`` is a parameter of ``glb_tile``. The delivered tile has
-``N_COL`` = 8. The design accepts 6 to 8 (one line holds the data of up to 8
-columns).
+``N_COL`` is a parameter of ``glb_tile``, from 6 to 10. The delivered tile
+has ``N_COL`` = 10. A line holds the data of 8 columns, so a weight tap and a
+partial-sum pixel take ``L`` lines, where ``L`` = 1 for ``N_COL`` up to 8 and
+``L`` = 2 above.
 
 The two clocks are asynchronous to each other. The fabric clock may stop
 while the core runs a job. Both links are registered at the pins. A signal
@@ -69,19 +70,21 @@ The job computes, for every output pixel ``(y, x)`` with ``0 <= y < H`` and
 modulo 2^32. The input image has ``H+2`` rows of ``W+2`` pixels (the host
 pads it), and ``C = 4G`` channels.
 
-================= ================================= ====================================
-Line              Order on the fill link            Content of slice ``k``
-================= ================================= ====================================
-Weight (tag 1)    ``t = 3(3g + r) + s`` for g, r, s  bytes ``m`` = ``wt[k][4g+m][r][s]``
-Input (tag 0)     input row by row, pixel by pixel  bytes ``m`` = ``in[row][col][4k+m]``,
-                                                    for ``k < G``
-Partial sum       output row by row, pixel by       ``psum[y][x][k]``
-(tag 2)           pixel
-================= ================================= ====================================
+================= ===================================== =====================================
+Line              Order on the fill link                Content of slice ``k``
+================= ===================================== =====================================
+Weight (tag 1)    tap ``t = 3(3g + r) + s`` for g, r,   bytes ``m`` = ``wt[8j+k][4g+m][r][s]``
+                  s, and line ``j < L`` of each tap
+Input (tag 0)     input row by row, pixel by pixel      bytes ``m`` = ``in[row][col][4k+m]``,
+                                                        for ``k < G``
+Partial sum       output row by row, pixel by pixel,    ``psum[y][x][8j+k]``
+(tag 2)           and line ``j < L`` of each pixel
+================= ===================================== =====================================
 
-Slices ``k >= N_COL`` of a weight line, and slices ``k >= G`` of an input
-line, are ignored. Slices ``k >= N_COL`` of a partial-sum line are returned
-on the drain link as they were filled.
+Slices of weight lines for columns ``8j+k >= N_COL``, and slices
+``k >= G`` of an input line, are ignored. Slices of partial-sum lines for
+columns ``8j+k >= N_COL`` are returned on the drain link as they were
+filled.
 
 Fill link
 ---------
@@ -105,14 +108,14 @@ lines. A beat whose buffet has no free line is not accepted, and holds every
 beat behind it, because the link is one ordered stream. To avoid a deadlock
 the router must send the lines of a job in this order:
 
-#. the ``9G`` weight lines,
+#. the ``9GL`` weight lines,
 #. the partial-sum lines of output row 0, then input rows 0, 1 and 2,
 #. for each output row ``y`` from 1 to ``H-1``: the partial-sum lines of row
    ``y``, then input row ``y+2``.
 
 A job may be filled before it is started, in whole or in part, and the lines
 of the next job may follow the lines of the current one in the same order.
-With ``W <= 32`` the order never needs more than four input rows and three
+With ``WL <= 32`` the order never needs more than four input rows and three
 partial-sum rows in the buffets at once, which the capacities allow.
 
 Drain link
@@ -123,8 +126,9 @@ rising edge of ``core_clk`` at which ``drain_valid`` and ``drain_ready`` are
 both high. While ``drain_valid`` is high and ``drain_ready`` is low, the beat
 is held unchanged. ``drain_data`` is not defined while ``drain_valid`` is low.
 
-The tile returns ``out[y][x]`` as one line for each output pixel, row by row
-and pixel by pixel, in ``2HW`` beats. The router may hold ``drain_ready`` low
+The tile returns ``out[y][x]`` as ``L`` lines for each output pixel (line
+``j`` holding columns ``8j`` to ``8j+7`` in the layout of a partial-sum line),
+row by row and pixel by pixel, in ``2HWL`` beats. The router may hold ``drain_ready`` low
 for any time. The tile then stops and resumes without loss.
 
 Registers
@@ -141,8 +145,8 @@ Offset  Name         Access Content
 0x004   CTRL         WO     bit 0 START. Reads return 0.
 0x008   STATUS       RO/W1C bit 0 BUSY (RO), bit 1 DONE, bit 2 TAG_ERROR,
                             bit 3 SHAPE_ERROR
-0x00C   SHAPE        RW     bits 5:0 ``W`` (1 to 32), bits 15:8 ``H`` (1 to
-                            255), bits 19:16 ``G`` (1 to 8)
+0x00C   SHAPE        RW     bits 5:0 ``W`` (1 to ``32/L``), bits 15:8 ``H``
+                            (1 to 255), bits 19:16 ``G`` (1 to 8)
 0x010   CYCLES       RO     core cycles for which BUSY was set in the last job
 0x014   MAC_CYCLES   RO     core cycles of the last job in which the columns
                             started a multiply-accumulate
@@ -179,6 +183,8 @@ zero-wait OKAY and have no effect. The response is one of these:
   ``CTRL``.
 
 ``ahb_hrdata`` is valid in the last cycle of an OKAY read and is 0 otherwise.
+The slave does not distinguish SEQ from NONSEQ, so ``ahb_htrans[0]`` is not
+read.
 
 Accesses to core registers are executed in the core domain in the order in
 which they were issued, writes and reads alike. A read returns the value
@@ -207,7 +213,7 @@ crossing         flushed, accesses not yet executed are   flushed, accesses not 
 AHB port         ERROR for core registers until the       ``ahb_hreadyout`` high, ``ahb_hresp``
                  release has crossed, at most 4           OKAY, ``ahb_hrdata`` 0, transfers
                  ``fab_clk`` cycles after the release.    ignored until 2 to 3 ``fab_clk`` cycles
-                 A read in progress ends with ERROR.      after the release
+                 A transfer in progress ends with ERROR.  after the release
                  ``ID`` reads OKAY.
 ================ ======================================== ========================================
 
@@ -234,6 +240,8 @@ A read of an offset beyond the filled lines      The read waits for the fill.
 A fill of a full buffet                          The fill waits for a shrink.
 AHB write, then read of the same register        The read returns the written value.
 START written while a job runs                   Ignored.
+A STATUS bit set in the cycle in which a write   The bit stays set.
+of 1 clears it
 Two accesses in flight from AHB                  Executed in issue order.
 ================================================ =============================================
 

@@ -35,10 +35,12 @@ filter row ``r`` in group ``g``). The L0 input buffet holds a window of three
 entries per pixel (offsets 0, 1 and 2) that slides by one entry after each
 pixel. The L0 weight buffet holds the same three entries for the whole pass.
 
-One weight line carries one tap for all columns, so one global read fans out
-to all 32 multipliers (each column takes its own slice). One partial-sum line
-carries the sums of all columns at one pixel, and partial-sum bank ``b`` holds
-the sums of columns ``2b`` and ``2b+1``.
+One weight line carries one tap for 8 columns, so one global read fans out
+to 32 multipliers (each column takes its own slice). One partial-sum line
+carries the sums of 8 columns at one pixel, and partial-sum bank ``b`` holds
+the sums of columns ``2b`` and ``2b+1`` of that line. With ``N_COL`` = 10 a tap
+and a pixel take ``L`` = 2 lines: line ``j`` serves the column group of
+columns ``8j`` to ``8j+7`` (group 1 holds columns 8 and 9).
 
 Units
 -----
@@ -81,8 +83,10 @@ The scoreboard of a buffet takes one command a cycle from the buffet's command
 stream, in order. A command that can't issue holds its stream. The rules:
 
 * A fill half waits while the occupancy equals the capacity. The low half is
-  written at the tail entry, and the line is counted when its high half is
-  written.
+  written at the tail entry, and the line is counted at the edge that loads
+  its high half into the bank's write register, one edge before the bank
+  write. Counting it at the bank write lets the next line's low half take the
+  same tail entry.
 * A read of offset ``o`` waits while ``o`` >= occupancy, while entry
   ``head+o`` has an outstanding update, or while its destination has no
   credit.
@@ -105,11 +109,13 @@ Destination         Buffet       Credits Returned when
 L0 input buffets    input        8       a column command shrinks them
 L0 weight buffets   weight       8       a column command shrinks them
 Partial-sum staging partial sum  4       the update of that line is written
-Drain line buffer   partial sum  2       the second beat of the line leaves
+Drain line buffer   partial sum  2       the line's second beat moves into
+                                         the link register
 =================== ============ ======= ====================================
 
-The columns run in lockstep, so one counter serves all L0 input buffets and
-one all L0 weight buffets.
+The columns run in lockstep, so one counter serves all L0 input buffets, and
+one counter for each column group serves its L0 weight buffets and its
+staging.
 
 The check reads only registered state (occupancy, head, table, credits) and
 the registered command, and its decision is registered, so it costs exactly
@@ -119,7 +125,11 @@ waits. On the partial-sum banks, update writes go before fill writes on the
 write port.
 
 The ordering rules were model-checked before the RTL was written. The models
-and their results are in :doc:`scoreboard_model`.
+and their results are in :doc:`scoreboard_model`. They also give the capacity
+that the fill order needs: the partial-sum buffet must hold two output rows
+(``2WL <= 128``), the input buffet three input rows (``3(W+2) <= 256``), and
+the weight buffet all weights of a job (``9GL <= 256``). The SHAPE limit
+``WL <= 32`` meets all three.
 
 Command streams
 ---------------
@@ -134,16 +144,17 @@ Input stream (input buffet)::
 
 Weight stream (weight buffet)::
 
-    for y, for g, for r: for s in 0 .. 2:   read  3(3g + r) + s -> L0 weight
-    (after the last row) shrink 9G
+    for y, for g, for r: for s in 0 .. 2, for j in 0 .. L-1:
+        read  (3(3g + r) + s)L + j -> L0 weight of group j
+    (after the last row) shrink 9GL
 
 Partial-sum stream (partial-sum buffet)::
 
-    for y, for p in 0 .. 3G-1, for x in 0 .. W-1:
-        p = 0 and y > 0:  read+update W + x, then read x -> drain
-        otherwise:        read+update x
-        (after pass 0 of a row y > 0) shrink W
-    (after the last row) for x: read x -> drain, then shrink W
+    for y, for p in 0 .. 3G-1, for x in 0 .. W-1, for j in 0 .. L-1:
+        p = 0 and y > 0:  read+update (W + x)L + j, then read xL + j -> drain
+        otherwise:        read+update xL + j -> staging of group j
+        (after pass 0 of a row y > 0) shrink WL
+    (after the last row) for x, for j: read xL + j -> drain, then shrink WL
 
 Column stream (all columns)::
 
@@ -153,9 +164,14 @@ Column stream (all columns)::
         weight shrink = 3 after s = 2 when x = W-1
 
 A column command issues when its input and weight offsets are below the
-number of entries written into the L0 buffets (counted by the sequencer) and,
-for a last tap, when the partial-sum staging holds a line that no earlier last
-tap has claimed. The shrink takes effect after the read, so the sliding window
+number of entries written into the L0 buffets of every group (counted by the
+sequencer) and, for a last tap, when a read+update has been issued in every
+group for a line that no earlier last tap has claimed. That line reaches the
+staging 4 cycles after its read+update issues, before the last tap's
+accumulator needs it, and counting from the issue shortens the staging credit
+loop from 12 to 9 cycles. The updates of a pixel's
+``L`` lines reach the partial-sum buffet in consecutive cycles, line 0 first,
+because the buffet writes one line a cycle. The shrink takes effect after the read, so the sliding window
 costs no cycle, and an L0 buffet accepts one command and one fill in the same
 cycle.
 
@@ -183,7 +199,9 @@ Cycle Step
 ===== ===========================================================
 
 That is 5 cycles against the required 7, which leaves 2 cycles for a second
-distribution stage if placement needs one. The credit loop (a shrink returns a
+distribution stage if placement needs one. Weight and partial-sum reads skip
+step 3 and arrive in 4 cycles, because each column takes its slice straight
+from the read register of the bank beneath or above it. The credit loop (a shrink returns a
 credit, the next read issues, its data is written and can be read) is at most
 7 cycles with that stage.
 
@@ -226,22 +244,30 @@ running.
 Throughput
 ----------
 
-Peak is ``4 N_COL`` multiply-accumulates per cycle, 32 for ``N_COL`` = 8. One
-output row takes ``3G x 3W`` column cycles at peak: with ``G`` = 8 and
-``W`` = 16, 8 x 3 x 16 x 3 = 1152 cycles. Seven eighths of peak allows 165
-cycles of loss per row. The losses are:
+Peak is ``4 N_COL`` multiply-accumulates per cycle, 40 for ``N_COL`` = 10.
+One output row takes ``3G x 3W`` column cycles at peak, whatever ``N_COL``
+is: with ``G`` = 8 and ``W`` = 16, 8 x 3 x 16 x 3 = 1152 cycles. Seven eighths
+of peak allows 165 cycles of loss per row. The losses are:
 
+* pass 0 of every row after the first, in which the partial-sum read port
+  carries ``2L`` reads per pixel (read+update and drain) in 3 cycles. With
+  ``L`` = 2 that is 4 reads in 3 cycles, so pass 0 takes ``4W`` cycles
+  instead of ``3W``, 16 cycles a row,
 * the start of the job, until the first weight, input and partial-sum lines
-  are in (about 150 fill beats, under 1% of the workload),
+  are in (about 300 fill beats with ``L`` = 2, under 2% of the workload),
 * the end of the job, the last updates and the drain of the last row (about
-  45 cycles),
+  80 cycles),
 * pass switches, which cost nothing with the depths above,
 * fill-link gaps, which the buffets hide, because per output row the fill link
-  carries 36 input beats and 32 partial-sum beats and the drain link 32 beats,
-  under 10% of either link.
+  carries 36 input beats and ``32L`` partial-sum beats and the drain link
+  ``32L`` beats, under 12% of either link.
+
+The size was set by the first synthesis (:doc:`../runs/README`): 37,147 cells
+with ``N_COL`` = 8 and 30,694 with 6, about 3,230 cells a column, so
+``N_COL`` = 10 comes nearest the planned 50,000.
 
 The testbench's workload (``G`` = 8, ``H`` = ``W`` = 16, an input of 18 x 18
-pixels, larger than the input buffet) therefore expects about 97% of peak
+pixels, larger than the input buffet) therefore expects about 96% of peak
 against the specification's 87.5%.
 
 Clocking and reset

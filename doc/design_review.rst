@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in
+it and were given only the requirements and the plan. Each finding came with
+a failing case, worked through by hand. The plan was fixed for every finding,
+and the table names the test or run that covers each fix. Test names are the
+testbench's ``+test=`` runs (:doc:`verification`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - With read and shrink as separate L0 commands a pixel takes 4 command
+       cycles for 3 MAC cycles, so one output row takes 1536 cycles instead
+       of 1152 (75% of peak).
+     - serious
+     - An L0 command is a read with a shrink count applied after the read,
+       and an L0 buffet takes one command and one fill in the same cycle.
+     - ``workload`` (``mac_util_pct``), ``buffet_limits``
+   * - O2
+     - After 16 shrinks of 1 in a pass of 18 entries, 2 stale entries remain
+       and every sum of the next pass is wrong. The weight L0 was never
+       shrunk between passes.
+     - moderate
+     - The last pixel's third read shrinks 3, and the weight L0 shrinks 3 on
+       the last read of a pass.
+     - ``workload`` drain comparison, ``buffet_limits`` (W = 1 and 2)
+   * - O3
+     - L0 depths sized for a 5-cycle loop make each pass switch cost about 4
+       cycles once a second distribution stage is added (96 cycles a row).
+     - moderate
+     - Depths derived from the 7-cycle credit loop (8 entries each,
+       :doc:`specification`).
+     - ``workload`` (``mac_util_pct``)
+   * - L1
+     - Reads issue without room at their destination. When a column stalls,
+       up to 5 L0 entries are overwritten, and the drain buffer loses lines
+       under ``drain_ready`` low.
+     - serious
+     - A credit counter for each destination (L0 input, L0 weight, partial-sum
+       staging, drain line buffer), checked in the one-cycle hazard check.
+     - ``random`` runs with long ``drain_ready`` low periods and fill gaps,
+       RTL assertions on every L0, staging and drain-buffer write
+   * - L2
+     - The sequencer's clock gate is closed while idle, so a core reset of 20
+       cycles leaves the gated status at DONE, and a random power-up state
+       behaves alike.
+     - serious
+     - Every clock-gate enable is ORed with its domain's synchronized reset.
+     - ``idle_reset``, gate-level runs from random starts
+   * - L3
+     - A read through a separate handshake can overtake a posted write
+       through the FIFO, so STATUS read after writing START returns the old
+       value.
+     - moderate
+     - Reads pass through the same ordered FIFO as writes.
+     - ``ahb`` (write then read at many phase offsets)
+   * - L4
+     - ``fill_ready`` from a flop with a synchronous reset is still high at
+       the edge where ``core_rst_n`` asserts, so the router retires a beat
+       that the reset drops.
+     - moderate
+     - ``fill_ready`` and ``drain_valid`` are ANDed after their last flop
+       with the asynchronously asserted core reset, and core-register
+       accesses get ERROR during core reset.
+     - ``core_reset`` (several phases)
+   * - B1
+     - A double-width trunk rule (0.064 um) is not in the M6 and M7 width
+       table, and 0.064 um spacing is under the 0.072 um needed beside a wide
+       wire.
+     - moderate
+     - The trunk uses 0.16 um width with 0.072 um spacing, or minimum width
+       with double spacing.
+     - first routed run (router violations on clock nets)
+   * - B2
+     - Rows in an 8 um pin channel are 4 um long, below the 14 um at which
+       the stock tap step places taps, so cells there lie beyond the tap
+       distance.
+     - moderate
+     - The floorplan script places taps in every channel row and blocks gaps
+       too narrow for them.
+     - ``signoff run --early`` on the placed design, CI floorplan check
+   * - B3
+     - 1,168 SRAM input pins with 50 ps of hold need 2 to 4 buffers each,
+       missing from the size estimate.
+     - moderate
+     - Each bank's address and write registers sit on its clock leaf, the HB
+       delay cells are allowed, and 2 buffers a pin are in the estimate.
+     - hold at FF in the first routed run, with the hold-buffer count
+   * - G1
+     - A hand trunk with trees built below it by net list gave 84 ps of skew
+       across 72 gated branches, over the 80 ps limit.
+     - serious
+     - The tree builder balances every sink below the trunk with every gated
+       net listed, clock gates beside their registers, LVT clock buffers,
+       targets 300 ps insertion and 60 ps skew at SS.
+     - clock insertion and skew script on every routed run
+   * - G2
+     - Sign-off adds 2.0 and 1.6 mW to each macro's own Liberty power, about
+       70 mW of macros and 5 W/mm2 in all, three times the grid's first
+       figure.
+     - moderate
+     - The strap pitch is set from a sign-off power figure.
+     - ``ir`` check in the first full sign-off run

@@ -1,0 +1,55 @@
+Integration notes
+=================
+
+The tile is delivered as one hardened block for the accelerator top, which
+places 16 copies of it in a mesh. This page says what the top must provide
+and what it gets.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the routed database:
+
+============ ===================================== ==========================
+View         File                                  Use
+============ ===================================== ==========================
+GDS          ``build/views/glb_tile.gds``          stream-in at the top
+LEF          ``build/views/glb_tile.lef``          abstract for placement
+Liberty      ``build/views/glb_tile_<corner>.lib`` one file for each corner
+Netlist      ``build/views/glb_tile.v``            top-level simulation, STA
+SPEF         ``build/views/glb_tile_<corner>.spef`` flat timing
+SDC          ``constraints/glb_tile.func.sdc``     the block's own constraints
+============ ===================================== ==========================
+
+Each Liberty view is written in a session with one corner loaded, from
+constraints without the ports' driving cells, so that the fast view keeps the
+fast clock-to-output.
+
+Placement at the top
+--------------------
+
+The mesh router abuts the north edge, where the fill link sits on the west
+half and the drain link on the east half, on M5 and M7. AHB, scan and the
+fabric clock are on the west edge, on M4 and M6. ``core_clk`` enters at the
+southwest corner from the accelerator's clock spine. The tile uses M1 to M7
+for signals. M8 and M9 carry the accelerator's power, and the tile's own M8
+and M9 straps line up with the top's, with the supply pins on M9.
+
+Clocks and timing
+-----------------
+
+Budgets at the ports count from the mean clock arrival at the tile's
+registers. The top must deliver ``core_clk`` with the slew that a
+``BUFx2_ASAP7_75t_R`` gives, and must meet these budgets:
+
+============== ======== ==========================================
+Ports          Clock    Delay outside the tile
+============== ======== ==========================================
+fill_*         core_clk 380 ps input delay
+drain_*        core_clk 425 ps output delay
+ahb_*          fab_clk  1.25 ns input and output delay
+============== ======== ==========================================
+
+The static IR drop limit of 3% is shared between the tile and the top,
+because their drops add. The tile's own share is reported in :doc:`../runs/README`
+with the run that measured it.
