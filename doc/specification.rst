@@ -61,7 +61,7 @@ Column (x ``N_COL``)         ``pe_column``       L0 input and L0 weight buffets,
 L0 buffet (x 2 per column)   ``l0_buffet``       8 entries of 32 bits
 Sequencer                    ``glb_sequencer``   core registers, the loop nests of the four command
                                                  streams, L0 and destination counters
-Drain                        ``glb_drain``       two-line buffer, line to two beats, link register
+Drain                        ``glb_drain``       three-line buffer, line to two beats, link register
 AHB slave                    ``glb_ahb``         AHB-Lite protocol and ``ID`` in the fabric domain
 Crossing                     ``glb_cdc``         asynchronous command FIFO and response handshake
 Primitives                   ``clock_gate``,     ICG cell, synchronizer flops, reset synchronizer
@@ -109,7 +109,7 @@ Destination         Buffet       Credits Returned when
 L0 input buffets    input        8       a column command shrinks them
 L0 weight buffets   weight       8       a column command shrinks them
 Partial-sum staging partial sum  4       the update of that line is written
-Drain line buffer   partial sum  2       the line's second beat moves into
+Drain line buffer   partial sum  3       the line's second beat moves into
                                          the link register
 =================== ============ ======= ====================================
 
@@ -119,7 +119,9 @@ staging.
 
 The check reads only registered state (occupancy, head, table, credits) and
 the registered command, and its decision is registered, so it costs exactly
-one cycle and commands can issue back to back. A fill half and a read can't
+one cycle and reads and read+updates can issue back to back. A shrink is
+checked in the cycle before it issues, and the command after a shrink is
+checked again in its own cycle, so each shrink costs one more cycle. A fill half and a read can't
 use a single-port bank in the same cycle: the read goes first and the fill
 waits. On the partial-sum banks, update writes go before fill writes on the
 write port.
@@ -167,7 +169,8 @@ A column command issues when its input and weight offsets are below the
 number of entries written into the L0 buffets of every group (counted by the
 sequencer) and, for a last tap, when a read+update has been issued in every
 group for a line that no earlier last tap has claimed. That line reaches the
-staging 4 cycles after its read+update issues, before the last tap's
+staging 4 cycles after its read+update issues (5 cycles in the second column
+group), before the last tap's
 accumulator needs it, and counting from the issue shortens the staging credit
 loop from 12 to 9 cycles. The updates of a pixel's
 ``L`` lines reach the partial-sum buffet in consecutive cycles, line 0 first,
@@ -199,9 +202,12 @@ Cycle Step
 ===== ===========================================================
 
 That is 5 cycles against the required 7, which leaves 2 cycles for a second
-distribution stage if placement needs one. Weight and partial-sum reads skip
-step 3 and arrive in 4 cycles, because each column takes its slice straight
-from the read register of the bank beneath or above it. The credit loop (a shrink returns a
+distribution stage if placement needs one. Weight and partial-sum reads for
+columns 0 to 7 skip step 3 and arrive in 4 cycles, because each of these
+columns takes its slice straight from the read register of the bank beneath
+or above it. Reads for the second column group take their slices from bank 0
+at the west end of the array, so they pass through a distribution register of
+their own and arrive in 5 cycles. The credit loop (a shrink returns a
 credit, the next read issues, its data is written and can be read) is at most
 7 cycles with that stage.
 
@@ -217,6 +223,8 @@ t+3    accumulator: the sum on the first tap, else accumulator plus sum
 t+4    on the last tap, staged partial sum plus accumulator into the update
        register, staging entry freed
 t+5    update valid at the partial-sum buffet, written at the end of t+6
+       (the second column group's update is registered once more and is
+       written at the end of t+7)
 ====== ==================================================================
 
 L0 depths
@@ -252,7 +260,9 @@ of peak allows 165 cycles of loss per row. The losses are:
 * pass 0 of every row after the first, in which the partial-sum read port
   carries ``2L`` reads per pixel (read+update and drain) in 3 cycles. With
   ``L`` = 2 that is 4 reads in 3 cycles, so pass 0 takes ``4W`` cycles
-  instead of ``3W``, 16 cycles a row,
+  instead of ``3W``, 16 cycles a row. The drain line buffer holds three
+  lines, because a drain read keeps its credit for 6 cycles and two lines
+  would hold each pixel of pass 0 to 6 cycles,
 * the start of the job, until the first weight, input and partial-sum lines
   are in (about 300 fill beats with ``L`` = 2, under 2% of the workload),
 * the end of the job, the last updates and the drain of the last row (about

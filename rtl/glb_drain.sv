@@ -16,10 +16,15 @@ module glb_drain
   output logic [BEAT_BITS-1:0] drain_data
 );
 
-  logic [LINE_BITS-1:0] lines [DRAIN_CREDITS];
-  logic                 write_index;
-  logic                 read_index;
-  logic [1:0]           count;
+  localparam int INDEX_WIDTH = $clog2(DRAIN_CREDITS);
+  localparam int COUNT_WIDTH = $clog2(DRAIN_CREDITS + 1);
+  localparam logic [INDEX_WIDTH-1:0] INDEX_LAST = INDEX_WIDTH'(DRAIN_CREDITS - 1);
+
+  logic [LINE_BITS-1:0]   lines [DRAIN_CREDITS];
+  logic [INDEX_WIDTH-1:0] write_index;
+  logic [INDEX_WIDTH-1:0] read_index;
+  logic [COUNT_WIDTH-1:0] count;
+  logic [LINE_BITS-1:0]   held_line;
   logic                 second_half;
   logic                 valid_q;
   logic                 high_q;
@@ -33,26 +38,26 @@ module glb_drain
   end
 
   // Load the next half into the link register while it is free or being taken
-  assign load = (count != 2'd0) & (~valid_q | drain_ready);
+  assign load = (count != '0) & (~valid_q | drain_ready);
   assign line_freed = load & second_half;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= 1'b0;
-      read_index <= 1'b0;
-      count <= 2'd0;
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
       second_half <= 1'b0;
     end else begin
       if (line_valid) begin
-        write_index <= ~write_index;
+        write_index <= (write_index == INDEX_LAST) ? '0 : write_index + 1'b1;
       end
       if (load) begin
         second_half <= ~second_half;
       end
       if (line_freed) begin
-        read_index <= ~read_index;
+        read_index <= (read_index == INDEX_LAST) ? '0 : read_index + 1'b1;
       end
-      count <= count + 2'(line_valid) - 2'(line_freed);
+      count <= count + COUNT_WIDTH'(line_valid) - COUNT_WIDTH'(line_freed);
     end
   end
 
@@ -63,14 +68,25 @@ module glb_drain
       valid_q <= 1'b0;
       high_q <= 1'b0;
     end else if (~valid_q | drain_ready) begin
-      valid_q <= count != 2'd0;
+      valid_q <= count != '0;
       high_q <= second_half;
+    end
+  end
+
+  // Select the oldest line
+  // The index never passes the last entry, and the loop keeps the read within the buffer.
+  always_comb begin
+    held_line = lines[0];
+    for (int entry = 1; entry < DRAIN_CREDITS; entry++) begin
+      if (read_index == INDEX_WIDTH'(entry)) begin
+        held_line = lines[entry];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      drain_data <= second_half ? lines[read_index][LINE_BITS-1:BEAT_BITS] : lines[read_index][BEAT_BITS-1:0];
+      drain_data <= second_half ? held_line[LINE_BITS-1:BEAT_BITS] : held_line[BEAT_BITS-1:0];
     end
   end
 
@@ -79,7 +95,7 @@ module glb_drain
 
   no_line_buffer_overwrite: assert property (
     @(posedge clk) disable iff (!rst_n)
-    line_valid |-> count < 2'(DRAIN_CREDITS)
+    line_valid |-> count < COUNT_WIDTH'(DRAIN_CREDITS)
   );
 
 endmodule

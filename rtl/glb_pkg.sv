@@ -10,6 +10,10 @@ package glb_pkg;
   localparam int BANKS = 4;
   localparam int BANK_BITS = LINE_BITS / BANKS;
 
+  // Column groups
+  // A line holds the slices of 8 columns, so a tap or a pixel of more columns takes a second line.
+  localparam int GROUP_COLUMNS = SLICES;
+
   // Buffet kinds
   localparam int BUFFET_INPUT = 0;
   localparam int BUFFET_WEIGHT = 1;
@@ -30,7 +34,8 @@ package glb_pkg;
   // Credits of each destination
   localparam int L0_CREDITS = 8;
   localparam int STAGING_CREDITS = 4;
-  localparam int DRAIN_CREDITS = 2;
+  // The drain buffer holds three lines, so that it keeps pace with two lines a pixel in pass 0.
+  localparam int DRAIN_CREDITS = 3;
   localparam int UPDATE_SLOTS = 8;
 
 endpackage

@@ -6,6 +6,8 @@ module glb_scoreboard
   parameter int LINES = 256,
   parameter int READ_CREDITS = L0_CREDITS,
   parameter bit UPDATES = 1'b0,
+  parameter int READ_GROUPS = 1,
+  parameter int STAGING_GROUPS = 1,
   localparam int ADDRESS_WIDTH = $clog2(LINES)
 ) (
   input  logic                     clk,
@@ -14,6 +16,8 @@ module glb_scoreboard
   input  logic                     command_valid,
   input  logic [1:0]               command_kind,
   input  logic [7:0]               command_amount,
+  input  logic                     command_group,
+  input  logic [7:0]               command_next_amount,
   output logic                     command_issue,
   output logic                     read_issue,
   output logic                     update_issue,
@@ -28,6 +32,10 @@ module glb_scoreboard
 
   input  logic [1:0]               read_credit_return,
   input  logic                     update_write,
+  // Only a partial-sum buffet of two column groups returns staging credits by group.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                     update_group,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [ADDRESS_WIDTH-1:0] update_address,
   output logic                     idle
 );
@@ -43,15 +51,22 @@ module glb_scoreboard
   logic [OCCUPANCY_WIDTH-1:0] occupancy_shrunk;
   logic [OCCUPANCY_WIDTH-1:0] occupancy_grown;
   logic [OCCUPANCY_WIDTH-1:0] occupancy_shrunk_grown;
-  logic [CREDIT_WIDTH-1:0]    read_credits;
-  logic [CREDIT_WIDTH-1:0]    read_credits_returned;
-  logic [CREDIT_WIDTH-1:0]    read_credits_taken;
+  logic [CREDIT_WIDTH-1:0]    read_credits [READ_GROUPS];
+  logic [READ_GROUPS-1:0]     read_credit_ready;
+  logic [READ_GROUPS-1:0]     read_credits_full;
+  logic                       group_index;
 
   logic is_read;
   logic is_update;
   logic is_shrink;
   logic offset_filled;
   logic shrink_fits;
+  logic shrink_ready;
+  logic command_load;
+  logic held_filled;
+  logic held_filled_grown;
+  logic next_filled;
+  logic next_filled_grown;
   logic entry_pending;
   logic range_pending;
   logic update_room;
@@ -66,14 +81,44 @@ module glb_scoreboard
   assign is_update = command_kind == COMMAND_UPDATE;
   assign is_shrink = command_kind == COMMAND_SHRINK;
 
-  // Compare the offset and the shrink with the filled lines
-  assign offset_filled = {1'b0, command_amount} < 9'(occupancy);
+  // Compare the offset with the filled lines a cycle ahead
+  // The command register loads the next command exactly when this one issues or is empty, so the
+  // flag is formed for both the held and the next command, with and without this cycle's fill,
+  // and the decision only selects. A command after a shrink is checked again in its own cycle.
+  assign command_load = ~command_valid | command_issue;
+  assign held_filled = {1'b0, command_amount} < 9'(occupancy);
+  assign held_filled_grown = {1'b0, command_amount} <= 9'(occupancy);
+  assign next_filled = {1'b0, command_next_amount} < 9'(occupancy);
+  assign next_filled_grown = {1'b0, command_next_amount} <= 9'(occupancy);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || shrink_go) begin
+      offset_filled <= 1'b0;
+    end else if (command_load) begin
+      offset_filled <= fill_line ? next_filled_grown : next_filled;
+    end else begin
+      offset_filled <= fill_line ? held_filled_grown : held_filled;
+    end
+  end
+
+  // Check a shrink in the cycle before it issues
+  // While a shrink waits, no other command of its buffet issues, so fills and update writes can
+  // only keep the check true.
   assign shrink_fits = {1'b0, command_amount} <= 9'(occupancy);
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shrink_ready <= 1'b0;
+    end else begin
+      shrink_ready <= ~command_load & is_shrink & shrink_fits & ~range_pending;
+    end
+  end
+
   // Decide the command
-  assign read_go = command_valid & is_read & offset_filled & ~entry_pending & (read_credits != '0);
+  assign group_index = command_group;
+  assign read_go = command_valid & is_read & offset_filled & ~entry_pending & read_credit_ready[READ_GROUPS == 1 ? 1'b0 : group_index];
   assign update_go = command_valid & is_update & offset_filled & ~entry_pending & update_room;
-  assign shrink_go = command_valid & is_shrink & shrink_fits & ~range_pending;
+  assign shrink_go = command_valid & is_shrink & shrink_ready;
   assign command_issue = read_go | update_go | shrink_go;
   assign read_issue = read_go;
   assign update_issue = update_go;
@@ -124,19 +169,36 @@ module glb_scoreboard
     end
   end
 
-  // Count the read credits
-  // Both sums are formed ahead of the decision, which only selects one.
-  assign read_credits_returned = read_credits + CREDIT_WIDTH'(read_credit_return);
-  assign read_credits_taken = read_credits_returned - 1'b1;
+  // Count the read credits of each destination group
+  // Both sums and their zero flags are formed ahead of the decision, which only selects one.
+  for (genvar group = 0; group < READ_GROUPS; group++) begin : gen_read_credits
+    logic [CREDIT_WIDTH-1:0] returned;
+    logic [CREDIT_WIDTH-1:0] taken;
+    logic                    take;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_credits <= READ_CREDITS_FULL;
-    end else if (read_go) begin
-      read_credits <= read_credits_taken;
-    end else begin
-      read_credits <= read_credits_returned;
+    assign returned = read_credits[group] + CREDIT_WIDTH'(read_credit_return);
+    assign taken = returned - 1'b1;
+    assign take = read_go & (READ_GROUPS == 1 || group_index == 1'(group));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_credits[group] <= READ_CREDITS_FULL;
+        read_credit_ready[group] <= 1'b1;
+      end else if (take) begin
+        read_credits[group] <= taken;
+        read_credit_ready[group] <= taken != '0;
+      end else begin
+        read_credits[group] <= returned;
+        read_credit_ready[group] <= returned != '0;
+      end
     end
+
+    assign read_credits_full[group] = read_credits[group] == READ_CREDITS_FULL;
+
+    read_credits_in_range: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      read_credits[group] <= READ_CREDITS_FULL
+    );
   end
 
   // Track the outstanding updates
@@ -152,9 +214,8 @@ module glb_scoreboard
     logic [UPDATE_SLOTS-1:0]  slot_freed;
     logic [SLOT_WIDTH-1:0]    slot_write;
     logic [SLOT_WIDTH-1:0]    slot_read;
-    logic [STAGING_WIDTH-1:0] staging_credits;
-    logic [STAGING_WIDTH-1:0] staging_returned;
-    logic [STAGING_WIDTH-1:0] staging_taken;
+    logic [STAGING_WIDTH-1:0] staging_credits [STAGING_GROUPS];
+    logic [STAGING_GROUPS-1:0] staging_ready;
 
     // Match the offset against every slot
     // Slots hold offsets from the head, so neither check needs an adder.
@@ -165,7 +226,7 @@ module glb_scoreboard
 
     assign entry_pending = |slot_match;
     assign range_pending = |slot_freed;
-    assign update_room = ~slot_valid[slot_write] & (staging_credits != '0);
+    assign update_room = ~slot_valid[slot_write] & staging_ready[STAGING_GROUPS == 1 ? 1'b0 : group_index];
     assign update_address = slot_address[slot_read];
     assign table_empty = slot_valid == '0;
 
@@ -199,18 +260,33 @@ module glb_scoreboard
       end
     end
 
-    // Count the staging credits
-    assign staging_returned = staging_credits + STAGING_WIDTH'(update_write);
-    assign staging_taken = staging_returned - 1'b1;
+    // Count the staging credits of each column group
+    for (genvar group = 0; group < STAGING_GROUPS; group++) begin : gen_staging_credits
+      logic [STAGING_WIDTH-1:0] returned;
+      logic [STAGING_WIDTH-1:0] taken;
+      logic                     take;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        staging_credits <= STAGING_FULL;
-      end else if (update_go) begin
-        staging_credits <= staging_taken;
-      end else begin
-        staging_credits <= staging_returned;
+      assign returned = staging_credits[group] + STAGING_WIDTH'(update_write & (STAGING_GROUPS == 1 || update_group == 1'(group)));
+      assign taken = returned - 1'b1;
+      assign take = update_go & (STAGING_GROUPS == 1 || group_index == 1'(group));
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          staging_credits[group] <= STAGING_FULL;
+          staging_ready[group] <= 1'b1;
+        end else if (take) begin
+          staging_credits[group] <= taken;
+          staging_ready[group] <= taken != '0;
+        end else begin
+          staging_credits[group] <= returned;
+          staging_ready[group] <= returned != '0;
+        end
       end
+
+      staging_credits_in_range: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        staging_credits[group] <= STAGING_FULL
+      );
     end
 
     update_table_never_overfilled: assert property (
@@ -221,11 +297,6 @@ module glb_scoreboard
     update_only_when_outstanding: assert property (
       @(posedge clk) disable iff (!rst_n)
       update_write |-> slot_valid[slot_read]
-    );
-
-    staging_credits_in_range: assert property (
-      @(posedge clk) disable iff (!rst_n)
-      staging_credits <= STAGING_FULL
     );
   end else begin : gen_no_updates
     assign entry_pending = 1'b0;
@@ -240,9 +311,14 @@ module glb_scoreboard
     );
   end
 
-  assign idle = (read_credits == READ_CREDITS_FULL) & table_empty;
+  assign idle = (&read_credits_full) & table_empty;
 
   // Check the buffet invariants
+  offset_flag_exact: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (command_valid && offset_filled) |-> {1'b0, command_amount} < 9'(occupancy)
+  );
+
   read_only_filled_lines: assert property (
     @(posedge clk) disable iff (!rst_n)
     (read_go || update_go) |-> {1'b0, command_amount} < 9'(occupancy)
@@ -261,11 +337,6 @@ module glb_scoreboard
   occupancy_in_range: assert property (
     @(posedge clk) disable iff (!rst_n)
     occupancy <= CAPACITY
-  );
-
-  read_credits_in_range: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    read_credits <= READ_CREDITS_FULL
   );
 
 endmodule

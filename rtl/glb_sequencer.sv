@@ -2,7 +2,9 @@
 
 module glb_sequencer
   import glb_pkg::*;
-(
+#(
+  parameter int GROUPS = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -22,6 +24,7 @@ module glb_sequencer
   output logic [1:0]  input_command_kind,
   output logic [7:0]  input_command_amount,
   output logic [2:0]  input_command_slice,
+  output logic [7:0]  input_command_next_amount,
   input  logic        input_command_issue,
   input  logic        input_arrival,
   output logic [1:0]  input_credit_return,
@@ -29,15 +32,19 @@ module glb_sequencer
   output logic        weight_command_valid,
   output logic [1:0]  weight_command_kind,
   output logic [7:0]  weight_command_amount,
+  output logic        weight_command_group,
+  output logic [7:0]  weight_command_next_amount,
   input  logic        weight_command_issue,
-  input  logic        weight_arrival,
+  input  logic [GROUPS-1:0] weight_arrival,
   output logic [1:0]  weight_credit_return,
 
   output logic        psum_command_valid,
   output logic [1:0]  psum_command_kind,
   output logic [7:0]  psum_command_amount,
+  output logic        psum_command_group,
+  output logic [7:0]  psum_command_next_amount,
   input  logic        psum_command_issue,
-  input  logic        psum_arrival,
+  input  logic [GROUPS-1:0] psum_arrival,
 
   output logic        column_valid,
   output logic [2:0]  column_input_offset,
@@ -81,6 +88,10 @@ module glb_sequencer
   logic        shape_error;
   logic [31:0] cycles;
   logic [31:0] mac_cycles;
+  logic [1:0]  count_step;
+  logic [15:0] count_low [2];
+  logic [15:0] count_high [2];
+  logic [1:0]  count_wrap;
 
   logic        write_ctrl;
   logic        write_status;
@@ -88,12 +99,15 @@ module glb_sequencer
   logic        start_request;
   logic        shape_legal;
   logic        start;
+  logic        launch;
+  logic        input_launch;
+  logic        weight_launch;
+  logic        psum_launch;
   logic        finish;
 
   // Job shape, derived at the start
   logic        job_clk;
   logic        gate_enable;
-  logic [7:0]  job_width;
   logic [4:0]  job_width_last;
   logic [5:0]  job_width_plus_1;
   logic [7:0]  job_width_plus_2;
@@ -101,11 +115,16 @@ module glb_sequencer
   logic [7:0]  job_height_last;
   logic [2:0]  job_groups_last;
   logic [4:0]  job_pass_last;
-  logic [6:0]  job_weight_last;
+  logic [7:0]  job_weight_last;
   logic [7:0]  job_weight_lines;
+  logic [7:0]  job_row_lines;
+  logic [4:0]  job_row_lines_last;
   logic [7:0]  width_plus_2;
   logic [4:0]  groups_times_3;
   logic [6:0]  groups_times_9;
+  logic [7:0]  weight_lines;
+  logic [5:0]  row_lines;
+  logic [5:0]  width_limit;
 
   // Input stream
   logic [1:0]  input_phase;
@@ -117,6 +136,11 @@ module glb_sequencer
   logic [7:0]  input_offset;
   logic [7:0]  input_base_step;
   logic        input_load;
+  logic        input_advance;
+  logic        input_skid_valid;
+  logic [1:0]  input_skid_kind;
+  logic [7:0]  input_skid_amount;
+  logic [2:0]  input_skid_slice;
   logic [1:0]  input_phase_next;
   logic        input_valid_next;
   logic [1:0]  input_kind_next;
@@ -130,29 +154,39 @@ module glb_sequencer
 
   // Weight stream
   logic [1:0]  weight_phase;
-  logic [6:0]  weight_offset;
+  logic [7:0]  weight_offset;
   logic [7:0]  weight_y;
   logic        weight_load;
+  logic        weight_advance;
+  logic        weight_skid_valid;
+  logic [1:0]  weight_skid_kind;
+  logic [7:0]  weight_skid_amount;
+  logic        weight_skid_group;
   logic [1:0]  weight_phase_next;
   logic        weight_valid_next;
   logic [1:0]  weight_kind_next;
   logic [7:0]  weight_amount_next;
-  logic [6:0]  weight_offset_next;
+  logic [7:0]  weight_offset_next;
   logic [7:0]  weight_y_next;
 
   // Partial-sum stream
   logic [2:0]  psum_phase;
-  logic [4:0]  psum_x;
+  logic [4:0]  psum_line;
   logic [4:0]  psum_pass;
   logic [7:0]  psum_y;
   logic        psum_drain;
   logic        psum_pair;
   logic        psum_load;
+  logic        psum_advance;
+  logic        psum_skid_valid;
+  logic [1:0]  psum_skid_kind;
+  logic [7:0]  psum_skid_amount;
+  logic        psum_skid_group;
   logic [2:0]  psum_phase_next;
   logic        psum_valid_next;
   logic [1:0]  psum_kind_next;
   logic [7:0]  psum_amount_next;
-  logic [4:0]  psum_x_next;
+  logic [4:0]  psum_line_next;
   logic [4:0]  psum_pass_next;
   logic [7:0]  psum_y_next;
   logic        psum_drain_next;
@@ -170,11 +204,11 @@ module glb_sequencer
   logic [1:0]  next_input_shrink;
   logic [1:0]  next_weight_shrink;
   logic [3:0]  input_count;
-  logic [3:0]  weight_count;
-  logic [2:0]  staging_count;
   logic [3:0]  input_count_grown;
-  logic [3:0]  weight_count_grown;
-  logic [2:0]  staging_count_grown;
+  logic [3:0]  weight_count [GROUPS];
+  logic [2:0]  staging_count [GROUPS];
+  logic [GROUPS-1:0] weight_ready;
+  logic [GROUPS-1:0] staging_ready;
 
   logic        streams_done;
 
@@ -187,6 +221,9 @@ module glb_sequencer
   assign start = start_request & shape_legal;
 
   // Hold the shape and check it as it is written
+  // A pixel of L lines limits the width to 32/L, so that two rows fit the partial-sum buffet.
+  assign width_limit = 6'(32 / GROUPS);
+
   // The check is registered because the start decision fans out to every counter of the job.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,7 +235,7 @@ module glb_sequencer
       shape_width <= register_wdata[5:0];
       shape_height <= register_wdata[15:8];
       shape_groups <= register_wdata[19:16];
-      shape_legal <= (register_wdata[5:0] != 6'd0) & (register_wdata[5:0] <= 6'd32) & (register_wdata[15:8] != 8'd0)
+      shape_legal <= (register_wdata[5:0] != 6'd0) & (register_wdata[5:0] <= width_limit) & (register_wdata[15:8] != 8'd0)
                    & (register_wdata[19:16] != 4'd0) & (register_wdata[19:16] <= 4'd8);
     end
   end
@@ -238,6 +275,23 @@ module glb_sequencer
     end
   end
 
+  // Launch the streams a cycle after the start
+  // The start decision comes from the crossing's register word, and every loop counter of the job
+  // would hang on it. Each stream has a launch flop of its own to keep the fan-out low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launch <= 1'b0;
+      input_launch <= 1'b0;
+      weight_launch <= 1'b0;
+      psum_launch <= 1'b0;
+    end else begin
+      launch <= start;
+      input_launch <= start;
+      weight_launch <= start;
+      psum_launch <= start;
+    end
+  end
+
   // Read a register
   always_comb begin
     case (register_word)
@@ -264,10 +318,11 @@ module glb_sequencer
   assign width_plus_2 = 8'(shape_width) + 8'd2;
   assign groups_times_3 = 5'(shape_groups) + {shape_groups, 1'b0};
   assign groups_times_9 = 7'(shape_groups) + {shape_groups, 3'd0};
+  assign weight_lines = 8'(groups_times_9) << (GROUPS - 1);
+  assign row_lines = shape_width << (GROUPS - 1);
 
   always_ff @(posedge job_clk) begin
     if (start) begin
-      job_width <= 8'(shape_width);
       job_width_last <= 5'(shape_width - 6'd1);
       job_width_plus_1 <= shape_width + 6'd1;
       job_width_plus_2 <= width_plus_2;
@@ -275,8 +330,10 @@ module glb_sequencer
       job_height_last <= shape_height - 8'd1;
       job_groups_last <= 3'(shape_groups - 4'd1);
       job_pass_last <= groups_times_3 - 5'd1;
-      job_weight_last <= groups_times_9 - 7'd1;
-      job_weight_lines <= 8'(groups_times_9);
+      job_weight_last <= weight_lines - 8'd1;
+      job_weight_lines <= weight_lines;
+      job_row_lines <= 8'(row_lines);
+      job_row_lines_last <= 5'(row_lines - 6'd1);
     end
   end
 
@@ -284,6 +341,8 @@ module glb_sequencer
   // Each pass reads the W+2 pixels of one input row in one channel group. The passes of an output row
   // end in a shrink of the oldest input row.
   // The next command is formed from the loop state alone, and the issue only enables its load.
+  // The loop state moves while the skid register is free, so that it never waits on the issue.
+  assign input_advance = ~input_skid_valid;
   assign input_load = ~input_command_valid | input_command_issue;
   assign input_base_step = input_base + job_width_plus_2;
 
@@ -341,28 +400,22 @@ module glb_sequencer
   always_ff @(posedge job_clk) begin
     if (!rst_n) begin
       input_phase <= INPUT_IDLE;
-      input_command_valid <= 1'b0;
-    end else if (start) begin
+    end else if (input_launch) begin
       input_phase <= INPUT_READ;
-      input_command_valid <= 1'b0;
-    end else if (input_load) begin
+    end else if (input_advance) begin
       input_phase <= input_phase_next;
-      input_command_valid <= input_valid_next;
     end
   end
 
   always_ff @(posedge job_clk) begin
-    if (start) begin
+    if (input_launch) begin
       input_x <= '0;
       input_row <= '0;
       input_group <= '0;
       input_y <= '0;
       input_base <= '0;
       input_offset <= '0;
-    end else if (input_load) begin
-      input_command_kind <= input_kind_next;
-      input_command_amount <= input_amount_next;
-      input_command_slice <= input_group;
+    end else if (input_advance) begin
       input_x <= input_x_next;
       input_row <= input_row_next;
       input_group <= input_group_next;
@@ -372,21 +425,62 @@ module glb_sequencer
     end
   end
 
+  // Hold an offered command that the command register can't take
+  always_ff @(posedge job_clk) begin
+    if (!rst_n || input_launch) begin
+      input_skid_valid <= 1'b0;
+    end else if (input_load) begin
+      input_skid_valid <= 1'b0;
+    end else if (input_advance) begin
+      input_skid_valid <= input_valid_next;
+    end
+  end
+
+  always_ff @(posedge job_clk) begin
+    if (input_advance) begin
+      input_skid_kind <= input_kind_next;
+      input_skid_amount <= input_amount_next;
+      input_skid_slice <= input_group;
+    end
+  end
+
+  // Load the command register from the skid register first
+  always_ff @(posedge job_clk) begin
+    if (!rst_n || input_launch) begin
+      input_command_valid <= 1'b0;
+    end else if (input_load) begin
+      input_command_valid <= input_skid_valid | input_valid_next;
+    end
+  end
+
+  always_ff @(posedge job_clk) begin
+    if (input_load) begin
+      input_command_kind <= input_skid_valid ? input_skid_kind : input_kind_next;
+      input_command_amount <= input_skid_valid ? input_skid_amount : input_amount_next;
+      input_command_slice <= input_skid_valid ? input_skid_slice : input_group;
+    end
+  end
+
+  assign input_command_next_amount = input_skid_valid ? input_skid_amount : input_amount_next;
+
   // Weight stream
-  // The 9G weight lines are read once for every output row and shrunk after the last.
+  // The 9GL weight lines are read once for every output row and shrunk after the last. Line j of
+  // a tap goes to the L0 weight buffets of column group j.
+  // The loop state moves while the skid register is free, so that it never waits on the issue.
+  assign weight_advance = ~weight_skid_valid;
   assign weight_load = ~weight_command_valid | weight_command_issue;
 
   always_comb begin
     weight_phase_next = weight_phase;
     weight_valid_next = 1'b1;
     weight_kind_next = COMMAND_READ;
-    weight_amount_next = 8'(weight_offset);
+    weight_amount_next = weight_offset;
     weight_offset_next = weight_offset;
     weight_y_next = weight_y;
     case (weight_phase)
       WEIGHT_READ: begin
         if (weight_offset != job_weight_last) begin
-          weight_offset_next = weight_offset + 7'd1;
+          weight_offset_next = weight_offset + 8'd1;
         end else begin
           weight_offset_next = '0;
           weight_y_next = weight_y + 8'd1;
@@ -409,31 +503,67 @@ module glb_sequencer
   always_ff @(posedge job_clk) begin
     if (!rst_n) begin
       weight_phase <= WEIGHT_IDLE;
-      weight_command_valid <= 1'b0;
-    end else if (start) begin
+    end else if (weight_launch) begin
       weight_phase <= WEIGHT_READ;
-      weight_command_valid <= 1'b0;
-    end else if (weight_load) begin
+    end else if (weight_advance) begin
       weight_phase <= weight_phase_next;
-      weight_command_valid <= weight_valid_next;
     end
   end
 
   always_ff @(posedge job_clk) begin
-    if (start) begin
+    if (weight_launch) begin
       weight_offset <= '0;
       weight_y <= '0;
-    end else if (weight_load) begin
-      weight_command_kind <= weight_kind_next;
-      weight_command_amount <= weight_amount_next;
+    end else if (weight_advance) begin
       weight_offset <= weight_offset_next;
       weight_y <= weight_y_next;
     end
   end
 
+  // Hold an offered command that the command register can't take
+  always_ff @(posedge job_clk) begin
+    if (!rst_n || weight_launch) begin
+      weight_skid_valid <= 1'b0;
+    end else if (weight_load) begin
+      weight_skid_valid <= 1'b0;
+    end else if (weight_advance) begin
+      weight_skid_valid <= weight_valid_next;
+    end
+  end
+
+  always_ff @(posedge job_clk) begin
+    if (weight_advance) begin
+      weight_skid_kind <= weight_kind_next;
+      weight_skid_amount <= weight_amount_next;
+      weight_skid_group <= GROUPS > 1 && weight_offset[0];
+    end
+  end
+
+  // Load the command register from the skid register first
+  always_ff @(posedge job_clk) begin
+    if (!rst_n || weight_launch) begin
+      weight_command_valid <= 1'b0;
+    end else if (weight_load) begin
+      weight_command_valid <= weight_skid_valid | weight_valid_next;
+    end
+  end
+
+  always_ff @(posedge job_clk) begin
+    if (weight_load) begin
+      weight_command_kind <= weight_skid_valid ? weight_skid_kind : weight_kind_next;
+      weight_command_amount <= weight_skid_valid ? weight_skid_amount : weight_amount_next;
+      weight_command_group <= weight_skid_valid ? weight_skid_group : GROUPS > 1 && weight_offset[0];
+    end
+  end
+
+  assign weight_command_next_amount = weight_skid_valid ? weight_skid_amount : weight_amount_next;
+
   // Partial-sum stream
-  // In pass 0 of a row after the first, the new row sits W lines behind the old one, and each
-  // read+update is followed by the drain read of the same pixel of the old row.
+  // The stream counts the WL lines of an output row, line j of each pixel serving column group j.
+  // In pass 0 of a row after the first, the new row sits WL lines behind the old one, and each
+  // read+update is followed by the drain read of the same line of the old row.
+  // The loop state moves while the skid register is free, so that it never waits on the issue.
+  assign psum_advance = ~psum_skid_valid;
   assign psum_load = ~psum_command_valid | psum_command_issue;
   assign psum_pair = (psum_pass == 5'd0) & (psum_y != 8'd0);
 
@@ -441,24 +571,24 @@ module glb_sequencer
     psum_phase_next = psum_phase;
     psum_valid_next = 1'b1;
     psum_kind_next = COMMAND_UPDATE;
-    psum_amount_next = 8'(psum_x);
-    psum_x_next = psum_x;
+    psum_amount_next = 8'(psum_line);
+    psum_line_next = psum_line;
     psum_pass_next = psum_pass;
     psum_y_next = psum_y;
     psum_drain_next = 1'b0;
     case (psum_phase)
       PSUM_PASS: begin
         if (psum_pair && !psum_drain) begin
-          psum_amount_next = job_width + 8'(psum_x);
+          psum_amount_next = job_row_lines + 8'(psum_line);
           psum_drain_next = 1'b1;
         end else begin
           if (psum_drain) begin
             psum_kind_next = COMMAND_READ;
           end
-          if (psum_x != job_width_last) begin
-            psum_x_next = psum_x + 5'd1;
+          if (psum_line != job_row_lines_last) begin
+            psum_line_next = psum_line + 5'd1;
           end else begin
-            psum_x_next = '0;
+            psum_line_next = '0;
             if (psum_pair) begin
               psum_pass_next = 5'd1;
               psum_phase_next = PSUM_SHRINK;
@@ -477,21 +607,21 @@ module glb_sequencer
       end
       PSUM_SHRINK: begin
         psum_kind_next = COMMAND_SHRINK;
-        psum_amount_next = job_width;
+        psum_amount_next = job_row_lines;
         psum_phase_next = PSUM_PASS;
       end
       PSUM_LAST_DRAIN: begin
         psum_kind_next = COMMAND_READ;
-        if (psum_x != job_width_last) begin
-          psum_x_next = psum_x + 5'd1;
+        if (psum_line != job_row_lines_last) begin
+          psum_line_next = psum_line + 5'd1;
         end else begin
-          psum_x_next = '0;
+          psum_line_next = '0;
           psum_phase_next = PSUM_LAST_SHRINK;
         end
       end
       PSUM_LAST_SHRINK: begin
         psum_kind_next = COMMAND_SHRINK;
-        psum_amount_next = job_width;
+        psum_amount_next = job_row_lines;
         psum_phase_next = PSUM_IDLE;
       end
       default: begin
@@ -503,48 +633,88 @@ module glb_sequencer
   always_ff @(posedge job_clk) begin
     if (!rst_n) begin
       psum_phase <= PSUM_IDLE;
-      psum_command_valid <= 1'b0;
-    end else if (start) begin
+    end else if (psum_launch) begin
       psum_phase <= PSUM_PASS;
-      psum_command_valid <= 1'b0;
-    end else if (psum_load) begin
+    end else if (psum_advance) begin
       psum_phase <= psum_phase_next;
-      psum_command_valid <= psum_valid_next;
     end
   end
 
   always_ff @(posedge job_clk) begin
-    if (start) begin
-      psum_x <= '0;
+    if (psum_launch) begin
+      psum_line <= '0;
       psum_pass <= '0;
       psum_y <= '0;
       psum_drain <= 1'b0;
-    end else if (psum_load) begin
-      psum_command_kind <= psum_kind_next;
-      psum_command_amount <= psum_amount_next;
-      psum_x <= psum_x_next;
+    end else if (psum_advance) begin
+      psum_line <= psum_line_next;
       psum_pass <= psum_pass_next;
       psum_y <= psum_y_next;
       psum_drain <= psum_drain_next;
     end
   end
 
+  // Hold an offered command that the command register can't take
+  always_ff @(posedge job_clk) begin
+    if (!rst_n || psum_launch) begin
+      psum_skid_valid <= 1'b0;
+    end else if (psum_load) begin
+      psum_skid_valid <= 1'b0;
+    end else if (psum_advance) begin
+      psum_skid_valid <= psum_valid_next;
+    end
+  end
+
+  always_ff @(posedge job_clk) begin
+    if (psum_advance) begin
+      psum_skid_kind <= psum_kind_next;
+      psum_skid_amount <= psum_amount_next;
+      psum_skid_group <= GROUPS > 1 && psum_line[0];
+    end
+  end
+
+  // Load the command register from the skid register first
+  always_ff @(posedge job_clk) begin
+    if (!rst_n || psum_launch) begin
+      psum_command_valid <= 1'b0;
+    end else if (psum_load) begin
+      psum_command_valid <= psum_skid_valid | psum_valid_next;
+    end
+  end
+
+  always_ff @(posedge job_clk) begin
+    if (psum_load) begin
+      psum_command_kind <= psum_skid_valid ? psum_skid_kind : psum_kind_next;
+      psum_command_amount <= psum_skid_valid ? psum_skid_amount : psum_amount_next;
+      psum_command_group <= psum_skid_valid ? psum_skid_group : GROUPS > 1 && psum_line[0];
+    end
+  end
+
+  assign psum_command_next_amount = psum_skid_valid ? psum_skid_amount : psum_amount_next;
+
   // Column stream
-  // A command issues when its taps are in the L0 buffets and, on the last tap, when a partial-sum
-  // line has been read for it. The line counts from its read+update on, because the columns take it
-  // from the staging four cycles after the command and the read has delivered it by then.
+  // A command issues when its taps are in the L0 buffets of every column group and, on the last
+  // tap, when every group has a partial-sum line read for it. A line counts from its read+update on,
+  // because the columns take it from the staging four cycles after the command and the read has
+  // delivered it by then, in either group.
   assign next_first = column_tap == 2'd0;
   assign next_last = column_tap == 2'd2;
   assign next_pixel_last = column_x == job_width_last;
   assign next_input_shrink = next_last ? (next_pixel_last ? 2'd3 : 2'd1) : 2'd0;
   assign next_weight_shrink = (next_last & next_pixel_last) ? 2'd3 : 2'd0;
-  assign column_go = column_active & (4'(column_tap) < input_count) & (4'(column_tap) < weight_count) & (~next_last | (staging_count != 3'd0));
+
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_group_ready
+    assign weight_ready[group] = 4'(column_tap) < weight_count[group];
+    assign staging_ready[group] = staging_count[group] != 3'd0;
+  end
+
+  assign column_go = column_active & (4'(column_tap) < input_count) & (&weight_ready) & (~next_last | (&staging_ready));
 
   always_ff @(posedge job_clk) begin
     if (!rst_n) begin
       column_active <= 1'b0;
       column_valid <= 1'b0;
-    end else if (start) begin
+    end else if (launch) begin
       column_active <= 1'b1;
       column_valid <= 1'b0;
     end else begin
@@ -556,7 +726,7 @@ module glb_sequencer
   end
 
   always_ff @(posedge job_clk) begin
-    if (start) begin
+    if (launch) begin
       column_tap <= '0;
       column_x <= '0;
       column_pass <= '0;
@@ -593,63 +763,92 @@ module glb_sequencer
 
   // Count the entries on their way into the L0 buffets and the staging
   assign input_count_grown = input_count + 4'(input_arrival);
-  assign weight_count_grown = weight_count + 4'(weight_arrival);
-  assign staging_count_grown = staging_count + 3'(psum_arrival);
 
   always_ff @(posedge job_clk) begin
     if (!rst_n) begin
       input_count <= '0;
-      weight_count <= '0;
-      staging_count <= '0;
     end else if (column_go) begin
       input_count <= input_count_grown - 4'(next_input_shrink);
-      weight_count <= weight_count_grown - 4'(next_weight_shrink);
-      staging_count <= staging_count_grown - 3'(next_last);
     end else begin
       input_count <= input_count_grown;
-      weight_count <= weight_count_grown;
-      staging_count <= staging_count_grown;
     end
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_group_count
+    logic [3:0] weight_grown;
+    logic [2:0] staging_grown;
+
+    assign weight_grown = weight_count[group] + 4'(weight_arrival[group]);
+    assign staging_grown = staging_count[group] + 3'(psum_arrival[group]);
+
+    always_ff @(posedge job_clk) begin
+      if (!rst_n) begin
+        weight_count[group] <= '0;
+        staging_count[group] <= '0;
+      end else if (column_go) begin
+        weight_count[group] <= weight_grown - 4'(next_weight_shrink);
+        staging_count[group] <= staging_grown - 3'(next_last);
+      end else begin
+        weight_count[group] <= weight_grown;
+        staging_count[group] <= staging_grown;
+      end
+    end
+
+    l0_weight_never_overfilled: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      weight_count[group] <= 4'(L0_CREDITS)
+    );
+
+    staging_never_overfilled: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      staging_count[group] <= 3'(STAGING_CREDITS)
+    );
   end
 
   // End the job after its last drain beat
-  assign streams_done = (input_phase == INPUT_IDLE) & ~input_command_valid
-                      & (weight_phase == WEIGHT_IDLE) & ~weight_command_valid
-                      & (psum_phase == PSUM_IDLE) & ~psum_command_valid
-                      & ~column_active;
+  assign streams_done = (input_phase == INPUT_IDLE) & ~input_skid_valid & ~input_command_valid
+                      & (weight_phase == WEIGHT_IDLE) & ~weight_skid_valid & ~weight_command_valid
+                      & (psum_phase == PSUM_IDLE) & ~psum_skid_valid & ~psum_command_valid
+                      & ~column_active & ~launch;
   assign finish = busy & streams_done & buffets_idle & line_sent;
 
   // Count the cycles of the job
-  always_ff @(posedge job_clk) begin
-    if (!rst_n) begin
-      cycles <= '0;
-      mac_cycles <= '0;
-    end else if (start) begin
-      cycles <= '0;
-      mac_cycles <= '0;
-    end else begin
-      if (busy) begin
-        cycles <= cycles + 32'd1;
-      end
-      if (column_valid) begin
-        mac_cycles <= mac_cycles + 32'd1;
+  // Each count is kept in two 16-bit halves. The high half steps in the same cycle as the low half
+  // wraps, on a flag registered a cycle ahead, so that no carry ripples through all 32 bits.
+  assign count_step = {column_valid, busy};
+
+  // Step a half with a carry into each bit from an AND of the bits below it
+  // An adder operator was built as a ripple chain that missed the clock even at 16 bits.
+  function automatic logic [15:0] increment(input logic [15:0] value);
+    logic [15:0] result;
+    for (int index = 0; index < 16; index++) begin
+      result[index] = value[index] ^ (&(value | ~16'((17'd1 << index) - 17'd1)));
+    end
+    return result;
+  endfunction
+
+  for (genvar counter = 0; counter < 2; counter++) begin : gen_counter
+    always_ff @(posedge job_clk) begin
+      if (!rst_n || start) begin
+        count_low[counter] <= '0;
+        count_high[counter] <= '0;
+        count_wrap[counter] <= 1'b0;
+      end else if (count_step[counter]) begin
+        count_low[counter] <= increment(count_low[counter]);
+        count_wrap[counter] <= count_low[counter] == 16'hfffe;
+        if (count_wrap[counter]) begin
+          count_high[counter] <= increment(count_high[counter]);
+        end
       end
     end
   end
+
+  assign cycles = {count_high[0], count_low[0]};
+  assign mac_cycles = {count_high[1], count_low[1]};
 
   l0_input_never_overfilled: assert property (
     @(posedge clk) disable iff (!rst_n)
     input_count <= 4'(L0_CREDITS)
-  );
-
-  l0_weight_never_overfilled: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    weight_count <= 4'(L0_CREDITS)
-  );
-
-  staging_never_overfilled: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    staging_count <= 3'(STAGING_CREDITS)
   );
 
 endmodule

@@ -3,7 +3,7 @@
 module glb_tile
   import glb_pkg::*;
 #(
-  parameter int N_COL = 8
+  parameter int N_COL = 10
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
@@ -36,6 +36,12 @@ module glb_tile
 );
 
   localparam int COLUMN_BITS = N_COL * SLICE_BITS;
+  localparam int GROUPS = (N_COL + GROUP_COLUMNS - 1) / GROUP_COLUMNS;
+
+  // Check the size
+  if (N_COL < 6 || N_COL > 10) begin : gen_size_error
+    $error("glb_tile: N_COL must be 6 to 10");
+  end
 
   // Resets
   logic core_reset_n;
@@ -74,20 +80,29 @@ module glb_tile
   logic [1:0] input_command_kind;
   logic [7:0] input_command_amount;
   logic [2:0] input_command_slice;
+  logic [7:0] input_command_next_amount;
   logic       input_command_issue;
-  logic       input_arrival;
+  // The input buffet serves every column at once, so only its first group flags are read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [GROUPS-1:0] input_arrival;
+  logic [GROUPS-1:0] input_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] input_credit_return;
   logic       weight_command_valid;
   logic [1:0] weight_command_kind;
   logic [7:0] weight_command_amount;
+  logic       weight_command_group;
+  logic [7:0] weight_command_next_amount;
   logic       weight_command_issue;
-  logic       weight_arrival;
+  logic [GROUPS-1:0] weight_arrival;
   logic [1:0] weight_credit_return;
   logic       psum_command_valid;
   logic [1:0] psum_command_kind;
   logic [7:0] psum_command_amount;
+  logic       psum_command_group;
+  logic [7:0] psum_command_next_amount;
   logic       psum_command_issue;
-  logic       psum_arrival;
+  logic [GROUPS-1:0] psum_arrival;
 
   logic       column_valid;
   logic [2:0] column_input_offset;
@@ -98,11 +113,10 @@ module glb_tile
   logic       column_last;
 
   // Buffet outputs
-  logic                   input_valid;
   logic [COLUMN_BITS-1:0] input_data;
-  logic                   weight_valid;
+  logic [GROUPS-1:0]      weight_valid;
   logic [COLUMN_BITS-1:0] weight_data;
-  logic                   staging_valid;
+  logic [GROUPS-1:0]      staging_valid;
   logic [COLUMN_BITS-1:0] staging_data;
   logic                   line_valid;
   logic [LINE_BITS-1:0]   line_data;
@@ -117,6 +131,10 @@ module glb_tile
   // Updates and drain
   logic [N_COL-1:0]       update_valid;
   logic [COLUMN_BITS-1:0] update_data;
+  logic                   line_update_valid;
+  logic                   line_update_write;
+  logic                   line_update_group;
+  logic [LINE_BITS-1:0]   line_update_data;
   logic                   line_freed;
   logic                   line_sent;
 
@@ -198,7 +216,9 @@ module glb_tile
   );
 
   // Sequencer
-  glb_sequencer u_seq (
+  glb_sequencer #(
+    .GROUPS (GROUPS)
+  ) u_seq (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
     .scan_en               (scan_en),
@@ -212,18 +232,23 @@ module glb_tile
     .input_command_kind    (input_command_kind),
     .input_command_amount  (input_command_amount),
     .input_command_slice   (input_command_slice),
+    .input_command_next_amount (input_command_next_amount),
     .input_command_issue   (input_command_issue),
-    .input_arrival         (input_arrival),
+    .input_arrival         (input_arrival[0]),
     .input_credit_return   (input_credit_return),
     .weight_command_valid  (weight_command_valid),
     .weight_command_kind   (weight_command_kind),
     .weight_command_amount (weight_command_amount),
+    .weight_command_group  (weight_command_group),
+    .weight_command_next_amount (weight_command_next_amount),
     .weight_command_issue  (weight_command_issue),
     .weight_arrival        (weight_arrival),
     .weight_credit_return  (weight_credit_return),
     .psum_command_valid    (psum_command_valid),
     .psum_command_kind     (psum_command_kind),
     .psum_command_amount   (psum_command_amount),
+    .psum_command_group    (psum_command_group),
+    .psum_command_next_amount (psum_command_next_amount),
     .psum_command_issue    (psum_command_issue),
     .psum_arrival          (psum_arrival),
     .column_valid          (column_valid),
@@ -266,7 +291,9 @@ module glb_tile
     .command_valid  (input_command_valid),
     .command_kind   (input_command_kind),
     .command_amount (input_command_amount),
+    .command_next_amount (input_command_next_amount),
     .command_slice  (input_command_slice),
+    .command_group  (1'b0),
     .command_issue  (input_command_issue),
     .fill_valid     (fill_input_valid),
     .fill_high      (beat_high),
@@ -274,6 +301,8 @@ module glb_tile
     .fill_take      (input_take),
     .credit_return  (input_credit_return),
     .update_valid   (1'b0),
+    .update_write   (1'b0),
+    .update_group   (1'b0),
     .update_data    ('0),
     .arrival        (input_arrival),
     .column_valid   (input_valid),
@@ -292,7 +321,9 @@ module glb_tile
     .command_valid  (weight_command_valid),
     .command_kind   (weight_command_kind),
     .command_amount (weight_command_amount),
+    .command_next_amount (weight_command_next_amount),
     .command_slice  (3'd0),
+    .command_group  (weight_command_group),
     .command_issue  (weight_command_issue),
     .fill_valid     (fill_weight_valid),
     .fill_high      (beat_high),
@@ -300,6 +331,8 @@ module glb_tile
     .fill_take      (weight_take),
     .credit_return  (weight_credit_return),
     .update_valid   (1'b0),
+    .update_write   (1'b0),
+    .update_group   (1'b0),
     .update_data    ('0),
     .arrival        (weight_arrival),
     .column_valid   (weight_valid),
@@ -318,15 +351,19 @@ module glb_tile
     .command_valid  (psum_command_valid),
     .command_kind   (psum_command_kind),
     .command_amount (psum_command_amount),
+    .command_next_amount (psum_command_next_amount),
     .command_slice  (3'd0),
+    .command_group  (psum_command_group),
     .command_issue  (psum_command_issue),
     .fill_valid     (fill_psum_valid),
     .fill_high      (beat_high),
     .fill_data      (beat_data),
     .fill_take      (psum_take),
     .credit_return  ({1'b0, line_freed}),
-    .update_valid   (update_valid[0]),
-    .update_data    (update_data),
+    .update_valid   (line_update_valid),
+    .update_write   (line_update_write),
+    .update_group   (line_update_group),
+    .update_data    (line_update_data),
     .arrival        (psum_arrival),
     .column_valid   (staging_valid),
     .column_data    (staging_data),
@@ -337,13 +374,15 @@ module glb_tile
 
   // MAC columns
   for (genvar column = 0; column < N_COL; column++) begin : gen_col
+    localparam int GROUP = column / GROUP_COLUMNS;
+
     pe_column u_col (
       .clk                   (core_clk),
       .rst_n                 (core_reset_n),
       .scan_en               (scan_en),
-      .input_fill_valid      (input_valid),
+      .input_fill_valid      (input_valid[0]),
       .input_fill_data       (input_data[SLICE_BITS*column +: SLICE_BITS]),
-      .weight_fill_valid     (weight_valid),
+      .weight_fill_valid     (weight_valid[GROUP]),
       .weight_fill_data      (weight_data[SLICE_BITS*column +: SLICE_BITS]),
       .command_valid         (column_valid),
       .command_input_offset  (column_input_offset),
@@ -352,11 +391,65 @@ module glb_tile
       .command_weight_shrink (column_weight_shrink),
       .command_first         (column_first),
       .command_last          (column_last),
-      .psum_fill_valid       (staging_valid),
+      .psum_fill_valid       (staging_valid[GROUP]),
       .psum_fill_data        (staging_data[SLICE_BITS*column +: SLICE_BITS]),
       .update_valid          (update_valid[column]),
       .update_data           (update_data[SLICE_BITS*column +: SLICE_BITS])
     );
+  end
+
+  // Send the updates to the partial-sum buffet
+  // Every column finishes a pixel in the same cycle, but the buffet writes one line a cycle. The
+  // second group's update waits a cycle in a register of its own, which also carries it from the
+  // east end of the array to bank 0, and so reaches the buffet after the first group's as the
+  // update table expects.
+  // The scoreboard and the fill take their flag from column 1 and from a copy of the second
+  // group's flag, so that the flags that select the write data don't also drive the decisions.
+  // The columns run in lockstep, so the flags are equal.
+  if (GROUPS > 1) begin : gen_second_update
+    localparam int SECOND_BITS = (N_COL - GROUP_COLUMNS) * SLICE_BITS;
+
+    logic                   second_valid;
+    logic                   second_write;
+    logic [SECOND_BITS-1:0] second_data;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        second_valid <= 1'b0;
+        second_write <= 1'b0;
+      end else begin
+        second_valid <= update_valid[GROUP_COLUMNS];
+        second_write <= update_valid[GROUP_COLUMNS + 1 < N_COL ? GROUP_COLUMNS + 1 : GROUP_COLUMNS];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (update_valid[GROUP_COLUMNS]) begin
+        second_data <= update_data[COLUMN_BITS-1:GROUP_COLUMNS*SLICE_BITS];
+      end
+    end
+
+    // Select only the slices that the second group writes
+    assign line_update_valid = update_valid[0] | second_valid;
+    assign line_update_write = update_valid[1] | second_write;
+    assign line_update_group = second_valid;
+    assign line_update_data[SECOND_BITS-1:0] = second_valid ? second_data : update_data[SECOND_BITS-1:0];
+    assign line_update_data[LINE_BITS-1:SECOND_BITS] = update_data[GROUP_COLUMNS*SLICE_BITS-1:SECOND_BITS];
+
+    one_update_a_cycle: assert property (
+      @(posedge core_clk) disable iff (!core_reset_n)
+      !(update_valid[0] && second_valid)
+    );
+
+    second_flags_equal: assert property (
+      @(posedge core_clk) disable iff (!core_reset_n)
+      second_valid == second_write
+    );
+  end else begin : gen_one_update
+    assign line_update_valid = update_valid[0];
+    assign line_update_write = update_valid[1];
+    assign line_update_group = 1'b0;
+    assign line_update_data = LINE_BITS'(update_data);
   end
 
   // Drain link
