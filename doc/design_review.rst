@@ -23,7 +23,7 @@ testbench's ``+test=`` runs (:doc:`verification`).
      - serious
      - An L0 command is a read with a shrink count applied after the read,
        and an L0 buffet takes one command and one fill in the same cycle.
-     - ``workload`` (``mac_util_pct``), ``buffet_limits``
+     - ``workload`` (``mac_util_pct``), ``limits``
    * - O2
      - After 16 shrinks of 1 in a pass of 18 entries, 2 stale entries remain
        and every sum of the next pass is wrong. The weight L0 was never
@@ -31,7 +31,7 @@ testbench's ``+test=`` runs (:doc:`verification`).
      - moderate
      - The last pixel's third read shrinks 3, and the weight L0 shrinks 3 on
        the last read of a pass.
-     - ``workload`` drain comparison, ``buffet_limits`` (W = 1 and 2)
+     - ``workload`` drain comparison, ``limits`` (W = 1 and 2)
    * - O3
      - L0 depths sized for a 5-cycle loop make each pass switch cost about 4
        cycles once a second distribution stage is added (96 cycles a row).

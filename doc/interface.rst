@@ -105,7 +105,10 @@ does not change the pairing of the other tags.
 
 The three buffets hold 256 input lines, 256 weight lines and 128 partial-sum
 lines. A beat whose buffet has no free line is not accepted, and holds every
-beat behind it, because the link is one ordered stream. To avoid a deadlock
+beat behind it, because the link is one ordered stream. ``fill_ready`` can
+also be low for a few cycles while a buffet's banks are busy with reads, so
+the link may hold before the buffet is full, but every line that fits is
+taken in the end. To avoid a deadlock
 the router must send the lines of a job in this order:
 
 #. the ``9GL`` weight lines,
@@ -141,7 +144,7 @@ it are ignored.
 ======= ============ ====== ==================================================
 Offset  Name         Access Content
 ======= ============ ====== ==================================================
-0x000   ID           RO     ``0x474C01nn``, where ``nn`` is ``N_COL``
+0x000   ID           RO     ``0x474C01nn``, where ``nn`` is ``N_COL`` in binary
 0x004   CTRL         WO     bit 0 START. Reads return 0.
 0x008   STATUS       RO/W1C bit 0 BUSY (RO), bit 1 DONE, bit 2 TAG_ERROR,
                             bit 3 SHAPE_ERROR
@@ -156,7 +159,9 @@ Writing 1 to ``CTRL.START`` while BUSY is clear and SHAPE is legal starts a
 job: BUSY is set, DONE is cleared, CYCLES and MAC_CYCLES restart from 0, and
 the job takes its shape from SHAPE at that moment. With an illegal SHAPE (any
 field out of its range) the write sets SHAPE_ERROR and starts nothing. While
-BUSY is set, START is ignored. BUSY clears and DONE is set in the cycle after
+BUSY is set, START is ignored and SHAPE is not checked. CYCLES and MAC_CYCLES
+count while the job runs and can be read at any time. TAG_ERROR is set within
+12 ``core_clk`` cycles of the tag-3 beat's acceptance. BUSY clears and DONE is set in the cycle after
 the last drain beat of the job has been transferred. At that point the job has
 freed every line it used in the three buffets.
 
@@ -183,6 +188,8 @@ zero-wait OKAY and have no effect. The response is one of these:
   ``CTRL``.
 
 ``ahb_hrdata`` is valid in the last cycle of an OKAY read and is 0 otherwise.
+When no transfer is in its data phase (``ahb_hsel`` low or an IDLE or BUSY
+transfer before it), ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
 The slave does not distinguish SEQ from NONSEQ, so ``ahb_htrans[0]`` is not
 read.
 
@@ -218,7 +225,11 @@ AHB port         ERROR for core registers until the       ``ahb_hreadyout`` high
 ================ ======================================== ========================================
 
 A beat offered at the edge where ``core_rst_n`` falls is not accepted, and no
-drain beat is transferred at that edge. After a core reset the router must
+drain beat is transferred at that edge. The AHB outputs take their reset values
+at the first ``fab_clk`` edge after ``fab_rst_n`` falls. A transfer whose
+address phase falls in the 2 to 3 ``fab_clk`` cycles after the fabric release
+gets a zero-wait OKAY with ``ahb_hrdata`` 0 and has no effect. ``scan_out``
+carries no function outside scan shift. After a core reset the router must
 start again with the first beat of a line for every tag.
 
 Where requests meet

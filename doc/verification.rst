@@ -1,0 +1,263 @@
+Verification
+============
+
+The testbench ``glb_tile_tb`` checks ``glb_tile`` at its ports only, against
+:doc:`interface`. It drives the fill link, the drain link and the AHB-Lite port
+with the two clocks at their stated periods (``core_clk`` 943 ps, ``fab_clk``
+2.5 ns), and it compares every drain beat and every register read with a
+reference model. The model and the bench were written from the specification,
+not from the RTL.
+
+Files
+-----
+
+====================== ==========================================================
+File                   Content
+====================== ==========================================================
+tb/glb_ref_pkg.sv      reference model: job data, fill order, expected drain lines,
+                       register fields and legal shapes, and a seeded generator
+tb/glb_scenario_pkg.sv port-level scenarios of the ``scoreboard`` run
+tb/glb_tile_tb.sv      the bench top: clocks, resets, link drivers, AHB master,
+                       checkers and the runs
+tools/sim.mk           simulator command lines (``make sim``)
+====================== ==========================================================
+
+The memory and clock-gate models in ``tb/macros/`` and ``tb/cells/`` are
+compiled with the RTL. The bench reads ``N_COL`` from the ``ID`` register and
+sets ``L`` (lines a pixel) and the widest legal ``W`` from it, so it runs
+unchanged for any ``N_COL`` from 6 to 10.
+
+Running the bench
+-----------------
+
+Each run is selected with ``+test=NAME`` and ``+seed=N``, and takes the core
+clock period from ``+period_ns`` (0.943 by default). Every run starts with both
+resets asserted before the first clock edge and reads ``ID`` and the reset
+value of every register. It prints a line as each job or step starts and ends,
+and its last line is ``BENCH PASS`` or ``BENCH FAIL``. Each error is printed as
+``BENCH ERROR`` with the time, and a run stops after 20 errors or at its
+watchdog.
+
+From the project root:
+
+* ``make -f tools/sim.mk sim-two-state`` builds the bench in the two-state
+  simulator, with the RTL's assertions enabled, and runs every entry of
+  ``SIM_RUNS``.
+* ``make -f tools/sim.mk sim-four-state`` runs the same entries in the
+  four-state simulator.
+* ``make -f tools/sim.mk sim`` does both.
+
+The simulators and their command lines are in ``tools/``.
+
+A run passes when the simulator exits 0, reports no failed assertion, and
+ends with ``BENCH PASS``. Logs are in ``build/tb/logs/``. To repeat one run,
+call the built binary with its plusargs, for example
+``build/tb/verilator/Vglb_tile_tb +test=random +seed=4 +period_ns=0.943``.
+
+The plusargs entries for sign-off are::
+
+    +test=workload +seed=1
+    +test=limits +seed=2
+    +test=random +seed=3
+    +test=random +seed=4
+    +test=ahb +seed=5
+    +test=core_reset +seed=6
+    +test=fab_reset +seed=7
+    +test=idle_reset +seed=8
+    +test=scoreboard +seed=9
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Check
+     - Rule in :doc:`interface`
+   * - Every drain beat equals the reference, in order, and no beat arrives
+       that is not expected.
+     - Lines and beats, Drain link
+   * - A drain beat is held unchanged while ``drain_valid`` is high and
+       ``drain_ready`` low.
+     - Drain link
+   * - A fill beat is taken only when it is offered with ``fill_ready`` high.
+       The bench offers junk (any tag, also 3) while ``fill_valid`` is low or
+       ``fill_ready`` is low, and withdraws beats while ``fill_ready`` is
+       low.
+     - Fill link
+   * - ``fill_ready`` and ``drain_valid`` are low at every edge in core
+       reset, including the edge at which it asserts, and 1 ps after
+       ``core_rst_n`` falls.
+     - Resets
+   * - Link outputs change only at a ``core_clk`` edge, and AHB outputs only
+       at a ``fab_clk`` edge, or where a reset asserts.
+     - Ports (a signal changes only after a rising edge of its clock)
+   * - No output is unknown once its reset has acted.
+     - Ports
+   * - ``ahb_hrdata`` is 0 in every cycle but the last cycle of an OKAY read.
+     - AHB-Lite port
+   * - ERROR takes two cycles (``ahb_hreadyout`` low then high, ``ahb_hresp``
+       high in both). An IDLE or BUSY transfer gets a zero-wait OKAY.
+     - AHB-Lite port
+   * - A write with an idle crossing, the first four writes of a burst and
+       every ``ID`` read take no wait state. A read with an idle crossing
+       takes at most 8. No access waits more than 64 cycles.
+     - AHB-Lite port
+   * - ``STATUS`` has the expected bits wherever they are decided at the
+       read: BUSY from the START write to the last drain beat, DONE after it,
+       TAG_ERROR from 12 cycles after a tag 3 beat.
+     - Registers
+   * - ``MAC_CYCLES`` equals ``3G x 3W x H`` after a job. ``CYCLES`` lies
+       between the bench's own count from START to the last drain beat and
+       that count plus the START write's crossing, and is at least
+       ``MAC_CYCLES``.
+     - Registers
+   * - ``SHAPE`` reads back bits 19:16, 15:8 and 5:0 only, and ``CTRL`` reads
+       0.
+     - Registers
+   * - Every job ends, with no 6,000 cycles without a transfer while the
+       router is ready.
+     - Fill link, Drain link
+
+A check of ``STATUS`` skips a bit only while the read could have been executed
+before or after the event that changes it. A ``CYCLES`` read during a job is
+not checked.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - What it drives
+     - What it shows
+   * - ``workload``
+     - ``G`` = 8, ``H`` = ``W`` = 16 (an 18 x 18 input, 324 lines against the
+       256-line input buffet), START first, then every beat in the fill order
+       with ``fill_valid`` always high and ``drain_ready`` always high.
+     - Every drain beat, and the throughput: ``FIGURE mac_util_pct`` is the
+       useful multiply-accumulates (``H W N_COL 4G 9``) over
+       ``4 N_COL`` times the cycles from the first fill beat to the last drain
+       beat, and ``FIGURE cycles`` is that count. The run fails below 87.5%.
+       It also gives the activity for power. Covers O1, O2, O3.
+   * - ``limits``
+     - START before any fill with one beat every 8 to 24 cycles and three tag 3
+       beats (one may fall between two halves of a line). Illegal shapes
+       (``W`` = 0, ``32/L + 1``, 33, 63, ``H`` = 0, ``G`` = 0, 9, 15) with
+       START. A CTRL write without bit 0. The smallest job with every unused
+       ``SHAPE`` bit set. The partial-sum buffet filled before START
+       (``W = 32/L``, 5 rows, so the sums wrap), then SHAPE and START written
+       while BUSY. Thirteen queued jobs of ``W`` = 1 that fill the input buffet
+       (the inputs wrap). ``W`` = 2 with drain stalls. Jobs of ``G`` = 8 queued
+       until the weight buffet is full (the weights wrap).
+     - Empty and full buffets: the link holds once a buffet is full (no beat
+       taken for 300 cycles) and not before every line that fits, and the job
+       completes. TAG_ERROR without any effect on the data or on the pairing
+       of other tags, SHAPE_ERROR with nothing started, W1C of each bit, and
+       START ignored while BUSY (the job keeps its shape). ``W`` = 1 and 2 make
+       updates and shrinks of the same lines follow each other closely.
+   * - ``random`` (seeds 3 and 4)
+     - Six jobs of random legal shape (up to about 2,600 column cycles), random
+       or extreme data (-128, 127 and sums near the INT32 limits), random gaps
+       and pauses of 20 to 300 cycles on ``fill_valid``, delays before the
+       lines of one tag, junk and withdrawn beats, high halves sent after the
+       next line of the other tag, tag 3 beats, ``drain_ready`` low at random
+       and for 100 to 600 cycles at a time, the next job's lines sent before
+       the current job ends, random register reads during jobs, scan inputs
+       toggling, and the fabric clock stopped for 700 core cycles.
+     - No line lost, repeated or shifted when the columns stall behind either
+       link. Covers L1.
+   * - ``ahb``
+     - Every register, the ``SHAPE`` fields with all ones and random words,
+       each ERROR kind (sizes 0, 1, 3 to 7, unaligned and unmapped addresses,
+       writes to ``ID``, ``CYCLES`` and ``MAC_CYCLES``), each W1C bit alone, 48
+       write-then-read pairs issued back to back (SHAPE, START then STATUS,
+       clear then STATUS) at random phases of ``fab_clk`` against
+       ``core_clk``, bursts of 8 and 12 writes and mixed bursts, IDLE, BUSY and
+       SEQ transfers, a write with ``ahb_hsel`` low, a transfer held by another
+       slave's wait states, ``ahb_hsel`` low between transfers, and the fabric
+       clock stopped.
+     - Register map, reset values, the two-cycle ERROR with no effect, and
+       that a read after a write returns the written value at every phase
+       offset (the run prints how the write edges fall in eighths of the core
+       period). Covers L3.
+   * - ``core_reset``
+     - Four core resets in mid-job with ``fill_valid`` and ``drain_ready``
+       high, asserted at 0.08, 0.33, 0.58 and 0.83 of the core period. The
+       second one lands while a ``STATUS`` read is in progress, the fourth
+       during a job of the largest legal shape (``H`` = 255). In reset,
+       ``STATUS`` and ``SHAPE`` accesses and an ``ID`` read. The release falls
+       at a random point of the fabric cycle, with an AHB access (STATUS or
+       SHAPE read, SHAPE write, START) at the first fabric edge after it and
+       the next job's first beat offered at the first core edge.
+     - No beat taken or offered at the edge where reset asserts, ERROR for
+       core registers in reset and for a read in progress, ``ID`` still read,
+       ``fill_ready`` high within 4 cycles of the release, the first access
+       either ERROR or OKAY with correct data or effect, every register 0
+       after the reset, then a full job with correct data. Covers L4.
+   * - ``fab_reset``
+     - A fabric reset in mid-job just after a posted ``SHAPE`` write, with
+       transfers during the reset and a write at the first fabric edge after
+       the release. A second one while a read is in progress, followed by the
+       fabric clock stopped for 600 core cycles. A third while idle.
+     - The AHB port is idle (``ahb_hreadyout`` high, OKAY, ``ahb_hrdata`` 0)
+       in reset, transfers in reset and in the first cycle after it have no
+       effect, the posted write is either executed or lost, the jobs complete
+       with correct data and the core registers keep their values.
+   * - ``idle_reset``
+     - A job finishes and DONE stays set (the second time also TAG_ERROR and
+       SHAPE_ERROR), the core idles for 60 cycles, the core reset is held for
+       20 cycles, and ``STATUS`` is read from the first fabric edge after the
+       release onward.
+     - No read after the release shows DONE, BUSY or any other bit, and every
+       register is 0. Covers L2.
+   * - ``scoreboard``
+     - The port-level tests of :doc:`scoreboard_model`: lines back to back
+       with the next job's weights behind them, the widest legal job with and
+       without long drain stalls, one-pixel rows with ``drain_ready`` high and
+       toggling, ``drain_ready`` held from START and released at each of 25
+       cycles from 4 before the first drain beat, ``W`` = 1 and 2 with drain
+       stalls, partial-sum and input lines sent late, and one pixel wider
+       than the widest legal job.
+     - The counterexamples of the models do not occur at the ports.
+
+Adding scenarios
+----------------
+
+A scenario of the ``scoreboard`` run is one job and its traffic. To add one,
+append it in ``scoreboard_scenarios`` in ``tb/glb_scenario_pkg.sv``: start
+from ``scenario(name, G, H, W)`` and set the fields that differ (fill gaps
+and pauses, delays before the lines of one tag, ``drain_ready`` low chance and
+pauses, split lines, tag 3 beats, START before or after the fill,
+``queue_next`` to send the next scenario's lines behind this job, or
+``hold_sweep`` to release a held ``drain_ready`` at a range of cycles). The
+run checks every scenario with the same checkers, so a scenario needs no
+expected values of its own. Keep the run under about 3 seconds in the
+two-state simulator.
+
+When you extend the bench, drive a port only from a process of the bench
+module, never from inside a class method. The two-state simulator does not
+re-evaluate continuous assignments after a write made in a class method, which
+is why the resets are driven through the events ``core_rst_drive`` and
+``fab_rst_drive``. The steps are methods of a class so that each is compiled
+once.
+
+What is not checked
+-------------------
+
+* ``scan_out`` and the scan inputs in shift mode. The bench toggles
+  ``scan_in`` with ``scan_en`` and ``scan_mode`` low and checks nothing on
+  ``scan_out``, whose value in functional mode is not specified.
+* ``drain_data`` while ``drain_valid`` is low, which is not defined.
+* ``ahb_hreadyout`` and ``ahb_hresp`` in cycles that follow an address phase
+  with ``ahb_hsel`` low.
+* The exact beat at which a full buffet holds the link. The bench checks that
+  every line that fits is taken first and that the link then holds.
+* Throughput above the specification's 87.5%. A change that slows the
+  pipeline but keeps the workload above 87.5% passes every run.
+* The number of outstanding updates. Eight at once can't be forced from the
+  ports, because the partial-sum staging holds 4 lines.
+* The bound of 8 wait states for a read queued behind other accesses.

@@ -1,0 +1,118 @@
+// glb_tile port-level scenarios
+
+package glb_scenario_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // One job with its traffic on both links
+  typedef struct {
+    string name;
+    int groups;
+    int height;
+    int width;
+    int data_kind;          // 0 random, 1 extreme bytes and sums
+    int start_order;        // 0 START before the first beat, 1 every line queued before START
+    int fill_gap_pct;       // chance of 1 to 4 idle cycles before a beat
+    int fill_pause_permille;
+    int fill_pause_min;
+    int fill_pause_max;
+    int input_delay;        // idle cycles before every input line
+    int weight_delay;       // idle cycles before every weight line
+    int psum_delay;         // idle cycles before every partial-sum line
+    int drain_low_pct;      // chance of drain_ready low in a cycle
+    int drain_pause_permille;
+    int drain_pause_min;
+    int drain_pause_max;
+    int split_pct;          // chance that a line's high half follows the next line
+    int reserved_beats;     // tag 3 beats mixed into the stream
+    int queue_next;         // 1: the next scenario's lines follow this job's on the link before it ends
+    int hold_sweep;         // n > 0: drain_ready held low from START, released at each of 2n+1 cycles
+                            // from 4 before the first drain beat
+  } scenario_t;
+
+  function automatic scenario_t scenario(string name, int groups, int height, int width);
+    scenario_t s;
+    s.name = name;
+    s.groups = groups;
+    s.height = height;
+    s.width = width;
+    s.data_kind = 0;
+    s.start_order = 0;
+    s.fill_gap_pct = 0;
+    s.fill_pause_permille = 0;
+    s.fill_pause_min = 0;
+    s.fill_pause_max = 0;
+    s.input_delay = 0;
+    s.weight_delay = 0;
+    s.psum_delay = 0;
+    s.drain_low_pct = 0;
+    s.drain_pause_permille = 0;
+    s.drain_pause_min = 0;
+    s.drain_pause_max = 0;
+    s.split_pct = 0;
+    s.reserved_beats = 0;
+    s.queue_next = 0;
+    s.hold_sweep = 0;
+    return s;
+  endfunction
+
+  // Scenarios of the scoreboard run, in order. Widths above 32/L are cut to 32/L.
+  function automatic void scoreboard_scenarios(ref scenario_t list[$]);
+    scenario_t s;
+
+    // Fill lines back to back, the next job's weights right behind (fill line counted at its bank write)
+    s = scenario("back_to_back_lines", 8, 2, 4);
+    s.queue_next = 1;
+    list.push_back(s);
+    s = scenario("back_to_back_lines_next_job", 8, 2, 4);
+    s.data_kind = 1;
+    list.push_back(s);
+
+    // Widest legal job, both links ready, then with long drain stalls (send order at the capacity limit)
+    s = scenario("widest_job", 8, 2, 32);
+    list.push_back(s);
+    s = scenario("widest_job_drain_stalls", 8, 2, 32);
+    s.drain_pause_permille = 3;
+    s.drain_pause_min = 100;
+    s.drain_pause_max = 400;
+    list.push_back(s);
+
+    // One-pixel rows: each pass updates the line that the pass before updated
+    s = scenario("one_pixel_rows", 8, 3, 1);
+    list.push_back(s);
+    s = scenario("one_pixel_rows_drain_toggling", 8, 3, 1);
+    s.drain_low_pct = 50;
+    list.push_back(s);
+
+    // Stalled columns, released at each cycle across the first row boundary. Row 0 has more
+    // lines than the drain line buffer, so the held drain stalls the psum stream and then the columns.
+    s = scenario("stalled_columns", 1, 2, 4);
+    s.start_order = 1;
+    s.hold_sweep = 12;
+    list.push_back(s);
+
+    // Reads of one line back to back behind its own update
+    s = scenario("update_then_read_w1", 8, 4, 1);
+    s.drain_low_pct = 40;
+    list.push_back(s);
+
+    // Shrink of a row while its last updates are in flight
+    s = scenario("shrink_against_update_w2", 3, 8, 2);
+    s.drain_pause_permille = 30;
+    s.drain_pause_min = 20;
+    s.drain_pause_max = 120;
+    list.push_back(s);
+
+    // Reads that wait for partial-sum fills
+    s = scenario("read_waits_for_psum_fill", 2, 3, 12);
+    s.psum_delay = 25;
+    list.push_back(s);
+
+    // Reads that wait for input fills at every pass
+    s = scenario("read_waits_for_input_fill", 1, 3, 32);
+    s.input_delay = 12;
+    s.data_kind = 1;
+    list.push_back(s);
+  endfunction
+
+endpackage
