@@ -20,6 +20,8 @@ module reset_sync (
   end
 
   // Bypass the flops in scan mode
-  assign rst_out_n = scan_mode ? rst_in_n : stages[1];
+  // The pin's low level has already cleared the flops, so an OR is the whole bypass.
+  // A multiplexer here was built with a consensus term that left the pin live outside scan.
+  assign rst_out_n = stages[1] | (scan_mode & rst_in_n);
 
 endmodule
