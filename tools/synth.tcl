@@ -12,7 +12,7 @@ set_dont_use $::env(SYNTH_DONT_USE)
 # Keep every register under its RTL name and polarity for the rtl and equivalence checks
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_design_rules -same_polarity -drop_unread_keeps
 
 # Read the design
 set options [list -top $::env(SYNTH_TOP)]
