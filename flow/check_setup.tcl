@@ -1,0 +1,26 @@
+# Constraint coverage
+
+# Stop on an unconstrained endpoint, an unclocked register, a loop or a stray generated clock
+with_output_to_variable findings {
+    check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
+        -loops -generated_clocks -clock_gating
+}
+if {[string trim $findings] ne ""} {
+    puts $findings
+    utl::error FLW 921 "check_setup found gaps in the constraints."
+}
+
+# Stop on an input without a delay, other than the asynchronous inputs bounded by set_max_delay
+with_output_to_variable findings { check_setup -verbose -no_input_delay }
+set missing {}
+foreach line [split $findings "\n"] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> port] && $port ni $::env(FLOW_ASYNC_INPUTS)} {
+        lappend missing $port
+    }
+}
+if {[llength $missing]} {
+    utl::error FLW 922 "Inputs without a delay: $missing"
+}
+puts "Constraint coverage: check_setup is clean but for the asynchronous inputs $::env(FLOW_ASYNC_INPUTS)"
+
+source flow/check_supply.tcl

@@ -1,0 +1,81 @@
+# glb_tile layout settings
+
+include flow/kit.mk
+
+export PLATFORM = asap7
+export DESIGN_NAME = glb_tile
+export DESIGN_NICKNAME = glb_tile
+export ASAP7_USE_VT = $(KIT_VTS)
+
+# Synthesized netlist and constraints
+# The flow drops SDC_FILE after synthesis, so FLOW_SDC names the file that is read again
+# after the clock tree. FLOW_SCAN_EN_FREE leaves scan_en free for hold repair on shift paths.
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/glb_tile.v
+export SDC_FILE = constraints/glb_tile.func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export FLOW_SCAN_EN_FREE = 1
+export CORNER = WC
+
+# Corners, memories in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+
+# Outline: 3:2, long side north, 52% utilization with scan flops and macros
+export PRE_FLOORPLAN_TCL = flow/outline.tcl
+export FLOW_UTILIZATION = 0.52
+export FLOW_ASPECT = 1.5
+export FLOW_CORE_MARGIN = 1.08
+
+# Scan flops in place of plain flops
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export FLOW_MACRO_HALO = 2.0
+export FLOW_REGFILE_PIN_HALO = 5.0
+export FLOW_PIN_CHANNEL = 8.0
+export FLOW_WEST_BAND = 24.0
+export FLOW_LINK_BAND = 4.0
+
+# Rows and taps
+export TAPCELL_TCL = flow/tapcell.tcl
+export FLOW_TAP_PITCH = 25.0
+export FLOW_ROW_MIN = 1.08
+
+# Power grid
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/check_supply.tcl
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/link_regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export FLOW_SCAN_CHAINS = 8
+export FLOW_SCAN_STRIP = 10.0
+export FLOW_SYNC_FIRST_STAGES = *first_stage*
+export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
+export FLOW_ASYNC_INPUTS = core_rst_n fab_rst_n
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing layers: signals on M1 to M7, M8 and M9 carry power
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Clock tree: LVT buffers, minimum width with double spacing on the root nets, memories on their bank's leaf
+export PRE_CTS_TCL = flow/clock_tree.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+	-root_buf BUFx16f_ASAP7_75t_L -apply_ndr root_only -max_skew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_repair.tcl
+
+# Final report and GDS: resistance for the power layers, memories without a layout
+export PRE_FINAL_REPORT_TCL = flow/power_layers.tcl
+export GDS_ALLOW_EMPTY = fake.*

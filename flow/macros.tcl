@@ -1,0 +1,122 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set halo $::env(FLOW_MACRO_HALO)
+
+# Find the banks by master and instance name
+# Each buffet holds four banks, gen_bank[b].u_bank, whose memory is u_macro.
+set banks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    if {![regexp {^u_(input|weight|psum)\..*gen_bank\\?\[([0-9]+)\\?\].*u_macro$} $name -> buffet bank]} {
+        utl::error FLW 901 "Macro $name ($master) is no bank of a buffet."
+    }
+    set expected [expr {$buffet eq "psum" ? "fakeregfile_128x64" : "fakeram_256x64"}]
+    if {$master ne $expected} {
+        utl::error FLW 902 "Bank $name is $master, not $expected."
+    }
+    dict set banks $buffet $bank $inst
+}
+foreach buffet {input weight psum} {
+    if {![dict exists $banks $buffet] || [dict size [dict get $banks $buffet]] != 4} {
+        utl::error FLW 903 "The $buffet buffet does not have four banks."
+    }
+}
+
+# Snap x to the cell sites and y to the M4 tracks that meet the macro pins
+proc snap {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+set site_width 0.054
+set m4_pitch 0.048
+
+# Split the column band into four bank pairs from west to east
+# Pair b sits under columns 2b and 2b+1, and the west band holds the AHB port, crossing and
+# sequencer. Where the core is too narrow for both, the west band gives way down to halos between pairs.
+set channel $::env(FLOW_PIN_CHANNEL)
+set ram_width [expr {double([[[dict get $banks input 0] getMaster] getWidth]) / $dbu}]
+set least_pitch [expr {2.0 * $ram_width + $channel + 2.0 * $halo}]
+set band_x0 [expr {min($core_x0 + $::env(FLOW_WEST_BAND), $core_x1 - 4.0 * $least_pitch)}]
+if {$band_x0 < $core_x0} {
+    utl::error FLW 907 "The core is too narrow for four bank pairs."
+}
+set pair_pitch [expr {($core_x1 - $band_x0) / 4.0}]
+puts [format "Macros: column band from x = %.2f um, pair pitch %.2f um" $band_x0 $pair_pitch]
+
+# Place the south row: input bank mirrored beside weight bank, pins facing a shared channel
+set south_y [snap $core_y0 $m4_pitch]
+foreach bank {0 1 2 3} {
+    set centre [expr {$band_x0 + ($bank + 0.5) * $pair_pitch}]
+    set input [dict get $banks input $bank]
+    set weight [dict get $banks weight $bank]
+    set width [expr {double([[$input getMaster] getWidth]) / $dbu}]
+    set input_x [snap [expr {$centre - $channel / 2.0 - $width}] $site_width]
+    set weight_x [snap [expr {$centre + $channel / 2.0}] $site_width]
+    place_macro -macro_name [$input getName] -location [list $input_x $south_y] -orientation MY -exact
+    place_macro -macro_name [$weight getName] -location [list $weight_x $south_y] -orientation R0 -exact
+}
+
+# Place the north row under the link band: psum bank b above columns 2b and 2b+1
+foreach bank {0 1 2 3} {
+    set centre [expr {$band_x0 + ($bank + 0.5) * $pair_pitch}]
+    set psum [dict get $banks psum $bank]
+    set width [expr {double([[$psum getMaster] getWidth]) / $dbu}]
+    set height [expr {double([[$psum getMaster] getHeight]) / $dbu}]
+    set psum_x [snap [expr {$centre - $width / 2.0}] $site_width]
+    set psum_y [snap [expr {$core_y1 - $::env(FLOW_LINK_BAND) - $height}] $m4_pitch]
+    place_macro -macro_name [$psum getName] -location [list $psum_x $psum_y] -orientation R0 -exact
+}
+
+# Fix the macros, give each its halo and keep placement out of it
+# The register files bring 211 pins out on one edge at 0.144 um, three M4 tracks apart, so that
+# edge gets a wider halo for the pin escapes; the RAM pins in the shared channels are half as dense.
+set macros {}
+set margin [expr {round($halo * $dbu)}]
+set pin_margin [expr {round($::env(FLOW_REGFILE_PIN_HALO) * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    $inst setPlacementStatus FIRM
+    lappend macros $inst
+    set west $margin
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        set west $pin_margin
+    }
+    odb::dbBox_create $inst $west $margin $margin $margin
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {max([$core xMin], [$box xMin] - $west)}] [expr {max([$core yMin], [$box yMin] - $margin)}] \
+        [expr {min([$core xMax], [$box xMax] + $margin)}] [expr {min([$core yMax], [$box yMax] + $margin)}]
+}
+
+# Stop on a macro outside the core, off the manufacturing grid, or overlapping another
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        utl::error FLW 904 "Macro [$inst getName] lies outside the core."
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        utl::error FLW 905 "Macro [$inst getName] is off the manufacturing grid."
+    }
+    foreach other $macros {
+        if {$other eq $inst} {
+            continue
+        }
+        set next [$other getBBox]
+        if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            utl::error FLW 906 "Macros [$inst getName] and [$other getName] overlap."
+        }
+    }
+}
+puts "Macros: [llength $macros] placed, halo $halo um, pin channel $channel um"

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow that decided something, on the RTL of its time. Setup is
+timed at the slow corner (0.63 V, 100 C) with 5% derates and 28 ps of uncertainty, and
+hold at the fast corner with 8 ps. Up to detailed placement the clocks are ideal; after
+the clock tree they are propagated, with placement parasitics. The memories have typical
+views only, so every figure on a path through them is an estimate. WNS is the worst
+negative slack, and the worst slack itself follows in brackets where it is positive.
+Area is that of the standard cells without taps.
+
+=== ======= ================== ============ ======== ========== ========== ======== ========== =========================
+Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC      Area (um2) Record
+=== ======= ================== ============ ======== ========== ========== ======== ========== =========================
+1   8       detailed placement 0 (+34)      0        -7.2       0.099 (gp) not run  6,378      ``01_first_layout.rst``
+1   8       clock tree         0 (+16.8)    0        +10.0      not run    not run  not made   ``01_first_layout.rst``
+2   8       detailed route     not timed    not run  not run    1 edge     823      not made   ``02_register_file_pins.rst``
+2   8       detailed route     not timed    not run  not run    1 edge     895      not made   ``02_register_file_pins.rst``
+3   10      detailed placement 0 (+17.2)    0        -7.0       0.099 (gp) not run  7,769      ``03_ten_columns.rst``
+3   10      clock tree         0 (+19.5)    0        +9.9       not run    not run  not made   ``03_ten_columns.rst``
+=== ======= ================== ============ ======== ========== ========== ======== ========== =========================
+
+Overflow is the density overflow at the end of global placement (gp), or the number of
+global-route edges over capacity. DRC is the count of the router's violations.
