@@ -98,7 +98,9 @@ Checks in every run
    * - ``ahb_hrdata`` is 0 in every cycle but the last cycle of an OKAY read.
      - AHB-Lite port
    * - ERROR takes two cycles (``ahb_hreadyout`` low then high, ``ahb_hresp``
-       high in both). An IDLE or BUSY transfer gets a zero-wait OKAY.
+       high in both). An IDLE or BUSY transfer gets a zero-wait OKAY. With no
+       transfer in its data phase (also after an address phase with
+       ``ahb_hsel`` low), ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY.
      - AHB-Lite port
    * - A write with an idle crossing, the first four writes of a burst and
        every ``ID`` read take no wait state. A read with an idle crossing
@@ -113,6 +115,11 @@ Checks in every run
        that count plus the START write's crossing, and is at least
        ``MAC_CYCLES``.
      - Registers
+   * - During a job, ``CYCLES`` lies within 3 cycles of the bench's count from
+       START to the read (both taken across their crossing), ``MAC_CYCLES``
+       is at most that count and at most ``3G x 3W x H``, and neither goes
+       down between two reads of one job.
+     - Registers (the counters count live)
    * - ``SHAPE`` reads back bits 19:16, 15:8 and 5:0 only, and ``CTRL`` reads
        0.
      - Registers
@@ -121,8 +128,7 @@ Checks in every run
      - Fill link, Drain link
 
 A check of ``STATUS`` skips a bit only while the read could have been executed
-before or after the event that changes it. A ``CYCLES`` read during a job is
-not checked.
+before or after the event that changes it.
 
 Runs
 ----
@@ -150,14 +156,16 @@ Runs
        START. A CTRL write without bit 0. The smallest job with every unused
        ``SHAPE`` bit set. The partial-sum buffet filled before START
        (``W = 32/L``, 5 rows, so the sums wrap), then SHAPE and START written
-       while BUSY. Thirteen queued jobs of ``W`` = 1 that fill the input buffet
-       (the inputs wrap). ``W`` = 2 with drain stalls. Jobs of ``G`` = 8 queued
-       until the weight buffet is full (the weights wrap).
+       while BUSY, once with a legal and once with an illegal SHAPE, and both
+       counters read while BUSY. Thirteen queued jobs of ``W`` = 1 that fill
+       the input buffet (the inputs wrap). ``W`` = 2 with drain stalls. Jobs
+       of ``G`` = 8 queued until the weight buffet is full (the weights wrap).
      - Empty and full buffets: the link holds once a buffet is full (no beat
        taken for 300 cycles) and not before every line that fits, and the job
        completes. TAG_ERROR without any effect on the data or on the pairing
        of other tags, SHAPE_ERROR with nothing started, W1C of each bit, and
-       START ignored while BUSY (the job keeps its shape). ``W`` = 1 and 2 make
+       START ignored while BUSY (the job keeps its shape, and an illegal SHAPE
+       sets no SHAPE_ERROR). ``W`` = 1 and 2 make
        updates and shrinks of the same lines follow each other closely.
    * - ``random`` (seeds 3 and 4)
      - Six jobs of random legal shape (up to about 2,600 column cycles), random
@@ -166,7 +174,8 @@ Runs
        lines of one tag, junk and withdrawn beats, high halves sent after the
        next line of the other tag, tag 3 beats, ``drain_ready`` low at random
        and for 100 to 600 cycles at a time, the next job's lines sent before
-       the current job ends, random register reads during jobs, scan inputs
+       the current job ends, random register reads during jobs (also
+       ``CYCLES`` and ``MAC_CYCLES``), scan inputs
        toggling, and the fabric clock stopped for 700 core cycles.
      - No line lost, repeated or shifted when the columns stall behind either
        link. Covers L1.
@@ -200,12 +209,15 @@ Runs
        after the reset, then a full job with correct data. Covers L4.
    * - ``fab_reset``
      - A fabric reset in mid-job just after a posted ``SHAPE`` write, with
-       transfers during the reset and a write at the first fabric edge after
-       the release. A second one while a read is in progress, followed by the
-       fabric clock stopped for 600 core cycles. A third while idle.
+       transfers during the reset and transfers at the first four fabric edges
+       after the release (two writes, then two ``ID`` reads). A second one
+       while a read is in progress, followed by the fabric clock stopped for
+       600 core cycles. A third while idle.
      - The AHB port is idle (``ahb_hreadyout`` high, OKAY, ``ahb_hrdata`` 0)
-       in reset, transfers in reset and in the first cycle after it have no
-       effect, the posted write is either executed or lost, the jobs complete
+       in reset, transfers in reset and at the first two edges after it get a
+       zero-wait OKAY and have no effect, the ``ID`` read at the third edge is
+       ignored or answered, the one at the fourth is answered, the posted
+       write is either executed or lost, the jobs complete
        with correct data and the core registers keep their values.
    * - ``idle_reset``
      - A job finishes and DONE stays set (the second time also TAG_ERROR and
@@ -221,8 +233,45 @@ Runs
        toggling, ``drain_ready`` held from START and released at each of 25
        cycles from 4 before the first drain beat, ``W`` = 1 and 2 with drain
        stalls, partial-sum and input lines sent late, and one pixel wider
-       than the widest legal job.
-     - The counterexamples of the models do not occur at the ports.
+       than the widest legal job. Then the scenarios of the table below.
+     - The counterexamples of the models do not occur at the ports, and the
+       columns, the staging and the buffets hold and resume without loss
+       wherever the scenarios below make them wait.
+
+The ``scoreboard`` run ends with these scenarios:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Scenario (``G``, ``H``, ``W``)
+     - Traffic
+     - What waits
+   * - ``late_psum_rows`` (8, 3, 16), (1, 4, 16), (1, 8, 1)
+     - The router pauses for 1,500, 300 and 200 cycles before the
+       partial-sum lines of every row from 1 on.
+     - The columns start the row on input rows ``y`` and ``y+1`` and stop at
+       the last tap of the first pixel until its read+update has issued in
+       both column groups.
+   * - ``late_psum_second_line`` (8, 3, 1), (1, 4, 16)
+     - The pause of 300 cycles falls between the two lines of the row's first
+       pixel.
+     - Group 0's read+update issues and group 1's waits, and with it the last
+       tap.
+   * - ``full_psum_buffet`` (1, 90, 1) twice, (2, 45, 2)
+     - Every line is queued before START, which follows once the link has
+       held for 100 cycles. ``drain_ready`` high, toggling, or low for 10 to
+       60 cycles at a time.
+     - Each row shrink is refilled at once from the held link, right behind
+       the last drain read of the freed lines.
+   * - ``weights_ahead_inputs_late`` (8, 2, 2), (8, 2, 1)
+     - 40 and 60 idle cycles before every input line.
+     - The columns wait for inputs while every weight is in, so the weight
+       stream waits on full L0 weight buffets in both groups.
+   * - ``drain_held`` (1, 8, 1), (8, 2, 16)
+     - ``drain_ready`` low for 100 to 500 cycles at a time.
+     - The drain reads, then the partial-sum stream and the staging credits
+       of both groups, then the columns.
 
 Adding scenarios
 ----------------
@@ -231,12 +280,14 @@ A scenario of the ``scoreboard`` run is one job and its traffic. To add one,
 append it in ``scoreboard_scenarios`` in ``tb/glb_scenario_pkg.sv``: start
 from ``scenario(name, G, H, W)`` and set the fields that differ (fill gaps
 and pauses, delays before the lines of one tag, ``drain_ready`` low chance and
-pauses, split lines, tag 3 beats, START before or after the fill,
+pauses, split lines, tag 3 beats, a pause before the partial-sum lines of
+each row, START before the fill, after it or once the link holds,
 ``queue_next`` to send the next scenario's lines behind this job, or
 ``hold_sweep`` to release a held ``drain_ready`` at a range of cycles). The
 run checks every scenario with the same checkers, so a scenario needs no
 expected values of its own. Keep the run under about 3 seconds in the
-two-state simulator.
+two-state simulator. To repeat some scenarios alone, add
+``+scenario=PREFIX``, which keeps those whose name starts with it.
 
 When you extend the bench, drive a port only from a process of the bench
 module, never from inside a class method. The two-state simulator does not
@@ -252,8 +303,6 @@ What is not checked
   ``scan_in`` with ``scan_en`` and ``scan_mode`` low and checks nothing on
   ``scan_out``, whose value in functional mode is not specified.
 * ``drain_data`` while ``drain_valid`` is low, which is not defined.
-* ``ahb_hreadyout`` and ``ahb_hresp`` in cycles that follow an address phase
-  with ``ahb_hsel`` low.
 * The exact beat at which a full buffet holds the link. The bench checks that
   every line that fits is taken first and that the link then holds.
 * Throughput above the specification's 87.5%. A change that slows the
@@ -261,3 +310,58 @@ What is not checked
 * The number of outstanding updates. Eight at once can't be forced from the
   ports, because the partial-sum staging holds 4 lines.
 * The bound of 8 wait states for a read queued behind other accesses.
+* The cycle in which a command issues. The specification allows the read
+  pipeline a second distribution stage, so the bench checks data, order and
+  the 87.5% floor, never a cycle count.
+
+Changes that no port-level test can show
+----------------------------------------
+
+Sign-off's mutant check leaves the following changes alive. With ``+trace``
+the bench prints every fill and drain transfer and every AHB response with its
+cycle on lines that begin with ``TRACE``, so two builds can be compared. Each
+change below was run through every run and scenario above with that trace,
+and none changes a drain beat or a register value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Why the ports can't show it
+   * - The last tap's check ignores group 0's count of read+updates
+     - With ``L`` = 2 the read+update of line 0 of a pixel always issues before
+       that of line 1, and one last tap claims one of each, so group 1's count
+       never exceeds group 0's and its own check decides alone. The ports are
+       identical cycle for cycle. With ``N_COL`` up to 8 there is one group,
+       and the ``late_psum_rows`` scenarios make its check decide.
+   * - Group 0's staging credit is taken by group 1's read+update
+     - The stream issues group 0's and then group 1's read+update of a pixel,
+       with at most a drain read between them, so the credit is taken at most
+       a few cycles late and always before the next read+update of group 0 is
+       checked. The ports are identical cycle for cycle.
+   * - Bit 0 of an outstanding update's offset inverted in the shrink check
+     - Every partial-sum shrink frees ``WL`` lines, an even number, from an
+       even head, so inverting bit 0 of an offset never moves it across the
+       freed range.
+   * - The partial-sum shrink issues without its check cycle
+     - Every line that a shrink frees has just been drained, and a drain read
+       waits for the line's last update, so the check always passes. The
+       shrink issues one cycle earlier. A held fill refills the freed lines in
+       order, so the line of the last drain read is rewritten at least two
+       cycles after its bank read. Only the cycle count changes.
+   * - A weight credit return of 1 in group 1 ignored
+     - Weight L0 buffets are shrunk by 3. Only the cycle of some weight reads
+       of group 1 changes, seen as a fill beat taken a cycle earlier or later.
+       The scenarios that keep the L0 weight buffets full for hundreds of
+       cycles drain correct data.
+   * - BUSY may clear before the weight stream's last shrink
+     - The last shrink follows the last weight read within a few cycles and
+       waits for nothing, because every line it frees was read. The last
+       drain beat comes at least 10 cycles after that read. The ports are
+       identical cycle for cycle.
+   * - The core side of the crossing leaves reset one ``core_clk`` edge early
+     - Both sides of the crossing share one reset, and the fabric side leaves
+       it two ``fab_clk`` edges (at least 2.5 ns) after the release, later than
+       the core side in either case, so no access reaches the core side
+       sooner. The ports are identical cycle for cycle.

@@ -11,7 +11,8 @@ package glb_scenario_pkg;
     int height;
     int width;
     int data_kind;          // 0 random, 1 extreme bytes and sums
-    int start_order;        // 0 START before the first beat, 1 every line queued before START
+    int start_order;        // 0 START before the first beat, 1 every line queued before START,
+                            // 2 START once the link has held for 100 cycles with lines still queued
     int fill_gap_pct;       // chance of 1 to 4 idle cycles before a beat
     int fill_pause_permille;
     int fill_pause_min;
@@ -19,6 +20,8 @@ package glb_scenario_pkg;
     int input_delay;        // idle cycles before every input line
     int weight_delay;       // idle cycles before every weight line
     int psum_delay;         // idle cycles before every partial-sum line
+    int psum_row_pause;     // idle cycles before the partial-sum lines of each output row from 1 on
+    int psum_pause_line;    // line of the row that the pause precedes (1: between the lines of pixel 0)
     int drain_low_pct;      // chance of drain_ready low in a cycle
     int drain_pause_permille;
     int drain_pause_min;
@@ -45,6 +48,8 @@ package glb_scenario_pkg;
     s.input_delay = 0;
     s.weight_delay = 0;
     s.psum_delay = 0;
+    s.psum_row_pause = 0;
+    s.psum_pause_line = 0;
     s.drain_low_pct = 0;
     s.drain_pause_permille = 0;
     s.drain_pause_min = 0;
@@ -112,6 +117,62 @@ package glb_scenario_pkg;
     s = scenario("read_waits_for_input_fill", 1, 3, 32);
     s.input_delay = 12;
     s.data_kind = 1;
+    list.push_back(s);
+
+    // Partial sums of each row held back, so the last tap of the row's first pixel waits for its read+update
+    s = scenario("late_psum_rows_g8_w16", 8, 3, 16);
+    s.psum_row_pause = 1500;
+    list.push_back(s);
+    s = scenario("late_psum_rows_g1_w16", 1, 4, 16);
+    s.psum_row_pause = 300;
+    list.push_back(s);
+    s = scenario("late_psum_rows_g1_w1", 1, 8, 1);
+    s.psum_row_pause = 200;
+    list.push_back(s);
+
+    // Pause between the two lines of the first pixel, so group 0's read+update issues and group 1's waits
+    s = scenario("late_psum_second_line_g8_w1", 8, 3, 1);
+    s.psum_row_pause = 300;
+    s.psum_pause_line = 1;
+    list.push_back(s);
+    s = scenario("late_psum_second_line_g1_w16", 1, 4, 16);
+    s.psum_row_pause = 300;
+    s.psum_pause_line = 1;
+    list.push_back(s);
+
+    // Partial-sum buffet full before START, so every shrink is refilled at once behind the last drain read
+    s = scenario("full_psum_buffet_w1", 1, 90, 1);
+    s.start_order = 2;
+    list.push_back(s);
+    s = scenario("full_psum_buffet_w1_drain_toggling", 1, 90, 1);
+    s.start_order = 2;
+    s.drain_low_pct = 50;
+    list.push_back(s);
+    s = scenario("full_psum_buffet_w2_drain_stalls", 2, 45, 2);
+    s.start_order = 2;
+    s.drain_pause_permille = 20;
+    s.drain_pause_min = 10;
+    s.drain_pause_max = 60;
+    list.push_back(s);
+
+    // Columns stalled on late inputs while every weight is in, so the L0 weight buffets stay full
+    s = scenario("weights_ahead_inputs_late_w2", 8, 2, 2);
+    s.input_delay = 40;
+    list.push_back(s);
+    s = scenario("weights_ahead_inputs_late_w1", 8, 2, 1);
+    s.input_delay = 60;
+    list.push_back(s);
+
+    // Long drain stalls, so the staging credits of both groups run out
+    s = scenario("drain_held_w1_g1", 1, 8, 1);
+    s.drain_pause_permille = 100;
+    s.drain_pause_min = 100;
+    s.drain_pause_max = 300;
+    list.push_back(s);
+    s = scenario("drain_held_w16_g8", 8, 2, 16);
+    s.drain_pause_permille = 20;
+    s.drain_pause_min = 200;
+    s.drain_pause_max = 500;
     list.push_back(s);
   endfunction
 

@@ -224,11 +224,14 @@ module glb_tile_tb;
   longint st_cycles_high = 0;
   realtime st_start_issue_t = 0.0;
   realtime st_start_seen_t = 0.0;
+  longint st_live_cycles = 0;
+  longint st_live_mac_cycles = 0;
 
   realtime job_end_t[int];
   longint job_end_edge[int];
   longint job_first_edge[int];
   int job_drain_end[int];
+  int job_mac_cycles[int];
 
   // Fill link driver
 
@@ -237,6 +240,7 @@ module glb_tile_tb;
     logic [127:0] data;
     int serial;
     bit high;
+    int pause;
   } beat_t;
 
   beat_t fill_q[$];
@@ -269,7 +273,7 @@ module glb_tile_tb;
       delay += traffic_rng.range(fill_pause_min, fill_pause_max);
     if (!beat.high)
       delay += fill_tag_delay[beat.tag];
-    return delay;
+    return delay + beat.pause;
   endfunction
 
   initial begin : fill_link
@@ -557,9 +561,11 @@ module glb_tile_tb;
               ahb_dp = null;
             end
           end
-        end else if (idle_check) begin
-          if (readyout !== 1'b1 || resp !== 1'b0)
+        end else if (fab_checks_on && !held_reset && (readyout !== 1'b1 || resp !== 1'b0)) begin
+          if (idle_check)
             fail("an IDLE or BUSY transfer was not answered with a zero-wait OKAY");
+          else
+            fail("ahb_hreadyout low or ahb_hresp ERROR with no transfer in its data phase");
         end
         idle_check = 1'b0;
         if (fab_checks_on && !okay_read && rdata !== 32'h0)
@@ -683,12 +689,13 @@ module glb_tile_tb;
       fill_reserved_queued = 0;
     endfunction
 
-    function void push_beat(logic [1:0] tag, logic [127:0] data, bit high);
+    function void push_beat(logic [1:0] tag, logic [127:0] data, bit high, int pause = 0);
       beat_t beat;
       beat.tag = tag;
       beat.data = data;
       beat.serial = fill_serial++;
       beat.high = high;
+      beat.pause = pause;
       fill_q.push_back(beat);
       if (tag == TAG_RESERVED)
         fill_reserved_queued++;
@@ -697,6 +704,13 @@ module glb_tile_tb;
     // Queue lines as beats. A line's high half may follow the next line of the other
     // tag (inputs and partial sums only), and tag 3 beats may fall between any two beats.
     function void push_lines(ref fill_line_t lines[$], input int split_pct, input int reserved_beats);
+      int no_pause[int];
+      push_lines_paused(lines, split_pct, reserved_beats, no_pause);
+    endfunction
+
+    // Same, with idle cycles before the lines whose index is in pause_at
+    function void push_lines_paused(ref fill_line_t lines[$], input int split_pct, input int reserved_beats,
+                                    input int pause_at[int]);
       int i;
       int reserved_at[$];
       int beat_count;
@@ -705,8 +719,12 @@ module glb_tile_tb;
         reserved_at.push_back(traffic_rng.range(0, 2 * lines.size()));
       i = 0;
       while (i < lines.size()) begin
-        if (split_pct > 0 && i + 1 < lines.size() && lines[i].tag != TAG_WEIGHT && lines[i + 1].tag != TAG_WEIGHT &&
-            lines[i].tag != lines[i + 1].tag && traffic_rng.chance(split_pct)) begin
+        if (pause_at.exists(i)) begin
+          push_with_reserved(lines[i].tag, lines[i].data[127:0], 1'b0, beat_count, reserved_at, pause_at[i]);
+          push_with_reserved(lines[i].tag, lines[i].data[255:128], 1'b1, beat_count, reserved_at);
+          i += 1;
+        end else if (split_pct > 0 && i + 1 < lines.size() && lines[i].tag != TAG_WEIGHT && lines[i + 1].tag != TAG_WEIGHT &&
+            lines[i].tag != lines[i + 1].tag && !pause_at.exists(i + 1) && traffic_rng.chance(split_pct)) begin
           push_with_reserved(lines[i].tag, lines[i].data[127:0], 1'b0, beat_count, reserved_at);
           push_with_reserved(lines[i + 1].tag, lines[i + 1].data[127:0], 1'b0, beat_count, reserved_at);
           push_with_reserved(lines[i + 1].tag, lines[i + 1].data[255:128], 1'b1, beat_count, reserved_at);
@@ -720,12 +738,13 @@ module glb_tile_tb;
       end
     endfunction
 
-    function void push_with_reserved(logic [1:0] tag, logic [127:0] data, bit high, ref int beat_count, ref int reserved_at[$]);
+    function void push_with_reserved(logic [1:0] tag, logic [127:0] data, bit high, ref int beat_count, ref int reserved_at[$],
+                                     input int pause = 0);
       foreach (reserved_at[k]) begin
         if (reserved_at[k] == beat_count)
           push_beat(TAG_RESERVED, {traffic_rng.next(), traffic_rng.next()}, 1'b0);
       end
-      push_beat(tag, data, high);
+      push_beat(tag, data, high, pause);
       beat_count++;
     endfunction
 
@@ -837,6 +856,8 @@ module glb_tile_tb;
               st_job = st_next_job;
               st_done = 1'b0;
               st_next_job = -1;
+              st_live_cycles = 0;
+              st_live_mac_cycles = 0;
             end else begin
               st_shape_error = 1'b1;
             end
@@ -866,6 +887,8 @@ module glb_tile_tb;
         REG_MAC_CYCLES: begin
           value = 32'(st_mac_cycles);
           known = st_running ? '0 : '1;
+          if (st_running)
+            check_live_counter(addr, data, t, where);
         end
         default: begin
           value = '0;
@@ -873,10 +896,41 @@ module glb_tile_tb;
         end
       endcase
       if (addr == REG_CYCLES) begin
-        if (!st_running && (longint'(data) < st_cycles_low || longint'(data) > st_cycles_high))
+        if (st_running)
+          check_live_counter(addr, data, t, where);
+        else if (longint'(data) < st_cycles_low || longint'(data) > st_cycles_high)
           fail($sformatf("%s: CYCLES is %0d, expected %0d to %0d", where, data, st_cycles_low, st_cycles_high));
       end else if (((data ^ value) & known) != 0 || $isunknown(data)) begin
         fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", where, addr, data, value, known));
+      end
+    endfunction
+
+    // CYCLES or MAC_CYCLES read during a job. The read executes between its address phase and its
+    // answer, START between its address phase and the STATUS read that saw BUSY, and both counters
+    // stop at the last drain beat.
+    function void check_live_counter(logic [11:0] addr, logic [31:0] data, ahb_txn t, string where);
+      realtime end_t;
+      longint low;
+      longint high;
+      longint value;
+      end_t = job_end_t.exists(st_job) ? job_end_t[st_job] : t.done_t;
+      if (end_t > t.done_t)
+        end_t = t.done_t;
+      high = longint'((end_t - st_start_issue_t) / core_period) + 3;
+      low = longint'(((end_t < t.addr_t ? end_t : t.addr_t) - st_start_seen_t) / core_period) - 3;
+      value = longint'(data);
+      if (addr == REG_CYCLES) begin
+        if (value < low || value > high || value < st_live_cycles)
+          fail($sformatf("%s: CYCLES is %0d during job %0d, expected %0d to %0d and at least %0d", where, value, st_job,
+                         low, high, st_live_cycles));
+        st_live_cycles = value;
+      end else begin
+        if (job_mac_cycles.exists(st_job) && high > job_mac_cycles[st_job])
+          high = job_mac_cycles[st_job];
+        if (value > high || value < st_live_mac_cycles)
+          fail($sformatf("%s: MAC_CYCLES is %0d during job %0d, expected at most %0d and at least %0d", where, value, st_job,
+                         high, st_live_mac_cycles));
+        st_live_mac_cycles = value;
       end
     endfunction
 
@@ -948,12 +1002,27 @@ module glb_tile_tb;
         end
       end
       job_drain_end[j.id] = drain_expected;
+      job_mac_cycles[j.id] = j.mac_cycles();
     endfunction
 
     function void job_fill(glb_job j, int split_pct, int reserved_beats);
       fill_line_t lines[$];
       j.fill_order(lines);
       push_lines(lines, split_pct, reserved_beats);
+    endfunction
+
+    // Fill a scenario's job, pausing before the partial-sum lines of every output row from 1 on
+    function void scenario_fill(scenario_t s, glb_job j);
+      fill_line_t lines[$];
+      int pause_at[int];
+      int first;
+      j.fill_order(lines);
+      if (s.psum_row_pause > 0) begin
+        first = j.weight.size() + j.width * j.lines + 3 * (j.width + 2);
+        for (int y = 1; y < j.height; y++)
+          pause_at[first + (y - 1) * (j.width * j.lines + j.width + 2) + s.psum_pause_line] = s.psum_row_pause;
+      end
+      push_lines_paused(lines, s.split_pct, s.reserved_beats, pause_at);
     endfunction
 
     task job_start(glb_job j);
@@ -1038,10 +1107,12 @@ module glb_tile_tb;
 
     task random_read();
       logic [11:0] addr;
-      case (test_rng.range(0, 5))
+      case (test_rng.range(0, 7))
         0: addr = REG_ID;
         1: addr = REG_CTRL;
         2: addr = REG_SHAPE;
+        3: addr = REG_CYCLES;
+        4: addr = REG_MAC_CYCLES;
         default: addr = REG_STATUS;
       endcase
       read_check(addr, "read during a job");
@@ -1111,17 +1182,33 @@ module glb_tile_tb;
         fail("fill_ready not high within 4 cycles of the core reset release");
     endtask
 
-    // Release the fabric reset between two fabric edges, with transfers due at the first two edges after it
+    // Release the fabric reset between two fabric edges, with transfers due at the first two edges
+    // after it and ID reads at the third and fourth. The third may still fall in the window in
+    // which transfers are ignored, the fourth must be answered.
     task fab_reset_release(ahb_txn first_access, ahb_txn second_access);
       realtime delay;
+      ahb_txn third;
+      ahb_txn fourth;
+      third = new(1'b0, REG_ID, '0);
+      fourth = new(1'b0, REG_ID, '0);
       @(posedge fab_clk);
-      if (first_access != null)
-        ahb_q.push_back(first_access);
-      if (second_access != null)
-        ahb_q.push_back(second_access);
+      ahb_q.push_back(first_access);
+      ahb_q.push_back(second_access);
+      ahb_q.push_back(third);
+      ahb_q.push_back(fourth);
       delay = 0.15 + 2.2 * test_rng.range(0, 1000) / 1000.0;
       #(delay * 1ns);
       drive_fab_reset(1'b1);
+      ahb_wait(fourth);
+      if (third.resp != RESP_OKAY || third.waits != 0 || (third.rdata !== 32'h0 && third.rdata !== id_value(columns)))
+        fail($sformatf("ID read 3 fabric cycles after the release answered %s, %h after %0d wait states",
+                       resp_name(third.resp), third.rdata, third.waits));
+      if (fourth.resp != RESP_OKAY || fourth.waits != 0 || fourth.rdata !== id_value(columns))
+        fail($sformatf("ID read 4 fabric cycles after the release answered %s, %h after %0d wait states",
+                       resp_name(fourth.resp), fourth.rdata, fourth.waits));
+      if (fourth.addr_edge - first_access.addr_edge != 3)
+        fail("the accesses after the fabric release were not back to back");
+      note($sformatf("ID read 3 fabric cycles after the release was %s", third.rdata === 32'h0 ? "ignored" : "answered"));
     endtask
 
     task wait_fab(int cycles);
@@ -1302,6 +1389,12 @@ module glb_tile_tb;
       reg_write(REG_CTRL, 32'h1);
       read_check(REG_SHAPE, "SHAPE written while BUSY");
       status_check("after START while BUSY");
+      reg_write(REG_SHAPE, shape_word(0, 0, 9));
+      reg_write(REG_CTRL, 32'h1);
+      read_check(REG_SHAPE, "illegal SHAPE written while BUSY");
+      status_check("after START with an illegal SHAPE while BUSY");
+      read_check(REG_CYCLES, "CYCLES while BUSY");
+      read_check(REG_MAC_CYCLES, "MAC_CYCLES while BUSY");
       job_finish(j, 1'b0, 1'b0);
 
       // Input buffet full before START with thirteen queued jobs of W = 1, inputs wrap
@@ -1879,9 +1972,13 @@ module glb_tile_tb;
     task run_scenario(scenario_t s, glb_job j, bit queued, int hold, output longint start_edge);
       if (!queued) begin
         if (s.start_order == 1) begin
-          job_fill(j, s.split_pct, s.reserved_beats);
+          scenario_fill(s, j);
           while (fill_q.size() > 0)
             @(posedge core_clk);
+        end else if (s.start_order == 2) begin
+          scenario_fill(s, j);
+          wait_link_holds(100, 20000);
+          note($sformatf("link holds with %0d beats queued", fill_q.size()));
         end
       end
       job_expect(j);
@@ -1889,8 +1986,8 @@ module glb_tile_tb;
       start_edge = core_edges;
       if (hold > 0)
         drain_pause = hold;
-      if (!queued && s.start_order != 1)
-        job_fill(j, s.split_pct, s.reserved_beats);
+      if (!queued && s.start_order == 0)
+        scenario_fill(s, j);
     endtask
 
     task test_scoreboard();
@@ -1902,6 +1999,7 @@ module glb_tile_tb;
       longint start_edge;
       watchdog_ns = 150000.0;
       scoreboard_scenarios(list);
+      select_scenarios(list);
       next = null;
       foreach (list[i]) begin
         note($sformatf("scenario %s: G %0d, H %0d, W %0d", list[i].name, list[i].groups, list[i].height, list[i].width));
@@ -1925,7 +2023,7 @@ module glb_tile_tb;
           run_scenario(list[i], j, queued, 0, start_edge);
           if (list[i].queue_next != 0 && i + 1 < list.size()) begin
             next = scenario_job(list[i + 1]);
-            job_fill(next, list[i + 1].split_pct, list[i + 1].reserved_beats);
+            scenario_fill(list[i + 1], next);
           end
           job_finish(j, 1'b1, 1'b0);
         end
@@ -1941,11 +2039,42 @@ module glb_tile_tb;
       status_check("after clearing SHAPE_ERROR");
     endtask
 
+    // Keep only the scenarios whose name starts with +scenario=NAME, to repeat one of them
+    function void select_scenarios(ref scenario_t list[$]);
+      string prefix;
+      scenario_t kept[$];
+      if (!$value$plusargs("scenario=%s", prefix))
+        return;
+      foreach (list[i]) begin
+        if (list[i].name.substr(0, prefix.len() - 1) == prefix)
+          kept.push_back(list[i]);
+      end
+      list = kept;
+      note($sformatf("%0d scenarios start with %s", list.size(), prefix));
+    endfunction
+
     function glb_job scenario_job(scenario_t s);
       return new_job(s.groups, s.height, s.width > max_width(columns) ? max_width(columns) : s.width, s.data_kind);
     endfunction
 
   endclass
+
+  // Port trace for comparing two builds
+  bit port_trace = 1'b0;
+
+  always @(core_pre) begin
+    if (port_trace) begin
+      if (fill_valid === 1'b1 && fill_ready === 1'b1)
+        $display("TRACE %0d fill %h %h", core_edges, fill_tag, fill_data);
+      if (drain_valid === 1'b1 && drain_ready === 1'b1)
+        $display("TRACE %0d drain %h", core_edges, drain_data);
+    end
+  end
+
+  always @(fab_pre) begin
+    if (port_trace)
+      $display("TRACE %0d ahb %b %b %h", fab_edges, ahb_hreadyout, ahb_hresp, ahb_hrdata);
+  end
 
   bench_steps steps;
 
@@ -1954,6 +2083,7 @@ module glb_tile_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    port_trace = $test$plusargs("trace");
     data_rng = new(seed, 1);
     traffic_rng = new(seed, 2);
     test_rng = new(seed, 3);
