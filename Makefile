@@ -140,9 +140,9 @@ images: $(RESULTS)/3_3_place_gp.odb
 			QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(REPORTS)/$$stage.image.log 2>&1; \
 	done
 
-# Testbench and mutants through sign-off
+# Testbench, coverage and mutants through sign-off
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # Scoreboard models, outside CI
 model:
