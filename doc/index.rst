@@ -12,5 +12,6 @@ macros.
    specification
    scoreboard_model
    verification
+   own_checks
    design_review
    integration

@@ -1,0 +1,143 @@
+Scan and reset checks
+=====================
+
+Two simulations cover what sign-off does not: a shift through every scan chain
+of the stitched netlist, and a four-state run in which no control output may be
+unknown after reset. Both run in the four-state simulator on the kit's cell
+models, start from X and take well under a minute. You run them with the make
+targets below, which the main Makefile takes from ``tools/checks.mk``.
+
+========================= ==============================================================
+Target                    What it runs
+========================= ==============================================================
+``scan_flush``            traces the chains of the scan netlist, holds them to the chain
+                          report and shifts a pattern through all of them
+``scan_flush_fails``      the same on a copy with two scan inputs swapped, which must fail
+``reset_x``               the reset check on the RTL, the synthesized netlist and the
+                          scan netlist
+``reset_x_fails``         the reset check on a copy in which one flop has lost its reset
+                          term, which must fail
+========================= ==============================================================
+
+The scan netlist is written from the final routed database once it exists,
+and from the globally placed one (``3_3_place_gp``) until then. Set
+``SCAN_STAGE`` to check another saved stage. Outputs go to ``build/checks/``.
+
+Cell models
+-----------
+
+The kit models only its RVT cells. ``tests/cells/cell_models.py`` writes a
+copy of them at run time under each flavour's name (``_R``, ``_L``, ``_SL``),
+because the flavours differ in timing alone. No cell model of the project's
+own is needed for the netlists. The RTL run uses the memory and clock-gate
+models of ``tb/macros/`` and ``tb/cells/``, and the netlist runs use the same
+memory models, since the memories are macros there.
+
+Scan shift
+----------
+
+``tests/scan/scan_chains.py`` follows each chain in the netlist from
+``scan_in[i]`` to ``scan_out[i]`` through scan inputs, buffers, inverters and the
+lock-up latch. It counts the inversions on the way, since every scan flop
+outputs QN only, and compares the length and end flops of each chain with
+``scan_chains.txt``. It fails on a report line it cannot read, a chain missing
+from the netlist or the report, a chain that branches or loops, and any scan
+flop left off the chains. It writes the chain lengths from the report and the
+inversions from the netlist into a package for the testbench, and it writes
+that package even where it fails, so that the simulation still runs and judges
+the disputed chain.
+
+``tests/scan/scan_flush_tb.sv`` holds ``scan_en`` and ``scan_mode`` at 1 and
+both resets released, which the reset synchronizers' scan bypass passes
+straight to the logic. Both clocks run at 10 ns. The core clock rises 2.5 ns
+after the fabric clock, so the chain that crosses from the fabric to the core
+domain shifts correctly only through its lock-up latch. The bench drives a
+random bit into each chain every cycle for twice the longest chain plus 64
+cycles. Once a chain is full it compares every ``scan_out`` bit with the bit
+shifted in a chain length earlier, inverted where the chain inverts. It prints
+progress every 500 cycles and a result per chain, and fails on any mismatch or
+unknown bit.
+
+``tests/scan/break_chain.py`` makes the bad input for ``scan_flush_fails``. It
+swaps the scan inputs of two neighbouring flops in the middle of chain 3, so
+that the first of them loads its own output and the chain is one flop short.
+The target passes only if the simulation itself fails chain 3.
+
+Reset
+-----
+
+``tests/reset_x/reset_x_tb.sv`` runs the tile with ``scan_en`` and
+``scan_mode`` at 0 and both clocks at their periods (943 ps and 2.5 ns). Both
+resets are low from the start for 20 fabric cycles and are then released
+together between edges. The outputs are checked between the edges of their
+clock.
+
+=============================== ======================================================
+Phase                           Checked
+=============================== ======================================================
+In reset                        ``fill_ready`` and ``drain_valid`` 0; ``ahb_hreadyout``
+                                1, ``ahb_hresp`` 0 and ``ahb_hrdata`` 0 from the second
+                                fabric edge
+100 idle fabric cycles after    the same AHB values, ``drain_valid`` 0, and
+release                         ``fill_ready`` 1 from the fifth core cycle
+One AHB write and read of       ``fill_ready``, ``drain_valid``, ``ahb_hreadyout``,
+``SHAPE``, one fill beat, then  ``ahb_hresp`` and ``ahb_hrdata`` known; the read
+40 idle fabric cycles           returns the written value with OKAY
+=============================== ======================================================
+
+``drain_data`` is not checked, because it is not defined while ``drain_valid``
+is low. ``ahb_hrdata`` is checked throughout, because the interface defines it
+as 0 outside the last cycle of a read.
+
+``tests/reset_x/remove_reset.py`` makes the bad input for ``reset_x_fails``.
+It looks through the data cone of the AHB slave's state flop
+(``u_ahb.state[0]``) for the first gate input that reset changes. It finds
+that input by evaluating the cells' Liberty functions with the reset asserted
+and released, and it ties the input to its released value.
+
+Results
+-------
+
+The checks ran on the synthesized netlist and on the globally placed scan
+netlist of ``N_COL`` = 10. That netlist has 12,744 scan flops in 8 chains of
+1,593, with one lock-up latch in chain 0. Run times are wall-clock times with
+4 simulator threads.
+
+=============================== ================================= ========= ======
+Check                           Design                            Result    Time
+=============================== ================================= ========= ======
+``scan_flush``                  ``3_3_place_gp``                  pass      5 s
+``scan_flush_fails``            ``3_3_place_gp``, chain 3 broken  fails     6 s
+``reset_x``                     RTL                               pass      1 s
+``reset_x``                     synthesized netlist               pass      1 s
+``reset_x``                     ``3_3_place_gp``                  pass      1 s
+``reset_x_fails``               synthesized netlist, no reset on  fails     12 s
+                                ``u_ahb.state[0]``
+=============================== ================================= ========= ======
+
+Each chain of ``3_3_place_gp`` compared 1,657 bits with no mismatch. With the
+broken chain 3, the tracer reported the chain one flop short of the report
+and one flop off the chains, and the simulation failed chain 3 alone:
+
+.. code-block:: text
+
+   scan flush: chain 3: 1657 bits compared, 807 mismatches, 0 unknown, FAIL
+
+Without its reset term, the AHB state stayed unknown after reset. It made
+``ahb_hreadyout`` unknown from 62.5 ns, three fabric cycles after the release,
+and ``drain_valid`` became unknown later in the run:
+
+.. code-block:: text
+
+   reset x: 72.500 ns: ahb_hreadyout x, ahb_hresp x, ahb_hrdata xxxxxxxx
+   reset x: 1116 core and 421 fabric checks, 1442 failures
+
+Not checked
+-----------
+
+The routed database in the build folder predates the current placement, and
+its chains no longer match the chain report, so no result is given for a
+routed netlist. Run both targets again once routing has been repeated. The
+simulations have no delays, so they show function and connection only. Shift
+timing is left to the timing sign-off in shift mode. The reset check does not
+cover a reset of one domain alone. The testbench runs cover that.
