@@ -204,7 +204,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. Either reset may be asserted alone, at any time, also in the
-middle of traffic on all ports.
+middle of traffic on all ports. With ``scan_mode`` high the synchronizers are
+bypassed, and each reset pin acts on its domain directly, at its assertion and
+at its release.
 
 ================ ======================================== ========================================
 Port or state    ``core_rst_n`` low                       ``fab_rst_n`` low

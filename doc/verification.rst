@@ -225,7 +225,10 @@ Runs
        20 cycles, and ``STATUS`` is read from the first fabric edge after the
        release onward.
      - No read after the release shows DONE, BUSY or any other bit, and every
-       register is 0. Covers L2.
+       register is 0. Covers L2. A last core reset with ``scan_mode`` high,
+       where the synchronizers are bypassed, must hold ``fill_ready`` and
+       ``drain_valid`` low while ``core_rst_n`` is low and leave the registers
+       at 0.
    * - ``scoreboard``
      - The port-level tests of :doc:`scoreboard_model`: lines back to back
        with the next job's weights behind them, the widest legal job with and
@@ -317,7 +320,8 @@ What is not checked
 Changes that no port-level test can show
 ----------------------------------------
 
-Sign-off's mutant check leaves the following changes alive. With ``+trace``
+Sign-off's mutant check has left the following changes alive in one draw or
+another (the survivors of the last whole run are in ``runs/``). With ``+trace``
 the bench prints every fill and drain transfer and every AHB response with its
 cycle on lines that begin with ``TRACE``, so two builds can be compared. Each
 change below was run through every run and scenario above with that trace,

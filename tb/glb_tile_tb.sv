@@ -149,6 +149,7 @@ module glb_tile_tb;
   // Resets and the checks they enable
 
   realtime core_rst_fall_t = -1.0;
+  realtime core_rst_rise_t = -1.0;
   realtime core_release_t = -1.0;
   realtime fab_rst_fall_t = -1.0;
   bit core_checks_on = 1'b0;
@@ -188,12 +189,17 @@ module glb_tile_tb;
   always @(negedge core_rst_n)
     core_rst_fall_t = $realtime;
 
+  // With scan_mode high the core reset also releases without a clock edge
+  always @(posedge core_rst_n)
+    if (scan_mode)
+      core_rst_rise_t = $realtime;
+
   always @(negedge fab_rst_n)
     fab_rst_fall_t = $realtime;
 
   // Outputs change only at an edge of their clock, or where a reset asserts
   always @(fill_ready or drain_valid or drain_data) begin
-    if (core_checks_on && $realtime != core_edge_t && $realtime != core_rst_fall_t && $realtime != fab_rst_fall_t)
+    if (core_checks_on && $realtime != core_edge_t && $realtime != core_rst_fall_t && $realtime != fab_rst_fall_t && $realtime != core_rst_rise_t)
       fail("a core link output changed away from a core_clk edge");
   end
 
@@ -1965,6 +1971,22 @@ module glb_tile_tb;
           loose_access(1'b0, REG_STATUS, '0, "STATUS soon after the release", resp);
         check_registers("after a core reset while idle");
       end
+
+      // Reset once more with the synchronizers bypassed in scan mode
+      note("core reset with scan_mode high");
+      scan_mode = 1'b1;
+      wait_core(4);
+      if (fill_ready !== 1'b1)
+        fail("fill_ready is not high while idle with scan_mode high");
+      core_reset_assert(0.4);
+      wait_core(10);
+      if (fill_ready !== 1'b0 || drain_valid !== 1'b0)
+        fail("fill_ready or drain_valid is high in a core reset with scan_mode high");
+      core_reset_release(null);
+      wait_core(4);
+      scan_mode = 1'b0;
+      wait_core(4);
+      check_registers("after a core reset with scan_mode high");
       run_job(new_job(2, 3, 6, 1), 0, 0);
     endtask
 
