@@ -22,7 +22,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
-	floorplan_check floorplan_check_fails cell_mix paths images bench model ci clean
+	floorplan_check floorplan_check_fails cell_mix paths images layout_image clock_insertion \
+	clock_insertion_fails views signoff bench model ci clean
 
 .DEFAULT_GOAL := all
 all: place
@@ -79,14 +80,14 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(call run_script,flow/write_def.tcl,3_6_def,FLOW_STAGE=3_place)
 
 # Clock tree
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/config.mk flow/clock_tree.tcl flow/cts_repair.tcl $(FUNC_SDC)))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/config.mk flow/clock_tree.tcl flow/cts_repair.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 	$(call run_script,flow/write_def.tcl,4_2_def,FLOW_STAGE=4_cts)
 
 # Global and detailed routing, fill cells
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(ORFS) do-route
@@ -119,7 +120,7 @@ floorplan_check: $(RESULTS)/3_3_place_gp.odb
 # The floorplan check must fail on a known bad layout
 floorplan_check_fails:
 	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --lef $(KIT_DIR)/lef --config flow/config.mk \
-		--expect-failure "outline,macro orientation,pin sides,clock pin,routing layers,scan chains"
+		--expect-failure "outline,macro orientation,register file tracks,register file straps,pin sides,clock pin,routing layers,scan chains"
 
 # SLVT share of the placed cells
 cell_mix: $(RESULTS)/3_3_place_gp.odb
@@ -139,6 +140,72 @@ images: $(RESULTS)/3_3_place_gp.odb
 		FLOW_IMAGE_LEFS="$(IMAGE_LEFS)" FLOW_IMAGE_DEF=$(RESULTS)/$$stage.def FLOW_IMAGE_PNG=$(REPORTS)/$$stage.png \
 			QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(REPORTS)/$$stage.image.log 2>&1; \
 	done
+
+# Picture of the routed layout for the README
+LAYOUT_IMAGE := doc/images/glb_tile.png
+layout_image: $(RESULTS)/6_final.gds
+	@mkdir -p $(dir $(LAYOUT_IMAGE))
+	FLOW_IMAGE_LEFS="$(IMAGE_LEFS)" FLOW_IMAGE_DEF=$(RESULTS)/6_final.def FLOW_IMAGE_PNG=$(LAYOUT_IMAGE) \
+		FLOW_IMAGE_WIDTH=460 FLOW_IMAGE_SIGNALS=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(REPORTS)/6_final.image.log 2>&1
+	@echo "layout_image: $(LAYOUT_IMAGE), $$(stat -c %s $(LAYOUT_IMAGE)) bytes"
+
+# Core clock insertion delay and skew on the routed design at each corner
+# Limits of the specification and the design targets derived from them, in ps
+CLOCK_CORNERS := SS TT FF
+CLOCK_LIMITS := CLOCK_MAX_INSERTION_PS=350 CLOCK_MAX_SKEW_PS=80 CLOCK_TARGET_INSERTION_PS=300 CLOCK_TARGET_SKEW_PS=60
+corner_libs = $(foreach vt,$(KIT_VTS),$(foreach group,$(KIT_GROUPS),$(firstword $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(MACRO_LIBS)
+clock_run = CLOCK_CORNER=$(1) CLOCK_LIBS="$(call corner_libs,$(1))" CLOCK_LEFS="$(IMAGE_LEFS)" \
+	CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_SDC=$(FUNC_SDC) \
+	$(CLOCK_LIMITS) $(2) openroad -exit -no_init scripts/clock_insertion.tcl
+
+clock_insertion: $(RESULTS)/6_final.gds
+	@failed=0; $(foreach corner,$(CLOCK_CORNERS), \
+		echo "clock_insertion: $(corner)"; \
+		$(call clock_run,$(corner)) > $(REPORTS)/clock_insertion_$(corner).log 2>&1 || failed=1; \
+		grep -E "^(PASS|FAIL|FIGURE|Clock insertion:)" $(REPORTS)/clock_insertion_$(corner).log || { echo "clock_insertion: no result at $(corner)"; failed=1; };) \
+	test $$failed -eq 0
+
+# The clock check must fail on a limit that the tree exceeds
+clock_insertion_fails: $(RESULTS)/6_final.gds
+	@echo "clock_insertion_fails: SS with a 100 ps insertion limit"
+	@if $(call clock_run,SS,CLOCK_MAX_INSERTION_PS=100) > $(REPORTS)/clock_insertion_bad.log 2>&1; then \
+		echo "clock_insertion_fails: the check passed a 100 ps limit"; exit 1; fi
+	@grep -q "^FAIL clock insertion at SS" $(REPORTS)/clock_insertion_bad.log && grep "^FAIL" $(REPORTS)/clock_insertion_bad.log
+	@echo "clock_insertion_fails: failed as it must"
+
+# Hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC
+# Each Liberty view comes from a session with one corner loaded, and from constraints without
+# set_driving_cell, whose cell would otherwise be counted into every arc from the clock port.
+VIEWS := build/views
+VIEW_CORNERS := SS TT FF
+view_run = VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(1))" VIEW_ODB=$(RESULTS)/6_final.odb \
+	VIEW_SDC=$(VIEWS)/glb_tile.views.sdc VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/write_views.tcl
+
+views: $(RESULTS)/6_final.gds
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS)/glb_tile.views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call view_run,$(corner)) > $(VIEWS)/views_$(corner).log 2>&1 || { tail -20 $(VIEWS)/views_$(corner).log; exit 1; };)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/glb_tile.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/glb_tile.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/glb_tile.spef
+	@for file in $(addprefix $(VIEWS)/glb_tile,.gds .lef .v .spef .sdc $(patsubst %,_%.lib,$(VIEW_CORNERS))); do \
+		test -s $$file || { echo "views: $$file missing"; exit 1; }; echo "views: $$file"; \
+	done
+
+# Whole sign-off from a clean checkout, then the project's own checks on the routed design
+# The own checks run even when sign-off fails, and the target fails if any of them did.
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	@status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	for step in clock_insertion clock_insertion_fails scan_flush scan_flush_fails reset_x reset_x_fails views layout_image; do \
+		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
+	done; \
+	echo "signoff: SLVT share of the routed cells"; \
+	python3 scripts/cell_mix.py --lib-dir $(KIT_LIB_DIR) --def $(RESULTS)/6_final.def --max-slvt 35 || status=1; \
+	exit $$status
 
 # Testbench, coverage and mutants through sign-off
 bench:
@@ -167,3 +234,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps $(BUILD)/equivalence
+
+# Own checks on the netlists: scan flush and the four-state reset check
+include tools/checks.mk

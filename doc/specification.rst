@@ -331,7 +331,23 @@ Floorplan
 
 The outline is a 3:2 rectangle with the long side north, sized for 52%
 starting utilization (standard cells after scan insertion and macros, over
-the core).
+the core). The floorplan script derives it from the synthesized netlist, each
+flop counted as its scan twin. With ``N_COL`` = 10 (run 3 in ``runs/``):
+
+============================================ ==================
+Quantity                                     Value
+============================================ ==================
+standard cells as scan flops                 7,480 um2
+8 ``fakeram_256x64`` (16.72 x 42 um)         5,618 um2
+4 ``fakeregfile_128x64`` (8.36 x 33.6 um)    1,124 um2
+core at 52% (cells and macros / 0.52)        27,377 um2
+core                                         203.2 x 134.7 um
+die, with a 1.08 um margin                   205.4 x 136.9 um
+============================================ ==================
+
+The south row needs 8 x 16.72 um of macros plus four 8 um pin channels and
+the halos, about 170 um, which leaves the west band about 30 um at that
+width.
 
 ============= ===============================================================
 Region        Content
@@ -351,3 +367,35 @@ West band     AHB slave, crossing, sequencer, scan ports
 The core clock enters at the southwest corner. Fill and drain pins are on the
 north edge, AHB and scan pins on the west edge. Signals route on M1 to M7, and
 M8 and M9 carry the accelerator's power.
+
+The register files' pins are 0.024 um squares of M4 at their west edge. Each
+register file is placed so that its pin column lies midway between two M5
+tracks and at least 1.5 um east of the nearest M5 strap pair. With an M5
+track over the pins the router drops a via on every pin and the stubs collide
+on that track (run 4 in ``runs/``).
+
+Clock tree
+----------
+
+The pin drives an LVT trunk buffer at the southwest corner, whose net runs on
+M6 and M7 under a rule of minimum width and double spacing to a second trunk
+buffer near the centre of the sinks. Below it the tree builder balances every
+sink, the clock gates' branches included. Each memory clock pin (25 fF) is
+taken off the tree before it is built and gets a buffer of its own on its
+bank's register leaf afterwards, so the memories are clocked with their
+address and data registers. Timing repair after the tree works on the
+functional and the shift mode together, so that hold between the two clocks
+in shift is repaired too.
+
+Power grid
+----------
+
+Rails run on M1 and M2, straps on M5 and M6 over the core, M7 straps, and the
+accelerator's M8 and M9 straps of 2.0 um at 7.2 um for each rail, with the
+supply pins on M9. The register files get a grid of their own, M5 straps of
+0.12 um at 1.35 um for each rail joined to their M4 stripes and the core's M6
+straps, because 7.4 mW each must reach M6 over 8.36 um of width. Sign-off's
+power on the workload is 101 mW at TT, 70 mW of it in the memories (with the
+specification's 2.0 and 1.6 mW a macro added). Of the 3% drop limit, 0.5% is
+left to the accelerator's grid above the bumps and 2.5% is the tile's own
+share, which the grid meets with 1.84% on VDD and 1.50% on VSS (run 9).

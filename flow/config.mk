@@ -13,6 +13,7 @@ export ASAP7_USE_VT = $(KIT_VTS)
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/glb_tile.v
 export SDC_FILE = constraints/glb_tile.func.sdc
 export FLOW_SDC = $(SDC_FILE)
+export FLOW_SHIFT_SDC = constraints/glb_tile.shift.sdc
 export FLOW_SCAN_EN_FREE = 1
 export CORNER = WC
 
@@ -46,7 +47,13 @@ export FLOW_TAP_PITCH = 25.0
 export FLOW_ROW_MIN = 1.08
 
 # Power grid
+# The M5 straps are shared with the macro script, which keeps them clear of the register file pins.
 export PDN_TCL = flow/pdn.tcl
+export FLOW_M5_STRAP_WIDTH = 0.12
+export FLOW_M5_STRAP_SPACING = 0.072
+export FLOW_M5_STRAP_PITCH = 5.4
+export FLOW_M5_STRAP_OFFSET = 0.3
+export FLOW_REGFILE_STRAP_CLEARANCE = 1.5
 export POST_PDN_TCL = flow/check_supply.tcl
 
 # Placement
@@ -63,6 +70,9 @@ export FLOW_ASYNC_INPUTS = core_rst_n fab_rst_n
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Global route: repair in both modes
+export PRE_GLOBAL_ROUTE_TCL = flow/modes.tcl
 
 # Routing layers: signals on M1 to M7, M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2

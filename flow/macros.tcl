@@ -66,13 +66,43 @@ foreach bank {0 1 2 3} {
     place_macro -macro_name [$weight getName] -location [list $weight_x $south_y] -orientation R0 -exact
 }
 
+# Find the vertical M5 tracks and the centre of the register file pins on the west edge
+# Each register file pin is a 0.024 um square of M4 at the edge, 0.144 um from the next. Where
+# an M5 track crosses the pin column, the router drops a via onto every pin and their M5 stubs
+# and V5 cuts collide on that one track. With the pins midway between two tracks, each pin is
+# reached on its own M4 track from the west, and its via to M5 stands in the halo.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridX] m5_origin m5_next
+set m5_step [expr {$m5_next - $m5_origin}]
+set regfile_master [[dict get $banks psum 0] getMaster]
+set pin_box [lindex [[lindex [[$regfile_master findMTerm {wdata_in[0]}] getMPins] 0] getGeometry] 0]
+set pin_centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+
+# Find the M5 supply straps, a pair at each pitch from the core's west edge
+set strap_pitch [expr {round($::env(FLOW_M5_STRAP_PITCH) * $dbu)}]
+set strap_x0 [expr {[$core xMin] + round($::env(FLOW_M5_STRAP_OFFSET) * $dbu)}]
+set strap_x1 [expr {$strap_x0 + round((2.0 * $::env(FLOW_M5_STRAP_WIDTH) + $::env(FLOW_M5_STRAP_SPACING)) * $dbu)}]
+set clearance [expr {round($::env(FLOW_REGFILE_STRAP_CLEARANCE) * $dbu)}]
+
 # Place the north row under the link band: psum bank b above columns 2b and 2b+1
+# Each bank moves east to the next x that puts its pins midway between two M5 tracks, and
+# further by whole tracks until the nearest M5 strap pair to the west of its pins is at least
+# the clearance away. A strap 0.8 um from the pins, with its vias to M6, left the router
+# shorts to the macro's own supply stripes there.
 foreach bank {0 1 2 3} {
     set centre [expr {$band_x0 + ($bank + 0.5) * $pair_pitch}]
     set psum [dict get $banks psum $bank]
     set width [expr {double([[$psum getMaster] getWidth]) / $dbu}]
     set height [expr {double([[$psum getMaster] getHeight]) / $dbu}]
-    set psum_x [snap [expr {$centre - $width / 2.0}] $site_width]
+    set psum_x [expr {round(($centre - $width / 2.0) * $dbu)}]
+    set offset [expr {($psum_x + $pin_centre - $m5_origin - $m5_step / 2) % $m5_step}]
+    if {$offset} {
+        set psum_x [expr {$psum_x + $m5_step - $offset}]
+    }
+    while {($psum_x - $strap_x1) % $strap_pitch < $clearance} {
+        set psum_x [expr {$psum_x + $m5_step}]
+    }
+    set psum_x [expr {double($psum_x) / $dbu}]
     set psum_y [snap [expr {$core_y1 - $::env(FLOW_LINK_BAND) - $height}] $m4_pitch]
     place_macro -macro_name [$psum getName] -location [list $psum_x $psum_y] -orientation R0 -exact
 }

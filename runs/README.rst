@@ -18,7 +18,17 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 2   8       detailed route     not timed    not run  not run    1 edge     895      not made   ``02_register_file_pins.rst``
 3   10      detailed placement 0 (+17.2)    0        -7.0       0.099 (gp) not run  7,769      ``03_ten_columns.rst``
 3   10      clock tree         0 (+19.5)    0        +9.9       not run    not run  not made   ``03_ten_columns.rst``
+4   10      detailed route     not timed    not run  not run    6 edges    1,339    not made   ``04_register_file_tracks.rst``
+4   10      sign-off, partial  0 (+24.2)    0        -104.6     2 edges    0        not kept   ``04_register_file_tracks.rst``
+5   10      detailed route     not timed    not run  not run    7 edges    3        not made   ``06_power_grid.rst``
+6   10      detailed route     not timed    not run  not run    1 edge     3        not made   ``06_power_grid.rst``
+7   10      detailed route     not timed    not run  not run    7 edges    6        not made   ``06_power_grid.rst``
+8   10      sign-off           0 (+39.1)    0        +11.0      1 edge     0        8,036      ``07_first_signoff.rst``
+9   10      sign-off           0 (+34.7)    0        +10.0      1 edge     0        8,022      ``07_first_signoff.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
-global-route edges over capacity. DRC is the count of the router's violations.
+global-route edges over capacity. DRC is the count of the router's violations. From run 4
+on, the routed figures are sign-off's, with extracted parasitics, in both modes at every
+corner; the hold of run 4 is that of scan shift, whose repair came in run 5. The first row
+of run 4 is its attempt with the register file pins on an M5 track.

@@ -22,6 +22,7 @@ CLOCK_CORNER_UM = 5.0
 LINK_REACH_UM = 10.0
 EDGE_UM = 0.5
 ORIENTATION = {"input": "FN", "weight": "N", "psum": "N"}
+REGFILE_PIN = ("fakeregfile_128x64", "wdata_in[0]")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -53,6 +54,9 @@ def read_lef(folder):
                 pin = found.group(1)
             if master and pin and re.match(r"\s*DIRECTION\s+OUTPUT", line):
                 outputs[master].add(pin)
+            found = re.match(r"\s*RECT\s+(\S+)\s+\S+\s+(\S+)", line)
+            if found and (master, pin) == REGFILE_PIN and "regfile_pin" not in sizes:
+                sizes["regfile_pin"] = (float(found.group(1)) + float(found.group(2))) / 2
     return sizes, outputs
 
 
@@ -75,6 +79,10 @@ def read_def(path):
     for x, y, count, step in re.findall(r"^ROW\s+\S+\s+\S+\s+(\S+)\s+(\S+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\S+)", text, re.M):
         x0, y0 = float(x) / units, float(y) / units
         design["rows"].append((x0, y0, x0 + int(count) * float(step) / units))
+    found = re.search(r"^TRACKS\s+X\s+(\S+)\s+DO\s+\d+\s+STEP\s+(\S+)\s+LAYER\s+M5\s*;", text, re.M)
+    design["m5_tracks"] = (float(found.group(1)) / units, float(found.group(2)) / units) if found else None
+    design["m5_straps"] = sorted((float(x) / units, float(width) / units) for width, x in re.findall(
+        r"(?:ROUTED|NEW)\s+M5\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(\d+)\s+\S+\s*\)\s+\(\s*\2\s", text))
     parts = sections(text)
     for tokens in parts["COMPONENTS"]:
         item = {"master": tokens[2], "placed": None, "orient": None, "halo": None}
@@ -204,6 +212,42 @@ def check_macros(check, design, settings, sizes):
                f"halo {halo} um on every bank, {rows_inside} rows in a halo, "
                + (f"{inside} legal cells in a halo" if legal else "cells not yet legalized")
                + (f"; halo missing or short on {short}" if short else ""))
+
+
+def check_regfile_tracks(check, design, sizes):
+    tracks = design["m5_tracks"]
+    centre = sizes.get("regfile_pin")
+    offsets = []
+    for name, item in design["components"].items():
+        if item["master"] != REGFILE_PIN[0] or item["placed"] is None:
+            continue
+        if tracks and centre is not None:
+            step = round(1000 * tracks[1])
+            offsets.append((name, round(1000 * (item["placed"][0] + centre - tracks[0])) % step))
+    wrong = [f"{name} {offset} nm past a track" for name, offset in offsets if 2 * offset != step]
+    check.item("register file tracks", tracks is not None and len(offsets) == 4 and not wrong,
+               f"pins of {len(offsets)} register files midway between M5 tracks"
+               + ("" if tracks else "; no M5 tracks in the DEF")
+               + (f"; pin column off midway: {'; '.join(wrong)}" if wrong else ""))
+
+
+def check_regfile_straps(check, design, settings):
+    clearance = float(settings.get("FLOW_REGFILE_STRAP_CLEARANCE", "nan"))
+    straps = design["m5_straps"]
+    close = []
+    count = 0
+    for name, item in design["components"].items():
+        if item["master"] != REGFILE_PIN[0] or item["placed"] is None:
+            continue
+        count += 1
+        edge = item["placed"][0]
+        gaps = [edge - (x + width / 2) for x, width in straps if x - width / 2 < edge]
+        if gaps and min(gaps) < clearance - 1e-6:
+            close.append(f"{name} {min(gaps):.2f} um")
+    check.item("register file straps", bool(straps) and count == 4 and not close,
+               f"nearest M5 strap west of the pins of {count} register files at least {clearance} um away"
+               + ("" if straps else "; no M5 straps in the DEF")
+               + (f"; closer: {'; '.join(close)}" if close else ""))
 
 
 def check_pins(check, design):
@@ -376,6 +420,8 @@ def main():
     check = Check()
     check_outline(check, design, settings, sizes)
     check_macros(check, design, settings, sizes)
+    check_regfile_tracks(check, design, sizes)
+    check_regfile_straps(check, design, settings)
     check_pins(check, design)
     check_layers(check, design, settings)
     check_chains(check, design, settings)
