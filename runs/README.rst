@@ -32,3 +32,12 @@ global-route edges over capacity. DRC is the count of the router's violations. F
 on, the routed figures are sign-off's, with extracted parasitics, in both modes at every
 corner; the hold of run 4 is that of scan shift, whose repair came in run 5. The first row
 of run 4 is its attempt with the register file pins on an M5 track.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0064973, whose last change built the reset bypass as an OR
+after the synchronizer (the crossings check of run 4 found the raw core reset at 573 pins
+through the multiplexer's consensus term). Runs 4 to 9 are on the frozen RTL. The frozen
+outline is a die of 205.362 x 136.890 um (28,112 um2) and a core of 203.202 x 134.730 um
+(27,377 um2) at 51.9% starting utilization.
