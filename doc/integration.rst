@@ -18,12 +18,17 @@ LEF          ``build/views/glb_tile.lef``          abstract for placement
 Liberty      ``build/views/glb_tile_<corner>.lib`` one file for each corner
 Netlist      ``build/views/glb_tile.v``            top-level simulation, STA
 SPEF         ``build/views/glb_tile_<corner>.spef`` flat timing
-SDC          ``constraints/glb_tile.func.sdc``     the block's own constraints
+SDC          ``build/views/glb_tile.sdc``          the block's own constraints
 ============ ===================================== ==========================
 
-Each Liberty view is written in a session with one corner loaded, from
-constraints without the ports' driving cells, so that the fast view keeps the
-fast clock-to-output.
+Each Liberty view (``SS``, ``TT`` and ``FF``) is written in a session with one
+corner loaded, from constraints without the ports' driving cells, so that the
+fast view keeps the fast clock-to-output.
+
+The tile is one flat level, so its sign-off timing is already flat timing of
+the whole tile: every path from a port to a register, and between registers,
+is timed on the extracted layout at every corner, and no timing across a
+hierarchy is left out.
 
 Placement at the top
 --------------------
@@ -51,5 +56,8 @@ ahb_*          fab_clk  1.25 ns input and output delay
 ============== ======== ==========================================
 
 The static IR drop limit of 3% is shared between the tile and the top,
-because their drops add. The tile's own share is reported in :doc:`../runs/README`
-with the run that measured it.
+because their drops add. The tile takes 2.5% and leaves 0.5% to the
+accelerator's grid above the bumps. The tile's analysis holds the M8 and M9
+straps drawn over it and is fed at the bumps, 60 points for VDD and 54 for
+VSS on a 43.2 x 34.2 um checkerboard, and run 9 measured 1.84% on VDD and
+1.50% on VSS.
