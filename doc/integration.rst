@@ -17,7 +17,7 @@ GDS          ``build/views/glb_tile.gds``          stream-in at the top
 LEF          ``build/views/glb_tile.lef``          abstract for placement
 Liberty      ``build/views/glb_tile_<corner>.lib`` one file for each corner
 Netlist      ``build/views/glb_tile.v``            top-level simulation, STA
-SPEF         ``build/views/glb_tile_<corner>.spef`` flat timing
+SPEF         ``build/views/glb_tile.spef``         flat timing
 SDC          ``build/views/glb_tile.sdc``          the block's own constraints
 ============ ===================================== ==========================
 
