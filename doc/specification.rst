@@ -45,29 +45,46 @@ columns ``8j`` to ``8j+7`` (group 1 holds columns 8 and 9).
 Units
 -----
 
-============================ =================== =======================================================
-Unit                         Module              Content
-============================ =================== =======================================================
-Fill                         ``glb_fill``        link register, tag decode, half-line pairing, hand-off
-                                                 to the target buffet, back-pressure
-Global buffet (x3)           ``glb_buffet``      four banks, head, occupancy, fill and read ports,
-                                                 read register, and its scoreboard
-Scoreboard                   ``glb_scoreboard``  the one-cycle hazard check of each command
-SRAM wrappers                ``sram_sp_256x64``, the only modules that instance ``fakeram_256x64`` and
-                             ``sram_1r1w_128x64`` ``fakeregfile_128x64``
-Column (x ``N_COL``)         ``pe_column``       L0 input and L0 weight buffets, four multipliers, the
-                                                 reduction, the INT32 accumulator, its slice of the
-                                                 partial-sum staging and update adder
-L0 buffet (x 2 per column)   ``l0_buffet``       8 entries of 32 bits
-Sequencer                    ``glb_sequencer``   core registers, the loop nests of the four command
-                                                 streams, L0 and destination counters
-Drain                        ``glb_drain``       three-line buffer, line to two beats, link register
-AHB slave                    ``glb_ahb``         AHB-Lite protocol and ``ID`` in the fabric domain
-Crossing                     ``glb_cdc``         asynchronous command FIFO and response handshake
-Primitives                   ``clock_gate``,     ICG cell, synchronizer flops, reset synchronizer
-                             ``sync_2ff``,
-                             ``reset_sync``
-============================ =================== =======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Unit
+     - Module
+     - Content
+   * - Fill
+     - ``glb_fill``
+     - link register, tag decode, half-line pairing, hand-off to the target buffet, back-pressure
+   * - Global buffet (x3)
+     - ``glb_buffet``
+     - four banks, head, occupancy, fill and read ports, read register, and its scoreboard
+   * - Scoreboard
+     - ``glb_scoreboard``
+     - the one-cycle hazard check of each command
+   * - SRAM wrappers
+     - ``sram_sp_256x64``, ``sram_1r1w_128x64`
+     - the only modules that instance ``fakeram_256x64`` and ``fakeregfile_128x64``
+   * - Column (x ``N_COL``)
+     - ``pe_column``
+     - L0 input and L0 weight buffets, four multipliers, the reduction, the INT32 accumulator, its slice of the partial-sum staging and update adder
+   * - L0 buffet (x 2 per column)
+     - ``l0_buffet``
+     - 8 entries of 32 bits
+   * - Sequencer
+     - ``glb_sequencer``
+     - core registers, the loop nests of the four command streams, L0 and destination counters
+   * - Drain
+     - ``glb_drain``
+     - three-line buffer, line to two beats, link register
+   * - AHB slave
+     - ``glb_ahb``
+     - AHB-Lite protocol and ``ID`` in the fabric domain
+   * - Crossing
+     - ``glb_cdc``
+     - asynchronous command FIFO and response handshake
+   * - Primitives
+     - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - ICG cell, synchronizer flops, reset synchronizer
 
 Buffets and scoreboard
 ----------------------
