@@ -25,6 +25,7 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 7   10      detailed route     not timed    not run  not run    7 edges    6        not made   ``06_power_grid.rst``
 8   10      sign-off           0 (+39.1)    0        +11.0      1 edge     0        8,036      ``07_first_signoff.rst``
 9   10      sign-off           0 (+34.7)    0        +10.0      1 edge     0        8,022      ``07_first_signoff.rst``
+10  10      sign-off, clean    0 (+34.7)    0        +10.0      1 edge     0        8,022      ``08_clean_rebuild.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
