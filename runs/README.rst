@@ -42,3 +42,7 @@ after the synchronizer (the crossings check of run 4 found the raw core reset at
 through the multiplexer's consensus term). Runs 4 to 9 are on the frozen RTL. The frozen
 outline is a die of 205.362 x 136.890 um (28,112 um2) and a core of 203.202 x 134.730 um
 (27,377 um2) at 51.9% starting utilization.
+
+``runs/signoff.csv`` holds the main figures of the whole sign-off run of run 9. It is
+written by ``signoff run signoff/glb_tile.toml --record``, and each later whole run compares
+its figures with it.
