@@ -64,10 +64,11 @@ reset_x: $(SYNTH_NETLIST) $(SCAN_NETLIST) $(CHECKS_CELLS)
 	echo "reset x: scan netlist $(SCAN_STAGE)"; ( $(call reset_x_run,$(SCAN_NETLIST),-nospecify $(CHECKS_CELLS) $(CHECKS_MACROS),$(CHECKS)/reset_x/$(SCAN_STAGE)) ) || failed=1; \
 	test $$failed -eq 0
 
-# The reset check must fail once the AHB state flop loses its reset term
+# The reset check must fail once the fill link's ready flop loses its reset term
+# The AHB state and drain valid flops recover from an unknown value while the ports idle, so they make no bad input.
 reset_x_fails: $(SYNTH_NETLIST) $(CHECKS_CELLS)
 	@mkdir -p $(CHECKS)/reset_x
-	python3 tests/reset_x/remove_reset.py --netlist $(SYNTH_NETLIST) --flop 'u_ahb.state[0]' \
+	python3 tests/reset_x/remove_reset.py --netlist $(SYNTH_NETLIST) --flop 'u_fill.ready_q' \
 		--lib-dir $(KIT_LIB_DIR) -o $(CHECKS)/reset_x/no_reset.v
 	@if ( $(call reset_x_run,$(CHECKS)/reset_x/no_reset.v,-nospecify $(CHECKS_CELLS) $(CHECKS_MACROS),$(CHECKS)/reset_x/no_reset) ); then \
 		echo "reset_x_fails: the netlist without the reset term passed"; exit 1; fi

@@ -14,6 +14,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -drop_unread_keeps
 
+# Name the reset pins, which reach the logic only through their synchronizers
+set_reset_inputs core_rst_n fab_rst_n
+
 # Read the design
 set options [list -top $::env(SYNTH_TOP)]
 if {[info exists ::env(N_COL)] && $::env(N_COL) ne ""} {
