@@ -60,9 +60,12 @@ set_output_delay {*}$core_edge -max 283 $scan_outputs
 set_output_delay {*}$core_edge -min 0 $scan_outputs
 
 # Asynchronous resets
-# Both resets assert asynchronously and are released through reset_sync, so their wires to the registers are only bounded to one core period.
+# Each reset pin reaches only the first flops of its reset_sync pairs, which retime both edges, so the wire is only bounded to one core period.
+# A zero input delay on the clock of each pin's own domain gives the bound a start, and the pins stay asynchronous to both clocks.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}] -to [all_registers]
-# Reset release is retimed in each domain, so the raw reset has no hold requirement.
+# The pins change at any phase of either clock, so the raw reset has no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # Clock crossings

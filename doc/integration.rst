@@ -55,6 +55,21 @@ drain_*        core_clk 425 ps output delay
 ahb_*          fab_clk  1.25 ns input and output delay
 ============== ======== ==========================================
 
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` may change at any phase of either clock,
+because the tile retimes both of their edges in every domain that they
+reset. Each must stay low for at least 4 ``fab_clk`` cycles (10 ns), with
+both clocks running, and the tile acts on it from the second edge of each
+clock (:doc:`interface`, Resets). In the tile's constraints each pin has a
+zero input delay on its own clock and a maximum delay of one core period to
+the first flops of the synchronizers, and no hold check. With ``scan_mode``
+high the pins act on the logic directly.
+
+Power
+-----
+
 The static IR drop limit of 3% is shared between the tile and the top,
 because their drops add. The tile takes 2.5% and leaves 0.5% to the
 accelerator's grid above the bumps. The tile's analysis holds the M8 and M9

@@ -48,8 +48,9 @@ partial-sum pixel take ``L`` lines, where ``L`` = 1 for ``N_COL`` up to 8 and
 ``L`` = 2 above.
 
 The two clocks are asynchronous to each other. The fabric clock may stop
-while the core runs a job. Both links are registered at the pins. A signal
-named in this page changes only after a rising edge of its clock.
+while the core runs a job, but not while a reset is asserted. Both links are
+registered at the pins. A signal named in this page changes only after a
+rising edge of its clock, in reset too.
 
 Lines and beats
 ---------------
@@ -202,37 +203,54 @@ know that it has.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in
-its own domain. Either reset may be asserted alone, at any time, also in the
-middle of traffic on all ports. With ``scan_mode`` high the synchronizers are
-bypassed, and each reset pin acts on its domain directly, at its assertion and
-at its release.
+Each reset pin is synchronized on both edges, by two flops in every clock
+domain that it resets, so the tile acts on a reset only at edges of its own
+clocks and no output changes between them. Either reset may be asserted alone,
+at any time, also in the middle of traffic on all ports.
+
+A reset must stay low for at least 4 ``fab_clk`` cycles (10 ns), and both
+clocks must run while either reset is low. Both sides of the crossing are
+reset by either pin, and the fabric side must have entered reset before the
+core side leaves it, or the two sides could disagree on the FIFO pointers.
+
+Edges below are counted in the clock of the port. Edge 1 is the first rising
+edge that samples the pin low (or high, at the release). When the pin changes
+within 50 ps of an edge, in the synchronizer's setup and hold window, edge 1
+can be the edge after it.
 
 ================ ======================================== ========================================
 Port or state    ``core_rst_n`` low                       ``fab_rst_n`` low
 ================ ======================================== ========================================
-fill_ready       low from the assertion, high again       unchanged
-                 within 4 ``core_clk`` cycles of release
-drain_valid      low from the assertion                   unchanged
-fill and drain   buffets emptied, half-lines discarded,   unchanged, a job in progress continues
-state            the job ends without DONE
-core registers   reset to 0                               unchanged
+fill_ready       low from edge 2 of ``core_clk`` to the   unchanged
+                 release, high again within 4 cycles of
+                 the release
+drain_valid      low from edge 2 of ``core_clk`` to the   unchanged
+                 release
+fill and drain   reset at edge 3, buffets emptied,        unchanged, a job in progress continues
+state            half-lines discarded, the job ends
+                 without DONE
+core registers   reset to 0 at edge 3                     unchanged
 crossing         flushed, accesses not yet executed are   flushed, accesses not yet executed are
                  lost                                     lost
-AHB port         ERROR for core registers until the       ``ahb_hreadyout`` high, ``ahb_hresp``
-                 release has crossed, at most 4           OKAY, ``ahb_hrdata`` 0, transfers
-                 ``fab_clk`` cycles after the release.    ignored until 2 to 3 ``fab_clk`` cycles
-                 A transfer in progress ends with ERROR.  after the release
-                 ``ID`` reads OKAY.
+AHB port         ERROR for core registers from edge 3 of  idle from edge 2 of ``fab_clk``
+                 ``fab_clk`` until the release has        (``ahb_hreadyout`` high, ``ahb_hresp``
+                 crossed, at most 4 ``fab_clk`` cycles    OKAY, ``ahb_hrdata`` 0), transfers
+                 after the release. A transfer in         ignored until 2 to 3 ``fab_clk`` cycles
+                 progress ends with ERROR. ``ID`` reads   after the release
+                 OKAY.
 ================ ======================================== ========================================
 
-A beat offered at the edge where ``core_rst_n`` falls is not accepted, and no
-drain beat is transferred at that edge. The AHB outputs take their reset values
-at the first ``fab_clk`` edge after ``fab_rst_n`` falls. A transfer whose
-address phase falls in the 2 to 3 ``fab_clk`` cycles after the fabric release
-gets a zero-wait OKAY with ``ahb_hrdata`` 0 and has no effect. ``scan_out``
-carries no function outside scan shift. After a core reset the router must
-start again with the first beat of a line for every tag.
+A fill beat taken at edge 1 or 2 of a core reset is discarded with the rest of
+the buffets' contents, and a drain beat transferred there belongs to the job
+that the reset ends. No beat is taken or offered at edge 3 or later until the
+release. A transfer whose address phase falls in the 2 to 3 ``fab_clk`` cycles
+after the fabric release gets a zero-wait OKAY with ``ahb_hrdata`` 0 and has
+no effect. ``scan_out`` carries no function outside scan shift. After a core
+reset the router must start again with the first beat of a line for every
+tag.
+
+With ``scan_mode`` high the synchronizers are bypassed, and each reset pin
+acts on its domain directly, at its assertion and at its release.
 
 Where requests meet
 -------------------

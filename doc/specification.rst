@@ -17,9 +17,12 @@ A job is a 3x3 convolution with stride 1 of ``C = 4G`` input channels
 (``G`` from 1 to 8) onto ``N_COL`` output channels, over ``H`` output rows of
 ``W`` pixels. Column ``c`` computes output channel ``c``. Lane ``m`` of every
 column multiplies input channel ``4g+m`` while channel group ``g`` is
-processed. An L0 input entry is one 32-bit slice of an input line (four
-channels of one pixel), and an L0 weight entry is one slice of a weight line
-(four weights of one tap for one column).
+processed. An input line holds the 32 channels of one pixel, group ``g`` in slice
+``g``. An L0 input entry is one 32-bit slice of an input line (four channels
+of one pixel), and an L0 weight entry is one slice of a weight line (four
+weights of one tap for one column). Every global read carries its slice
+select and writes exactly one entry into each L0 buffet that it serves, for
+one credit, so a read never needs more room than its credit guarantees.
 
 The work of an output row is split into ``3G`` passes, one for each channel
 group ``g`` and filter row ``r`` (``p = 3g + r``). In a pass the columns step
@@ -306,19 +309,32 @@ of the crossing, which run on ``fab_clk`` (2.5 ns). Clock gates
 storage of each column, the pipeline registers of each column while idle, and
 the sequencer while idle.
 
-Each reset pin goes through a ``reset_sync`` in its own domain. Its output is
-asserted asynchronously and released after two edges, and the logic uses it
-as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
-``scan_mode`` bypasses the synchronizers. Every clock-gate enable is ORed with
-its domain's reset, so gated registers see clock edges while in reset.
-``fill_ready`` and ``drain_valid`` are ANDed after their last flop with the
-asynchronously asserted output of the core reset synchronizer, so that no beat
-is accepted or offered on the edge at which reset asserts.
+Each reset pin goes through a ``reset_sync`` in every domain that it resets.
+Its two flops retime both edges, the assertion as well as the release, and the
+logic uses the output as a synchronous reset, because no ASAP7 scan flop has
+an asynchronous reset. Retiming the assertion keeps an asynchronous edge off
+live logic. A pin that falls just before an edge would otherwise reach some
+flops of a running pipeline, or of the router through ``fill_ready``, in that
+cycle and others in the next. ``scan_mode`` bypasses the synchronizers. Every
+clock-gate enable is ORed with its domain's reset, so gated registers see
+clock edges while in reset. ``fill_ready`` and ``drain_valid`` are ANDed after
+their last flop with the synchronized core reset, so that they are low at the
+edge at which the logic behind them is reset. The AHB outputs are forced to
+idle by the synchronized fabric reset in the same way.
 
 The crossing has its own pair of reset synchronizers, one in each domain,
 both fed by the AND of ``core_rst_n`` and ``fab_rst_n``. A reset of either
 domain alone therefore resets both sides of the crossing, and the fabric side
-answers ERROR for core registers while its crossing reset is asserted.
+answers ERROR for core registers while its crossing reset is asserted. The
+core side enters reset within 3 ``core_clk`` edges (2.8 ns) and the fabric
+side within 3 ``fab_clk`` edges (7.5 ns), and both leave it 2 to 3 edges after
+the release. The minimum reset width of 4 ``fab_clk`` cycles therefore puts
+the fabric side in reset before the core side leaves it, so the core side
+restarts against a write pointer already at 0 and never reads a stale FIFO
+entry as a register access. A read response flag that the core side's reset
+clears can reach the fabric side as a response, but never before the edge at
+which the fabric side sees its own crossing reset, so the waiting read ends
+with ERROR.
 
 Crossing
 --------

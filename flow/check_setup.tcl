@@ -10,17 +10,12 @@ if {[string trim $findings] ne ""} {
     utl::error FLW 921 "check_setup found gaps in the constraints."
 }
 
-# Stop on an input without a delay, other than the asynchronous inputs bounded by set_max_delay
+# Stop on an input without a delay
 with_output_to_variable findings { check_setup -verbose -no_input_delay }
-set missing {}
-foreach line [split $findings "\n"] {
-    if {[regexp {^\s+(\S+)\s*$} $line -> port] && $port ni $::env(FLOW_ASYNC_INPUTS)} {
-        lappend missing $port
-    }
+if {[string trim $findings] ne ""} {
+    puts $findings
+    utl::error FLW 922 "Inputs without a delay."
 }
-if {[llength $missing]} {
-    utl::error FLW 922 "Inputs without a delay: $missing"
-}
-puts "Constraint coverage: check_setup is clean but for the asynchronous inputs $::env(FLOW_ASYNC_INPUTS)"
+puts "Constraint coverage: check_setup is clean"
 
 source flow/check_supply.tcl

@@ -66,7 +66,6 @@ export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
-export FLOW_ASYNC_INPUTS = core_rst_n fab_rst_n
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

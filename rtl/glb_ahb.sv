@@ -48,7 +48,6 @@ module glb_ahb #(
   state_t      state;
   state_t      state_next;
   state_t      decoded;
-  logic        core_ready_held;
   logic        core_reachable;
   logic        transfer;
   logic        complete;
@@ -60,18 +59,8 @@ module glb_ahb #(
   logic        error;
   logic [31:0] read_data;
 
-  // Hold the crossing's ready for one edge after it falls
-  // It falls asynchronously with the crossing reset, so the decisions below see the fall only
-  // after an edge. It rises in step with this clock and passes at once.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_ready_held <= 1'b0;
-    end else begin
-      core_ready_held <= core_ready;
-    end
-  end
-
-  assign core_reachable = core_ready | core_ready_held;
+  // The crossing's reset is retimed in this domain, so its ready changes only at an edge.
+  assign core_reachable = core_ready;
 
   // Decode the address phase
   assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];

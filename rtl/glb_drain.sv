@@ -94,7 +94,7 @@ module glb_drain
   assign line_sent = valid_q & drain_ready & high_q;
 
   no_line_buffer_overwrite: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     line_valid |-> count < COUNT_WIDTH'(DRAIN_CREDITS)
   );
 

@@ -128,7 +128,7 @@ module glb_fill
   assign fill_ready = ready_q & rst_n;
 
   no_skid_overwrite: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     store |-> !skid_valid
   );
 

@@ -196,7 +196,7 @@ module glb_scoreboard
     assign read_credits_full[group] = read_credits[group] == READ_CREDITS_FULL;
 
     read_credits_in_range: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       read_credits[group] <= READ_CREDITS_FULL
     );
   end
@@ -284,18 +284,18 @@ module glb_scoreboard
       end
 
       staging_credits_in_range: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         staging_credits[group] <= STAGING_FULL
       );
     end
 
     update_table_never_overfilled: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       update_go |-> !slot_valid[slot_write]
     );
 
     update_only_when_outstanding: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       update_write |-> slot_valid[slot_read]
     );
   end else begin : gen_no_updates
@@ -306,7 +306,7 @@ module glb_scoreboard
     assign table_empty = 1'b1;
 
     no_update_without_table: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       !update_write
     );
   end
@@ -315,27 +315,27 @@ module glb_scoreboard
 
   // Check the buffet invariants
   offset_flag_exact: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (command_valid && offset_filled) |-> {1'b0, command_amount} < 9'(occupancy)
   );
 
   read_only_filled_lines: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (read_go || update_go) |-> {1'b0, command_amount} < 9'(occupancy)
   );
 
   shrink_within_occupancy: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     shrink_go |-> {1'b0, command_amount} <= 9'(occupancy)
   );
 
   fill_only_with_room: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     fill_take |-> occupancy < CAPACITY
   );
 
   occupancy_in_range: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     occupancy <= CAPACITY
   );
 

@@ -795,12 +795,12 @@ module glb_sequencer
     end
 
     l0_weight_never_overfilled: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       weight_count[group] <= 4'(L0_CREDITS)
     );
 
     staging_never_overfilled: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       staging_count[group] <= 3'(STAGING_CREDITS)
     );
   end
@@ -847,7 +847,7 @@ module glb_sequencer
   assign mac_cycles = {count_high[1], count_low[1]};
 
   l0_input_never_overfilled: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     input_count <= 4'(L0_CREDITS)
   );
 

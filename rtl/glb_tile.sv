@@ -437,12 +437,12 @@ module glb_tile
     assign line_update_data[LINE_BITS-1:SECOND_BITS] = update_data[GROUP_COLUMNS*SLICE_BITS-1:SECOND_BITS];
 
     one_update_a_cycle: assert property (
-      @(posedge core_clk) disable iff (!core_reset_n)
+      @(posedge core_clk) disable iff (core_reset_n !== 1'b1)
       !(update_valid[0] && second_valid)
     );
 
     second_flags_equal: assert property (
-      @(posedge core_clk) disable iff (!core_reset_n)
+      @(posedge core_clk) disable iff (core_reset_n !== 1'b1)
       second_valid == second_write
     );
   end else begin : gen_one_update
@@ -470,7 +470,7 @@ module glb_tile
 
   // The columns run in lockstep, so the first one's update flag stands for all of them.
   columns_in_lockstep: assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     update_valid == '0 || update_valid == '1
   );
 

@@ -56,17 +56,17 @@ module l0_buffet #(
   assign occupancy = tail - head;
 
   no_fill_while_full: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     fill_valid |-> occupancy < CAPACITY
   );
 
   no_read_beyond_fill: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     read_valid |-> (INDEX_WIDTH + 1)'(read_offset) < occupancy
   );
 
   no_shrink_beyond_fill: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     read_valid |-> (INDEX_WIDTH + 1)'(read_shrink) <= occupancy
   );
 

@@ -198,12 +198,12 @@ module pe_column #(
   assign staging_occupancy = staging_tail - staging_head;
 
   no_staging_write_while_full: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     psum_fill_valid |-> staging_occupancy < STAGING_CAPACITY
   );
 
   no_update_from_empty_staging: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     accumulate_last |-> staging_occupancy != '0
   );
 

@@ -7,21 +7,18 @@ module reset_sync (
   output logic rst_out_n
 );
 
-  logic [1:0] stages;
+  logic first_stage;
+  logic second_stage;
 
-  // Assert at once and release on the second edge
-  // These two flops keep their asynchronous clear, so they are left out of scan.
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stages <= 2'b00;
-    end else begin
-      stages <= {stages[0], 1'b1};
-    end
+  // Retime both edges of the pin
+  // Assertion goes through the flops as well, so that logic in the domain and the link outputs
+  // change only at a clock edge, whatever the phase of the pin.
+  always_ff @(posedge clk) begin
+    first_stage <= rst_in_n;
+    second_stage <= first_stage;
   end
 
-  // Bypass the flops in scan mode
-  // The pin's low level has already cleared the flops, so an OR is the whole bypass.
-  // A multiplexer here was built with a consensus term that left the pin live outside scan.
-  assign rst_out_n = stages[1] | (scan_mode & rst_in_n);
+  // Pass the pin straight through in scan mode
+  assign rst_out_n = scan_mode ? rst_in_n : second_stage;
 
 endmodule

@@ -60,7 +60,7 @@ module sram_sp_256x64 (
   end
 
   one_access_a_cycle: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(read_enable && write_enable)
   );
 

@@ -47,7 +47,7 @@ def net_value(net, state, netlist, functions, depth=0):
         return None
     name, pin = drivers[net]
     master, pins = cells[name]
-    if re.search(r"reset\.stages\[1\]", name):
+    if re.search(r"reset\.second_stage", name):
         return 0 if state is RELEASED else 1
     if re.match(r"(DFF|SDF|DLL|DHL|ICG)", master):
         return None

@@ -157,7 +157,8 @@ module reset_x_tb;
 
     // Assert both resets from the start, with every flop unknown
     $display("reset x: both resets asserted for %0d fabric cycles", RESET_CYCLES);
-    @(posedge core_clk);
+    // Wait for two fabric edges, because each synchronizer takes two edges of its clock to assert
+    repeat (2) @(posedge fab_clk);
     #(0.1);
     phase = 1;
     repeat (2) @(posedge fab_clk);
