@@ -23,7 +23,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
 	floorplan_check floorplan_check_fails cell_mix paths images layout_image clock_insertion \
-	clock_insertion_fails views signoff bench model ci clean
+	clock_insertion_fails views signoff bench buffet_rules buffet_rules_fails model ci clean
 
 .DEFAULT_GOAL := all
 all: place
@@ -211,13 +211,54 @@ signoff:
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 
+# Unit test of the global buffet's shrink rules
+BUFFET_RULES_RTL := $(filter rtl/glb_pkg.sv rtl/sram_%.sv rtl/glb_scoreboard.sv rtl/glb_buffet.sv,$(RTL_FILES))
+BUFFET_RULES_BENCH := tests/buffet/buffet_harness.sv tests/buffet/buffet_rules_tb.sv
+BUFFET_RULES_BAD := build/buffet_rules_fails
+
+# Build the unit test of RTL files $(1) in folder $(2)
+define buffet_rules_build
+mkdir -p $(2); \
+verilator --binary --timing --assert -Wno-fatal --threads 1 -j 4 --top-module buffet_rules_tb --Mdir $(2) \
+	-o buffet_rules_tb $(wildcard tb/macros/*.sv) $(1) $(BUFFET_RULES_BENCH) > $(2)/build.log 2>&1 \
+	|| { grep -A4 '%Error' $(2)/build.log; exit 1; }
+endef
+
+# Run the unit test of folder $(1) past any failed assertion, so that every case reports
+buffet_rules_run = $(1)/buffet_rules_tb +verilator+error+limit+1000
+
+buffet_rules:
+	@echo "buffet_rules: building in build/buffet_rules"
+	@$(call buffet_rules_build,$(BUFFET_RULES_RTL),build/buffet_rules)
+	@status=0; $(call buffet_rules_run,build/buffet_rules) 2>&1 | tee build/buffet_rules/run.log || status=1; \
+	errors=$$(grep -c -E '%Error|%Fatal' build/buffet_rules/run.log || true); \
+	last=$$(grep -v '^- ' build/buffet_rules/run.log | tail -n 1); \
+	echo "buffet_rules: exit status $$status, $$errors error lines, last line $$last"; \
+	[ $$status -eq 0 ] && [ $$errors -eq 0 ] && [ "$$last" = "UNIT PASS" ]
+
+# The unit test must fail case 1 on a copy of the scoreboard whose shrink ignores the occupancy
+buffet_rules_fails:
+	@mkdir -p $(BUFFET_RULES_BAD)
+	sed 's/ & shrink_fits & / \& /' rtl/glb_scoreboard.sv > $(BUFFET_RULES_BAD)/glb_scoreboard.sv
+	@test "$$(diff rtl/glb_scoreboard.sv $(BUFFET_RULES_BAD)/glb_scoreboard.sv | grep -c '^>')" -eq 1 || \
+		{ echo "buffet_rules_fails: the shrink's occupancy term was not found"; exit 1; }
+	@echo "buffet_rules_fails: building in $(BUFFET_RULES_BAD)"
+	@$(call buffet_rules_build,$(patsubst rtl/glb_scoreboard.sv,$(BUFFET_RULES_BAD)/glb_scoreboard.sv,$(BUFFET_RULES_RTL)),$(BUFFET_RULES_BAD))
+	@if $(call buffet_rules_run,$(BUFFET_RULES_BAD)) > $(BUFFET_RULES_BAD)/run.log 2>&1 && \
+		[ "$$(grep -v '^- ' $(BUFFET_RULES_BAD)/run.log | tail -n 1)" = "UNIT PASS" ]; then \
+		echo "buffet_rules_fails: the test passed without the occupancy term"; exit 1; fi
+	@grep '^buffet rules: case 1: FAIL shrink of 3 ' $(BUFFET_RULES_BAD)/run.log || \
+		{ echo "buffet_rules_fails: case 1 did not fail the early shrink"; exit 1; }
+	@grep -E '^(buffet rules: [0-9]+ failures|UNIT FAIL)' $(BUFFET_RULES_BAD)/run.log || true
+	@echo "buffet_rules_fails: case 1 failed without the occupancy term, as it must"
+
 # Scoreboard models, outside CI
 model:
 	model/run.sh
 
 # Continuous integration: each step runs and counts, and the steps on the placed
 # design count as failed without running when global placement fails
-CI_STEPS := bench floorplan_check_fails global_place equivalence early floorplan_check cell_mix
+CI_STEPS := bench floorplan_check_fails buffet_rules buffet_rules_fails global_place equivalence early floorplan_check cell_mix
 CI_PLACED := equivalence early floorplan_check cell_mix
 ci:
 	@passed=0; failed=0; placed=1; \

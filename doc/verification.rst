@@ -86,13 +86,31 @@ Checks in every run
        ``fill_ready`` is low, and withdraws beats while ``fill_ready`` is
        low.
      - Fill link
-   * - ``fill_ready`` and ``drain_valid`` are low at every edge in core
-       reset, including the edge at which it asserts, and 1 ps after
-       ``core_rst_n`` falls.
+   * - ``fill_ready`` and ``drain_valid`` are low at edge 3 and every later
+       edge of a core reset until the release. With ``scan_mode`` high they
+       must be low 1 ps after ``core_rst_n`` falls.
+     - Resets
+   * - A fill beat taken at edge 1 or 2 of a core reset is discarded. The
+       bench offers the next job's first beat through the reset and sends it
+       again after the release, so a beat that the tile kept would appear
+       twice in the drain data. A drain beat transferred at edge 1 or 2 must
+       be the next beat of the job that the reset ends.
      - Resets
    * - Link outputs change only at a ``core_clk`` edge, and AHB outputs only
-       at a ``fab_clk`` edge, or where a reset asserts.
-     - Ports (a signal changes only after a rising edge of its clock)
+       at a ``fab_clk`` edge, in reset too. With ``scan_mode`` high they may
+       also change where a reset pin does.
+     - Ports, Resets
+   * - The AHB port is idle (``ahb_hreadyout`` high, OKAY, ``ahb_hrdata`` 0)
+       from edge 2 of a fabric reset until the release. A transfer still in
+       its data phase after edge 2 is dropped.
+     - Resets
+   * - While ``core_rst_n`` is low, an access to a core register that is
+       answered after ``fab_clk`` edge 3 of the reset gets ERROR.
+     - Resets
+   * - Every reset that the bench drives lasts at least 4 ``fab_clk``
+       cycles, and ``fab_clk`` does not stop while a reset is asserted. The
+       run fails if a step breaks either rule.
+     - Resets
    * - No output is unknown once its reset has acted.
      - Ports
    * - ``ahb_hrdata`` is 0 in every cycle but the last cycle of an OKAY read.
@@ -129,6 +147,13 @@ Checks in every run
 
 A check of ``STATUS`` skips a bit only while the read could have been executed
 before or after the event that changes it.
+
+Edges of a reset are counted as in :doc:`interface`, edge 1 being the first
+edge after the pin falls, in each clock. A pin that falls less than 50 ps from
+an edge falls in that edge's setup and hold window, so either that edge or the
+next can be edge 1. The bench then accepts a transfer at every edge
+that can be edge 1 or 2, and expects the outputs in reset only from the later
+edge 2. Each run prints a line for such a reset.
 
 Runs
 ----
@@ -201,20 +226,26 @@ Runs
        ``STATUS`` and ``SHAPE`` accesses and an ``ID`` read. The release falls
        at a random point of the fabric cycle, with an AHB access (STATUS or
        SHAPE read, SHAPE write, START) at the first fabric edge after it and
-       the next job's first beat offered at the first core edge.
-     - No beat taken or offered at the edge where reset asserts, ERROR for
-       core registers in reset and for a read in progress, ``ID`` still read,
-       ``fill_ready`` high within 4 cycles of the release, the first access
-       either ERROR or OKAY with correct data or effect, every register 0
-       after the reset, then a full job with correct data. Covers L4.
+       the next job's first beat offered at the first core edge. The accesses
+       in reset start at ``fab_clk`` edge 3.
+     - Beats taken or transferred at edges 1 and 2 discarded or belonging to
+       the ended job (the run prints how many of each), none from edge 3 on,
+       ERROR for accesses to core registers from ``fab_clk`` edge 3 on, a read
+       in progress answered ERROR once the reset reaches the crossing (an
+       answer before that must show BUSY), ``ID`` still read, ``fill_ready``
+       high within 4 cycles of the release, the first access either ERROR or
+       OKAY with correct data or effect, every register 0 after the reset,
+       then a full job with correct data. Covers L4.
    * - ``fab_reset``
      - A fabric reset in mid-job just after a posted ``SHAPE`` write, with
-       transfers during the reset and transfers at the first four fabric edges
-       after the release (two writes, then two ``ID`` reads). A second one
-       while a read is in progress, followed by the fabric clock stopped for
-       600 core cycles. A third while idle.
+       transfers during the reset from edge 3 and transfers at the first four
+       fabric edges after the release (two writes, then two ``ID`` reads). A
+       second one while a read is in progress, followed by the fabric clock
+       stopped for 600 core cycles once the reset is released. A third while
+       idle, asserted at a ``fab_clk`` edge.
      - The AHB port is idle (``ahb_hreadyout`` high, OKAY, ``ahb_hrdata`` 0)
-       in reset, transfers in reset and at the first two edges after it get a
+       from edge 2, the read in progress either answered before it or
+       dropped, transfers in reset and at the first two edges after it get a
        zero-wait OKAY and have no effect, the ``ID`` read at the third edge is
        ignored or answered, the one at the fourth is answered, the posted
        write is either executed or lost, the jobs complete
@@ -271,6 +302,14 @@ The ``scoreboard`` run ends with these scenarios:
      - 40 and 60 idle cycles before every input line.
      - The columns wait for inputs while every weight is in, so the weight
        stream waits on full L0 weight buffets in both groups.
+   * - ``late_psum_drain_held`` (1, 6, 16), (8, 3, 16), (1, 8, 1)
+     - The router pauses for 300, 1,500 and 200 cycles before the
+       partial-sum lines of every row from 1 on, and ``drain_ready`` is held
+       low from the first offer of those lines for 150 to 450, 200 to 1,000
+       and 100 to 300 cycles.
+     - The read+update of the next row's first pixel waits for its own late
+       lines and behind the drain reads of the row before, which wait for the
+       drain link. The columns stop at its last tap in both cases.
    * - ``drain_held`` (1, 8, 1), (8, 2, 16)
      - ``drain_ready`` low for 100 to 500 cycles at a time.
      - The drain reads, then the partial-sum stream and the staging credits
@@ -284,13 +323,15 @@ append it in ``scoreboard_scenarios`` in ``tb/glb_scenario_pkg.sv``: start
 from ``scenario(name, G, H, W)`` and set the fields that differ (fill gaps
 and pauses, delays before the lines of one tag, ``drain_ready`` low chance and
 pauses, split lines, tag 3 beats, a pause before the partial-sum lines of
-each row, START before the fill, after it or once the link holds,
+each row and a ``drain_ready`` hold at its end, START before the fill, after
+it or once the link holds,
 ``queue_next`` to send the next scenario's lines behind this job, or
 ``hold_sweep`` to release a held ``drain_ready`` at a range of cycles). The
 run checks every scenario with the same checkers, so a scenario needs no
 expected values of its own. Keep the run under about 3 seconds in the
 two-state simulator. To repeat some scenarios alone, add
-``+scenario=PREFIX``, which keeps those whose name starts with it.
+``+scenario=PREFIX``, which keeps those whose name starts with it, or only
+the scenario of that exact name where there is one.
 
 When you extend the bench, drive a port only from a process of the bench
 module, never from inside a class method. The two-state simulator does not
@@ -299,6 +340,45 @@ is why the resets are driven through the events ``core_rst_drive`` and
 ``fab_rst_drive``. The steps are methods of a class so that each is compiled
 once.
 
+Buffet unit test
+----------------
+
+The tile's sequencer never shrinks lines that are not yet filled, so the
+bench can't show the occupancy part of the shrink rule, and only part of its
+update rule. ``tests/buffet/buffet_rules_tb.sv`` therefore drives one input
+buffet and one partial-sum buffet (``glb_buffet`` with ``N_COL`` = 10) at
+their own ports, from a model of the sequencer's command register, and a
+reference model checks the cycle of every command and every line that is
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Case
+     - What it shows
+   * - 1
+     - A shrink of 3 into an input buffet that holds 2 lines waits, and so
+       does the read behind it, also while only the low half of the third
+       line is written. The shrink issues 2 cycles after the third line is
+       counted, and the read of offset 0 then waits for the next line and
+       returns it, not the old SRAM contents.
+   * - 2
+     - A shrink equal to the occupancy issues at once. A shrink of one more
+       line than the occupancy waits 300 cycles for its last fill.
+   * - 3
+     - A partial-sum shrink waits for an outstanding update at the first,
+       the last and a middle freed offset, at even and odd heads, for a
+       shrink of 1 and across the end of the ring. A shrink issues at once
+       past an outstanding update just outside the freed range, and a read
+       of an entry with an outstanding update waits for it and returns the
+       updated line.
+
+Run ``make buffet_rules``. It prints each step and ends with ``UNIT PASS``.
+``make buffet_rules_fails`` builds the same test with a copy of
+``glb_scoreboard.sv`` whose shrink check ignores the occupancy, and passes
+only when case 1 fails. Both run in CI.
+
 What is not checked
 -------------------
 
@@ -306,6 +386,13 @@ What is not checked
   ``scan_in`` with ``scan_en`` and ``scan_mode`` low and checks nothing on
   ``scan_out``, whose value in functional mode is not specified.
 * ``drain_data`` while ``drain_valid`` is low, which is not defined.
+* The setup and hold window of the reset synchronizers. The simulation
+  samples a pin at the first edge after it changes, so a run never shows
+  edge 1 one edge late, and the bench only allows for it.
+* A fabric reset and a core reset asserted together, other than at power-on.
+* A credit returned too many to the drain line buffer's counter. Its 2 bits
+  wrap from 3 to 0, which the credit-range assertion can't see. The drain
+  reads would then stop, and only the check that every job ends shows it.
 * The exact beat at which a full buffet holds the link. The bench checks that
   every line that fits is taken first and that the link then holds.
 * Throughput above the specification's 87.5%. A change that slows the
@@ -325,7 +412,14 @@ another (the survivors of the last whole run are in ``runs/``). With ``+trace``
 the bench prints every fill and drain transfer and every AHB response with its
 cycle on lines that begin with ``TRACE``, so two builds can be compared. Each
 change below was run through every run and scenario above with that trace,
-and none changes a drain beat or a register value.
+and none changes a drain beat or a register value. That comparison was made
+before the reset synchronizers were changed to act on both edges, and before
+the reset checks above and the ``late_psum_drain_held`` scenarios were
+written, and has not been repeated since, except for the credit flag of
+group 1, whose changed copy passes every run of the present bench. With
+``N_COL`` = 10 five of these changes are drawn in the present draw, one more
+than the bar of 26 caught in 30 allows, so ``signoff/pending`` lists the
+mutant check.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +427,8 @@ and none changes a drain beat or a register value.
 
    * - Change
      - Why the ports can't show it
-   * - The last tap's check ignores group 0's count of read+updates
+   * - The last tap's check ignores group 0's count of read+updates, or
+       that count never falls below 4
      - With ``L`` = 2 the read+update of line 0 of a pixel always issues before
        that of line 1, and one last tap claims one of each, so group 1's count
        never exceeds group 0's and its own check decides alone. The ports are
@@ -354,11 +449,13 @@ and none changes a drain beat or a register value.
        shrink issues one cycle earlier. A held fill refills the freed lines in
        order, so the line of the last drain read is rewritten at least two
        cycles after its bank read. Only the cycle count changes.
-   * - A weight credit return of 1 in group 1 ignored
+   * - A weight credit return of 1 in group 1 ignored, or group 1's weight
+       credit flag taking a single credit for none
      - Weight L0 buffets are shrunk by 3. Only the cycle of some weight reads
-       of group 1 changes, seen as a fill beat taken a cycle earlier or later.
-       The scenarios that keep the L0 weight buffets full for hundreds of
-       cycles drain correct data.
+       of group 1 changes, seen as a fill beat taken a cycle earlier or later
+       (the workload ends in 19,142 cycles instead of 19,143 with the flag
+       changed). The scenarios that keep the L0 weight buffets full for
+       hundreds of cycles drain correct data.
    * - BUSY may clear before the weight stream's last shrink
      - The last shrink follows the last weight read within a few cycles and
        waits for nothing, because every line it frees was read. The last

@@ -26,6 +26,9 @@ package glb_scenario_pkg;
     int drain_pause_permille;
     int drain_pause_min;
     int drain_pause_max;
+    int drain_row_hold_min; // drain_ready low for min to max cycles from the end of each
+                            // partial-sum row pause
+    int drain_row_hold_max;
     int split_pct;          // chance that a line's high half follows the next line
     int reserved_beats;     // tag 3 beats mixed into the stream
     int queue_next;         // 1: the next scenario's lines follow this job's on the link before it ends
@@ -54,6 +57,8 @@ package glb_scenario_pkg;
     s.drain_pause_permille = 0;
     s.drain_pause_min = 0;
     s.drain_pause_max = 0;
+    s.drain_row_hold_min = 0;
+    s.drain_row_hold_max = 0;
     s.split_pct = 0;
     s.reserved_beats = 0;
     s.queue_next = 0;
@@ -138,6 +143,24 @@ package glb_scenario_pkg;
     s = scenario("late_psum_second_line_g1_w16", 1, 4, 16);
     s.psum_row_pause = 300;
     s.psum_pause_line = 1;
+    list.push_back(s);
+
+    // Partial sums of each row held back, and drain_ready held low once they arrive, so the read+update
+    // of the next row's first pixel waits both for its own late lines and behind the held drain reads
+    s = scenario("late_psum_drain_held_g1_w16", 1, 6, 16);
+    s.psum_row_pause = 300;
+    s.drain_row_hold_min = 150;
+    s.drain_row_hold_max = 450;
+    list.push_back(s);
+    s = scenario("late_psum_drain_held_g8_w16", 8, 3, 16);
+    s.psum_row_pause = 1500;
+    s.drain_row_hold_min = 200;
+    s.drain_row_hold_max = 1000;
+    list.push_back(s);
+    s = scenario("late_psum_drain_held_g1_w1", 1, 8, 1);
+    s.psum_row_pause = 200;
+    s.drain_row_hold_min = 100;
+    s.drain_row_hold_max = 300;
     list.push_back(s);
 
     // Partial-sum buffet full before START, so every shrink is refilled at once behind the last drain read

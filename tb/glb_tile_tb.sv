@@ -134,8 +134,11 @@ module glb_tile_tb;
     #(0.337ns);
     forever begin
       #(1240ps);
-      while (!fab_run)
+      while (!fab_run) begin
+        if (core_rst_n !== 1'b1 || fab_rst_n !== 1'b1)
+          fail("fab_clk stopped while a reset is asserted");
         #(1ns);
+      end
       ->fab_pre;
       #(SAMPLE_LEAD * 1ns);
       fab_edge_t = $realtime;
@@ -148,12 +151,42 @@ module glb_tile_tb;
 
   // Resets and the checks they enable
 
+  localparam realtime SYNC_WINDOW = 0.050;
+
   realtime core_rst_fall_t = -1.0;
-  realtime core_rst_rise_t = -1.0;
   realtime core_release_t = -1.0;
   realtime fab_rst_fall_t = -1.0;
+  realtime reset_pin_t = -1.0;
   bit core_checks_on = 1'b0;
   bit fab_checks_on = 1'b0;
+
+  // Edge 1 of the last assertion of each pin, as the earliest and the latest edge that may
+  // sample it low: core_clk edges for core_rst_n, fab_clk edges for the crossing and for fab_rst_n
+  longint core_reset_edge_min = 0;
+  longint core_reset_edge_max = 0;
+  longint core_reset_fab_edge_min = 0;
+  longint core_reset_fab_edge_max = 0;
+  longint fab_reset_edge_min = 0;
+  longint fab_reset_edge_max = 0;
+  bit core_reset_direct = 1'b0;
+  bit fab_reset_direct = 1'b0;
+  bit fab_reset_acted = 1'b0;
+
+  // Transfers at edges 1 and 2 of the last core reset
+  int reset_fill_discarded = 0;
+  int reset_drain_ended = 0;
+
+  // Edge 1 is the first edge after the pin change. A change within SYNC_WINDOW of an edge
+  // is in that edge's setup and hold window, so either that edge or the next may be edge 1.
+  function automatic void first_edges(longint count, realtime last_t, realtime period,
+                                      output longint earliest, output longint latest);
+    earliest = count + 1;
+    latest = count + 1;
+    if (last_t >= 0.0 && $realtime - last_t < SYNC_WINDOW)
+      earliest = count;
+    else if (last_t >= 0.0 && last_t + period - $realtime < SYNC_WINDOW)
+      latest = count + 2;
+  endfunction
 
   // Drive the reset pins from module processes, because a write made inside a class
   // method does not wake the continuous assignments that read the pin in the simulator
@@ -162,9 +195,11 @@ module glb_tile_tb;
   event core_rst_drive;
   event fab_rst_drive;
 
+  // Note the time before the pin moves, so that the output checks see it in the same time step
   initial begin : core_reset_pin
     forever begin
       @(core_rst_drive);
+      reset_pin_t = $realtime;
       core_rst_n = core_rst_level;
     end
   end
@@ -172,39 +207,103 @@ module glb_tile_tb;
   initial begin : fab_reset_pin
     forever begin
       @(fab_rst_drive);
+      reset_pin_t = $realtime;
       fab_rst_n = fab_rst_level;
     end
   end
 
+  // Drive scan_mode the same way, because the reset bypass reads it in a continuous assignment
+  logic scan_mode_level = 1'b0;
+  event scan_mode_drive;
+
+  initial begin : scan_mode_pin
+    forever begin
+      @(scan_mode_drive);
+      scan_mode = scan_mode_level;
+    end
+  end
+
+  function automatic void drive_scan_mode(logic level);
+    scan_mode_level = level;
+    ->scan_mode_drive;
+  endfunction
+
+  // Take the edges of an assertion here, so that a step that waits for them right after the call sees them
   function automatic void drive_core_reset(logic level);
+    if (level === 1'b0 && core_rst_level !== 1'b0) begin
+      if (!fab_run)
+        fail("core_rst_n asserted while fab_clk is stopped");
+      core_rst_fall_t = $realtime;
+      core_reset_direct = scan_mode === 1'b1;
+      first_edges(core_edges, core_edge_t, core_period, core_reset_edge_min, core_reset_edge_max);
+      first_edges(fab_edges, fab_edge_t, FAB_PERIOD, core_reset_fab_edge_min, core_reset_fab_edge_max);
+      if (core_reset_edge_min != core_reset_edge_max)
+        note("core_rst_n falls at a core_clk edge, so edge 1 may be that edge or the next");
+      if (core_reset_fab_edge_min != core_reset_fab_edge_max)
+        note("core_rst_n falls at a fab_clk edge, so edge 1 of the crossing may be that edge or the next");
+      reset_fill_discarded = 0;
+      reset_drain_ended = 0;
+    end else if (level === 1'b1 && core_rst_level === 1'b0 && $realtime - core_rst_fall_t < 4.0 * FAB_PERIOD) begin
+      fail($sformatf("core_rst_n released %0.3f ns after it fell, under 4 fab_clk cycles", $realtime - core_rst_fall_t));
+    end
     core_rst_level = level;
     ->core_rst_drive;
   endfunction
 
   function automatic void drive_fab_reset(logic level);
+    if (level === 1'b0 && fab_rst_level !== 1'b0) begin
+      if (!fab_run)
+        fail("fab_rst_n asserted while fab_clk is stopped");
+      fab_rst_fall_t = $realtime;
+      fab_reset_direct = scan_mode === 1'b1;
+      fab_reset_acted = 1'b0;
+      first_edges(fab_edges, fab_edge_t, FAB_PERIOD, fab_reset_edge_min, fab_reset_edge_max);
+      if (fab_reset_edge_min != fab_reset_edge_max)
+        note("fab_rst_n falls at a fab_clk edge, so edge 1 may be that edge or the next");
+    end else if (level === 1'b1 && fab_rst_level === 1'b0 && $realtime - fab_rst_fall_t < 4.0 * FAB_PERIOD) begin
+      fail($sformatf("fab_rst_n released %0.3f ns after it fell, under 4 fab_clk cycles", $realtime - fab_rst_fall_t));
+    end
     fab_rst_level = level;
     ->fab_rst_drive;
   endfunction
 
-  always @(negedge core_rst_n)
-    core_rst_fall_t = $realtime;
+  // A core reset holds fill_ready and drain_valid low from edge 2, so they are low when
+  // sampled at edge 3 and later. With scan_mode high it holds them low from the pin.
+  function automatic bit core_reset_holds(longint edge_number);
+    return core_rst_n === 1'b0 && (core_reset_direct || edge_number >= core_reset_edge_max + 2);
+  endfunction
 
-  // With scan_mode high the core reset also releases without a clock edge
-  always @(posedge core_rst_n)
-    if (scan_mode)
-      core_rst_rise_t = $realtime;
+  // Edges 1 and 2, at which a fill beat may still be taken and discarded, and a drain beat of
+  // the ended job transferred
+  function automatic bit core_reset_window(longint edge_number);
+    return core_rst_n === 1'b0 && !core_reset_direct && edge_number >= core_reset_edge_min &&
+           edge_number <= core_reset_edge_max + 1;
+  endfunction
 
-  always @(negedge fab_rst_n)
-    fab_rst_fall_t = $realtime;
+  // A fabric reset idles the AHB outputs from edge 2
+  function automatic bit fab_reset_holds(longint edge_number);
+    return fab_rst_n === 1'b0 && (fab_reset_direct || edge_number >= fab_reset_edge_max + 2);
+  endfunction
 
-  // Outputs change only at an edge of their clock, or where a reset asserts
+  // The crossing answers ERROR for core registers from edge 3 of fab_clk after core_rst_n falls,
+  // so a transfer in its data phase at that edge ends with ERROR at edge 5 at the earliest
+  function automatic bit crossing_reset_holds(longint edge_number);
+    return core_rst_n === 1'b0 && fab_rst_n === 1'b1 && !core_reset_direct && edge_number >= core_reset_fab_edge_max + 2;
+  endfunction
+
+  // Outputs change only at an edge of their clock. With scan_mode high the reset pins
+  // bypass the synchronizers, so an output may also change where a reset pin does.
+  function automatic bit reset_pin_now();
+    return scan_mode === 1'b1 && $realtime == reset_pin_t;
+  endfunction
+
   always @(fill_ready or drain_valid or drain_data) begin
-    if (core_checks_on && $realtime != core_edge_t && $realtime != core_rst_fall_t && $realtime != fab_rst_fall_t && $realtime != core_rst_rise_t)
+    if (core_checks_on && $realtime != core_edge_t && !reset_pin_now())
       fail("a core link output changed away from a core_clk edge");
   end
 
   always @(ahb_hreadyout or ahb_hresp or ahb_hrdata) begin
-    if (fab_checks_on && $realtime != fab_edge_t && $realtime != fab_rst_fall_t && $realtime != core_rst_fall_t)
+    if (fab_checks_on && $realtime != fab_edge_t && !reset_pin_now())
       fail("an AHB output changed away from a fab_clk edge");
   end
 
@@ -269,6 +368,9 @@ module glb_tile_tb;
   int fill_tag_delay[4] = '{0, 0, 0, 0};
   bit fill_junk = 1'b0;
   int fill_withdraw_pct = 0;
+  int drain_row_hold_min = 0;
+  int drain_row_hold_max = 0;
+  int drain_hold_request = 0;
 
   function automatic int fill_delay(beat_t beat);
     int delay;
@@ -283,26 +385,32 @@ module glb_tile_tb;
   endfunction
 
   initial begin : fill_link
-    realtime last_sample;
+    longint edge_number;
     logic ready;
     bit in_reset;
     bit ready_now;
-    last_sample = 0.0;
+    bit drain_hold_due;
+    drain_hold_due = 1'b0;
     forever begin
       @(core_pre);
+      edge_number = core_edges + 1;
       ready = fill_ready;
-      in_reset = core_rst_fall_t > last_sample || core_rst_n !== 1'b1;
+      in_reset = core_reset_holds(edge_number);
       if (core_checks_on) begin
         if (ready !== 1'b0 && ready !== 1'b1)
           fail("fill_ready is unknown");
         if (in_reset && ready !== 1'b0)
-          fail("fill_ready is high at an edge in core reset");
+          fail($sformatf("fill_ready is high at edge %0d of a core reset", edge_number - core_reset_edge_max + 1));
       end
       if (fill_valid === 1'b1 && ready === 1'b1 && core_checks_on) begin
         if (!fill_offering) begin
           fail("a beat offered while fill_ready was low was taken");
-        end else if (fill_offer_gen != fill_gen || in_reset) begin
-          fail("a beat was taken at the edge of a core reset");
+        end else if (core_reset_window(edge_number)) begin
+          // Taken at edge 1 or 2 of a core reset and discarded by it. A beat queued after the
+          // reset stays at the head and is offered again after the release.
+          reset_fill_discarded++;
+        end else if (fill_offer_gen != fill_gen) begin
+          fail("a beat offered before a core reset was taken after edge 2 of it");
         end else begin
           void'(fill_q.pop_front());
           fill_accepts++;
@@ -316,7 +424,6 @@ module glb_tile_tb;
         end
         fill_offering = 1'b0;
       end
-      last_sample = $realtime;
 
       @(posedge core_clk);
       #(LINK_DRIVE * 1ns);
@@ -326,6 +433,7 @@ module glb_tile_tb;
         if (fill_q[0].serial != fill_head_serial) begin
           fill_head_serial = fill_q[0].serial;
           fill_hold = fill_delay(fill_q[0]);
+          drain_hold_due = fill_q[0].pause > 0 && drain_row_hold_max > 0;
         end
         if (fill_hold > 0)
           fill_hold--;
@@ -333,6 +441,12 @@ module glb_tile_tb;
           fill_offering = 1'b0;
         else
           fill_offering = 1'b1;
+
+        // Hold the drain link from the first offer of a row's late partial sums
+        if (fill_offering && drain_hold_due) begin
+          drain_hold_request = traffic_rng.range(drain_row_hold_min, drain_row_hold_max);
+          drain_hold_due = 1'b0;
+        end
       end
       if (fill_offering) begin
         fill_offer = fill_q[0];
@@ -365,6 +479,7 @@ module glb_tile_tb;
   } expect_t;
 
   expect_t drain_q[$];
+  expect_t drain_ended_q[$];
   int drain_expected = 0;
   int drain_count = 0;
   int drain_low_pct = 0;
@@ -374,32 +489,46 @@ module glb_tile_tb;
   int drain_pause = 0;
 
   initial begin : drain_link
-    realtime last_sample;
+    longint edge_number;
     logic valid;
     logic [127:0] data;
     bit in_reset;
+    bit may_drop;
     bit hold_pending;
     logic [127:0] hold_data;
     expect_t expected;
-    last_sample = 0.0;
     hold_pending = 1'b0;
     hold_data = '0;
     forever begin
       @(core_pre);
+      edge_number = core_edges + 1;
       valid = drain_valid;
       data = drain_data;
-      in_reset = core_rst_fall_t > last_sample || core_rst_n !== 1'b1;
+      in_reset = core_reset_holds(edge_number);
+      may_drop = core_reset_window(edge_number) && edge_number >= core_reset_edge_min + 2;
       if (core_checks_on) begin
         if (valid !== 1'b0 && valid !== 1'b1)
           fail("drain_valid is unknown");
         if (in_reset) begin
           if (valid !== 1'b0)
-            fail("drain_valid is high at an edge in core reset");
+            fail($sformatf("drain_valid is high at edge %0d of a core reset", edge_number - core_reset_edge_max + 1));
           hold_pending = 1'b0;
         end else begin
-          if (hold_pending && (valid !== 1'b1 || data !== hold_data))
+          if (hold_pending && ((valid !== 1'b1 && !may_drop) || (valid === 1'b1 && data !== hold_data)))
             fail("a drain beat was not held while drain_ready was low");
-          if (valid === 1'b1 && drain_ready === 1'b1) begin
+          if (valid === 1'b1 && drain_ready === 1'b1 && core_reset_window(edge_number)) begin
+            // Transferred at edge 1 or 2 of a core reset, so it belongs to the job that the reset ends
+            if (drain_ended_q.size() == 0) begin
+              fail($sformatf("drain beat %h at edge %0d of a core reset, with no beat of the ended job left", data,
+                             edge_number - core_reset_edge_min + 1));
+            end else begin
+              expected = drain_ended_q.pop_front();
+              reset_drain_ended++;
+              if (data !== expected.data)
+                fail($sformatf("job %0d drain beat %0d at a core reset: got %h, expected %h", expected.job, expected.index,
+                               data, expected.data));
+            end
+          end else if (valid === 1'b1 && drain_ready === 1'b1) begin
             if (drain_q.size() == 0) begin
               fail($sformatf("unexpected drain beat %h", data));
             end else begin
@@ -419,10 +548,13 @@ module glb_tile_tb;
           hold_data = data;
         end
       end
-      last_sample = $realtime;
 
       @(posedge core_clk);
       #(LINK_DRIVE * 1ns);
+      if (drain_hold_request > 0) begin
+        drain_pause = drain_hold_request;
+        drain_hold_request = 0;
+      end
       if (drain_pause > 0) begin
         drain_pause--;
         drain_ready = 1'b0;
@@ -452,6 +584,7 @@ module glb_tile_tb;
     realtime addr_t;
     realtime done_t;
     longint addr_edge;
+    longint done_edge;
     longint prior_core_edge;
 
     function new(bit write, logic [11:0] addr, logic [31:0] wdata);
@@ -468,6 +601,8 @@ module glb_tile_tb;
       waits = 0;
       addr_t = -1.0;
       done_t = -1.0;
+      addr_edge = -1;
+      done_edge = -1;
     endfunction
   endclass
 
@@ -486,128 +621,127 @@ module glb_tile_tb;
   assign ahb_hready = ahb_other_left > 0 ? 1'b0 : (ahb_dp_ours ? ahb_hreadyout : 1'b1);
 
   initial begin : ahb_master
-    realtime last_sample;
+    longint edge_number;
     logic ready_in;
     logic readyout;
     logic resp;
     logic [31:0] rdata;
-    bit reset_event;
     bit held_reset;
     bit okay_read;
     bit error_first;
     bit idle_check;
     bit next_ours;
     int next_other;
-    last_sample = 0.0;
     error_first = 1'b0;
     idle_check = 1'b0;
     forever begin
       @(fab_pre);
+      edge_number = fab_edges + 1;
       ready_in = ahb_hready;
       readyout = ahb_hreadyout;
       resp = ahb_hresp;
       rdata = ahb_hrdata;
-      reset_event = fab_rst_fall_t > last_sample;
-      held_reset = fab_rst_n !== 1'b1 && fab_rst_fall_t >= 0.0 && fab_rst_fall_t < last_sample;
+      held_reset = fab_reset_holds(edge_number);
       okay_read = 1'b0;
       next_ours = ahb_dp_ours;
       next_other = ahb_other_left;
-      if (reset_event) begin
+
+      // A fabric reset drops the transfer in its data phase where it idles the port
+      if (fab_rst_n === 1'b0 && !fab_reset_acted && (fab_reset_direct || edge_number >= fab_reset_edge_min + 2)) begin
+        fab_reset_acted = 1'b1;
         if (ahb_dp != null) begin
           ahb_dp.resp = RESP_ABORT;
+          ahb_dp.done_edge = edge_number;
           ahb_dp.done = 1'b1;
         end
-        if (ahb_ap != null) begin
-          ahb_ap.resp = RESP_ABORT;
-          ahb_ap.done = 1'b1;
-        end
         ahb_dp = null;
-        ahb_ap = null;
         error_first = 1'b0;
         idle_check = 1'b0;
-        next_ours = 1'b0;
-        next_other = 0;
-      end else begin
-        if (fab_checks_on) begin
-          if ((readyout !== 1'b0 && readyout !== 1'b1) || (resp !== 1'b0 && resp !== 1'b1))
-            fail("ahb_hreadyout or ahb_hresp is unknown");
-          if (held_reset && (readyout !== 1'b1 || resp !== 1'b0 || rdata !== 32'h0))
-            fail("the AHB port is not idle in fabric reset");
-        end
-        if (ahb_dp != null) begin
-          if (readyout === 1'b1) begin
-            if (resp === 1'b1) begin
-              if (!error_first)
-                fail($sformatf("ERROR to %h without its first cycle", ahb_dp.addr));
-              ahb_dp.resp = RESP_ERROR;
-            end else begin
-              if (error_first)
-                fail($sformatf("ERROR to %h ends with OKAY", ahb_dp.addr));
-              ahb_dp.resp = RESP_OKAY;
-              if (!ahb_dp.write) begin
-                ahb_dp.rdata = rdata;
-                okay_read = 1'b1;
-              end
-            end
-            ahb_dp.done_t = $realtime;
-            ahb_dp.done = 1'b1;
-            if (ahb_dp.addr != REG_ID)
-              ahb_last_core_edge = fab_edges + 1;
-            ahb_dp = null;
-            error_first = 1'b0;
+      end
+
+      if (fab_checks_on) begin
+        if ((readyout !== 1'b0 && readyout !== 1'b1) || (resp !== 1'b0 && resp !== 1'b1))
+          fail("ahb_hreadyout or ahb_hresp is unknown");
+        if (held_reset && (readyout !== 1'b1 || resp !== 1'b0 || rdata !== 32'h0))
+          fail("the AHB port is not idle in fabric reset");
+      end
+      if (ahb_dp != null) begin
+        if (readyout === 1'b1) begin
+          if (resp === 1'b1) begin
+            if (!error_first)
+              fail($sformatf("ERROR to %h without its first cycle", ahb_dp.addr));
+            ahb_dp.resp = RESP_ERROR;
           end else begin
             if (error_first)
-              fail($sformatf("ERROR to %h: second cycle missing", ahb_dp.addr));
-            error_first = resp === 1'b1;
-            ahb_dp.waits++;
-            if (ahb_dp.waits > 64) begin
-              fail($sformatf("access to %h hangs", ahb_dp.addr));
-              ahb_dp.resp = RESP_ABORT;
-              ahb_dp.done = 1'b1;
-              ahb_dp = null;
+              fail($sformatf("ERROR to %h ends with OKAY", ahb_dp.addr));
+            ahb_dp.resp = RESP_OKAY;
+            if (!ahb_dp.write) begin
+              ahb_dp.rdata = rdata;
+              okay_read = 1'b1;
             end
           end
-        end else if (fab_checks_on && !held_reset && (readyout !== 1'b1 || resp !== 1'b0)) begin
-          if (idle_check)
-            fail("an IDLE or BUSY transfer was not answered with a zero-wait OKAY");
-          else
-            fail("ahb_hreadyout low or ahb_hresp ERROR with no transfer in its data phase");
+          ahb_dp.done_t = $realtime;
+          ahb_dp.done_edge = edge_number;
+          ahb_dp.done = 1'b1;
+          if (fab_checks_on && ahb_dp.addr != REG_ID && ahb_dp.resp != RESP_ERROR && crossing_reset_holds(edge_number - 1))
+            fail($sformatf("access to %h answered OKAY at fab_clk edge %0d of a core reset", ahb_dp.addr,
+                           edge_number - core_reset_fab_edge_max + 1));
+          if (ahb_dp.addr != REG_ID)
+            ahb_last_core_edge = fab_edges + 1;
+          ahb_dp = null;
+          error_first = 1'b0;
+        end else begin
+          if (error_first)
+            fail($sformatf("ERROR to %h: second cycle missing", ahb_dp.addr));
+          error_first = resp === 1'b1;
+          ahb_dp.waits++;
+          if (ahb_dp.waits > 64) begin
+            fail($sformatf("access to %h hangs", ahb_dp.addr));
+            ahb_dp.resp = RESP_ABORT;
+            ahb_dp.done_edge = edge_number;
+            ahb_dp.done = 1'b1;
+            ahb_dp = null;
+          end
         end
-        idle_check = 1'b0;
-        if (fab_checks_on && !okay_read && rdata !== 32'h0)
-          fail($sformatf("ahb_hrdata is %h outside the last cycle of an OKAY read", rdata));
-        if (ahb_other_left > 0)
-          next_other = ahb_other_left - 1;
-        if (ready_in === 1'b1) begin
-          if (ahb_ap != null) begin
-            ahb_ap.addr_t = $realtime;
-            ahb_ap.addr_edge = fab_edges + 1;
-            ahb_ap.prior_core_edge = ahb_last_core_edge;
-            if (!ahb_ap.select) begin
-              next_ours = 1'b0;
-              next_other = ahb_ap.other_waits;
-              ahb_ap.resp = RESP_OKAY;
-              ahb_ap.done = 1'b1;
-            end else if (ahb_ap.trans[1]) begin
-              ahb_dp = ahb_ap;
-              ahb_dp.waits = 0;
-              next_ours = 1'b1;
-              if (ahb_ap.addr != REG_ID)
-                ahb_last_core_edge = fab_edges + 1;
-            end else begin
-              idle_check = 1'b1;
-              next_ours = 1'b1;
-              ahb_ap.resp = RESP_OKAY;
-              ahb_ap.done = 1'b1;
-            end
-            ahb_ap = null;
+      end else if (fab_checks_on && !held_reset && (readyout !== 1'b1 || resp !== 1'b0)) begin
+        if (idle_check)
+          fail("an IDLE or BUSY transfer was not answered with a zero-wait OKAY");
+        else
+          fail("ahb_hreadyout low or ahb_hresp ERROR with no transfer in its data phase");
+      end
+      idle_check = 1'b0;
+      if (fab_checks_on && !okay_read && rdata !== 32'h0)
+        fail($sformatf("ahb_hrdata is %h outside the last cycle of an OKAY read", rdata));
+      if (ahb_other_left > 0)
+        next_other = ahb_other_left - 1;
+      if (ready_in === 1'b1) begin
+        if (ahb_ap != null) begin
+          ahb_ap.addr_t = $realtime;
+          ahb_ap.addr_edge = fab_edges + 1;
+          ahb_ap.prior_core_edge = ahb_last_core_edge;
+          if (!ahb_ap.select) begin
+            next_ours = 1'b0;
+            next_other = ahb_ap.other_waits;
+            ahb_ap.resp = RESP_OKAY;
+            ahb_ap.done = 1'b1;
+          end else if (ahb_ap.trans[1]) begin
+            ahb_dp = ahb_ap;
+            ahb_dp.waits = 0;
+            next_ours = 1'b1;
+            if (ahb_ap.addr != REG_ID)
+              ahb_last_core_edge = fab_edges + 1;
           end else begin
-            idle_check = ahb_idle_select;
-            next_ours = ahb_idle_select;
+            idle_check = 1'b1;
+            next_ours = 1'b1;
+            ahb_ap.resp = RESP_OKAY;
+            ahb_ap.done = 1'b1;
           end
+          ahb_ap = null;
+        end else begin
+          idle_check = ahb_idle_select;
+          next_ours = ahb_idle_select;
         end
       end
-      last_sample = $realtime;
 
       @(posedge fab_clk);
       #(LINK_DRIVE * 1ns);
@@ -755,6 +889,7 @@ module glb_tile_tb;
     endfunction
 
     function void drain_flush();
+      drain_ended_q = drain_q;
       drain_q.delete();
       drain_expected = 0;
       drain_count = 0;
@@ -771,6 +906,9 @@ module glb_tile_tb;
       drain_low_pct = 0;
       drain_pause_permille = 0;
       drain_pause = 0;
+      drain_row_hold_min = 0;
+      drain_row_hold_max = 0;
+      drain_hold_request = 0;
     endfunction
 
     function void scenario_links(scenario_t s);
@@ -785,6 +923,8 @@ module glb_tile_tb;
       drain_pause_permille = s.drain_pause_permille;
       drain_pause_min = s.drain_pause_min;
       drain_pause_max = s.drain_pause_max;
+      drain_row_hold_min = s.drain_row_hold_min;
+      drain_row_hold_max = s.drain_row_hold_max;
     endfunction
 
     // AHB accesses
@@ -1163,15 +1303,34 @@ module glb_tile_tb;
       model_core_reset();
       fill_flush();
       drain_flush();
-      #(1ps);
-      if (fill_ready !== 1'b0 || drain_valid !== 1'b0)
-        fail("fill_ready or drain_valid is high after core_rst_n fell");
+
+      // Check the pin's direct effect with the synchronizers bypassed
+      if (scan_mode === 1'b1) begin
+        #(1ps);
+        if (fill_ready !== 1'b0 || drain_valid !== 1'b0)
+          fail("fill_ready or drain_valid is high 1 ps after core_rst_n fell with scan_mode high");
+      end
+    endtask
+
+    // Wait for the fab_clk edge after which a transfer's address phase falls at edge 3 or later
+    // of the last core reset, where the crossing answers ERROR for core registers
+    task wait_crossing_reset();
+      while (fab_edges < core_reset_fab_edge_max + 1)
+        @(posedge fab_clk);
+    endtask
+
+    // Same for the last fabric reset, which ignores transfers from edge 2
+    task wait_fab_reset();
+      while (fab_edges < fab_reset_edge_max + 1)
+        @(posedge fab_clk);
     endtask
 
     // Release the core reset between two fabric edges, with a transfer due at the first edge after it
     task core_reset_release(ahb_txn first_access);
       realtime delay;
       bit seen;
+      longint earliest;
+      longint latest;
       @(posedge fab_clk);
       if (first_access != null)
         ahb_q.push_back(first_access);
@@ -1179,11 +1338,13 @@ module glb_tile_tb;
       #(delay * 1ns);
       drive_core_reset(1'b1);
       core_release_t = $realtime;
-      seen = 1'b0;
-      for (int k = 0; k < 5 && !seen; k++) begin
+      note($sformatf("core_rst_n released, %0d fill beats discarded and %0d drain beats of the ended job at edges 1 and 2",
+                     reset_fill_discarded, reset_drain_ended));
+      first_edges(core_edges, core_edge_t, core_period, earliest, latest);
+      do begin
         @(core_pre);
         seen = fill_ready === 1'b1;
-      end
+      end while (!seen && core_edges + 1 < latest + 4);
       if (!seen)
         fail("fill_ready not high within 4 cycles of the core reset release");
     endtask
@@ -1227,8 +1388,7 @@ module glb_tile_tb;
         @(posedge core_clk);
     endtask
 
-    // Assert both resets before the first edge of either clock, so that no flop or
-    // assertion sees a clock edge with unreset state
+    // Assert both resets before the first edge of either clock
     task power_on_reset();
       #(0.1ns);
       drive_core_reset(1'b0);
@@ -1774,24 +1934,31 @@ module glb_tile_tb;
           fail("the links are not busy at the core reset");
 
         if (i == 1) begin
-          // A read in progress at the reset ends with ERROR
+          // A read in progress at the reset ends with ERROR once the reset reaches the crossing at
+          // fab_clk edge 3. An answer before that is the STATUS of the running job.
           t = new(1'b0, REG_STATUS, '0);
           ahb_q.push_back(t);
           while (t.addr_t < 0.0)
             @(posedge fab_clk);
           core_reset_assert(phases[i]);
           ahb_wait(t);
-          if (t.done_t > core_rst_fall_t && t.resp != RESP_ERROR)
-            fail($sformatf("a read in progress at the core reset answered %s", resp_name(t.resp)));
+          note($sformatf("read in progress answered %s at fab_clk edge %0d of the reset", resp_name(t.resp),
+                         t.done_edge - core_reset_fab_edge_min + 1));
           if (t.done_t < core_rst_fall_t && t.resp != RESP_OKAY)
             fail($sformatf("a read finished before the core reset answered %s", resp_name(t.resp)));
+          if (t.done_edge >= core_reset_fab_edge_max + 3 && t.resp != RESP_ERROR)
+            fail($sformatf("a read in progress at the core reset answered %s", resp_name(t.resp)));
+          if (t.resp == RESP_ERROR && t.done_edge < core_reset_fab_edge_min + 4)
+            fail("a read in progress ended with ERROR before the core reset reached the crossing");
+          if (t.resp == RESP_OKAY && t.rdata[0] !== 1'b1)
+            fail($sformatf("a read answered before the core reset reached the crossing shows STATUS %h", t.rdata));
         end else begin
           core_reset_assert(phases[i]);
         end
 
         // The next job's beats are offered through the reset
         job_fill(c, 0, 0);
-        wait_fab(2);
+        wait_crossing_reset();
         error_access(1'b0, REG_STATUS, '0, 3'd2, "read of STATUS in core reset");
         read_check(REG_ID, "ID in core reset");
         error_access(1'b1, REG_SHAPE, c.shape(), 3'd2, "write of SHAPE in core reset");
@@ -1867,15 +2034,17 @@ module glb_tile_tb;
         fail("posted write before the fabric reset failed");
       #((200 + test_rng.range(0, 2000)) * 1ps);
       drive_fab_reset(1'b0);
-      wait_fab(2);
+      wait_fab_reset();
       t = new(1'b1, REG_SHAPE, shape_word(9, 9, 1));
       ahb_access(t);
       if (t.resp != RESP_OKAY || t.waits != 0)
-        fail("a write in fabric reset was not answered with a zero-wait OKAY");
+        fail($sformatf("a write in fabric reset answered %s after %0d wait states, not a zero-wait OKAY", resp_name(t.resp),
+                       t.waits));
       t = new(1'b0, REG_SHAPE, '0);
       ahb_access(t);
       if (t.resp != RESP_OKAY || t.waits != 0 || t.rdata !== 32'h0)
-        fail("a read in fabric reset was not answered with a zero-wait OKAY and 0");
+        fail($sformatf("a read in fabric reset answered %s, %h after %0d wait states, not a zero-wait OKAY and 0",
+                       resp_name(t.resp), t.rdata, t.waits));
       wait_fab(3);
       first = new(1'b1, REG_SHAPE, shape_word(11, 4, 4));
       second = new(1'b1, REG_SHAPE, shape_word(12, 5, 5));
@@ -1910,7 +2079,7 @@ module glb_tile_tb;
       drive_fab_reset(1'b0);
       ahb_wait(t);
       if (t.resp == RESP_OKAY)
-        check_read(REG_STATUS, t.rdata, t, "read finished before the fabric reset");
+        check_read(REG_STATUS, t.rdata, t, "read answered before the fabric reset idled the port");
       wait_fab(4);
       first = new(1'b1, REG_SHAPE, shape_word(13, 6, 6));
       second = new(1'b0, REG_STATUS, '0);
@@ -1974,17 +2143,17 @@ module glb_tile_tb;
 
       // Reset once more with the synchronizers bypassed in scan mode
       note("core reset with scan_mode high");
-      scan_mode = 1'b1;
+      drive_scan_mode(1'b1);
       wait_core(4);
       if (fill_ready !== 1'b1)
         fail("fill_ready is not high while idle with scan_mode high");
       core_reset_assert(0.4);
-      wait_core(10);
+      wait_core(11);
       if (fill_ready !== 1'b0 || drain_valid !== 1'b0)
         fail("fill_ready or drain_valid is high in a core reset with scan_mode high");
       core_reset_release(null);
       wait_core(4);
-      scan_mode = 1'b0;
+      drive_scan_mode(1'b0);
       wait_core(4);
       check_registers("after a core reset with scan_mode high");
       run_job(new_job(2, 3, 6, 1), 0, 0);
@@ -2061,15 +2230,22 @@ module glb_tile_tb;
       status_check("after clearing SHAPE_ERROR");
     endtask
 
-    // Keep only the scenarios whose name starts with +scenario=NAME, to repeat one of them
+    // Keep only the scenarios whose name starts with +scenario=NAME, or the one named exactly NAME,
+    // to repeat some of them
     function void select_scenarios(ref scenario_t list[$]);
       string prefix;
       scenario_t kept[$];
       if (!$value$plusargs("scenario=%s", prefix))
         return;
       foreach (list[i]) begin
-        if (list[i].name.substr(0, prefix.len() - 1) == prefix)
+        if (list[i].name == prefix)
           kept.push_back(list[i]);
+      end
+      if (kept.size() == 0) begin
+        foreach (list[i]) begin
+          if (list[i].name.substr(0, prefix.len() - 1) == prefix)
+            kept.push_back(list[i]);
+        end
       end
       list = kept;
       note($sformatf("%0d scenarios start with %s", list.size(), prefix));
