@@ -12,6 +12,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNC_SDC := constraints/glb_tile.func.sdc
 SHIFT_SDC := constraints/glb_tile.shift.sdc
 SIGNOFF := signoff/glb_tile.toml
+SIGNOFF_ECO := signoff/glb_tile_eco.toml
 
 SYNTH_DIR := $(BUILD)/synth
 RESULTS := $(BUILD)/results/asap7/$(DESIGN)/base
@@ -23,7 +24,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
 	floorplan_check floorplan_check_fails cell_mix paths images layout_image clock_insertion \
-	clock_insertion_fails views signoff bench buffet_rules buffet_rules_fails model ci clean
+	clock_insertion_fails views signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_table model ci clean
 
 .DEFAULT_GOAL := all
 all: place
@@ -101,6 +102,34 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(ORFS) do-finish do-gds
 
+# Kit update: the late release applied to a run-time copy of the kit
+KIT_UPDATE := build/kit_update
+BANNED_CELLS := $(KIT_UPDATE)/banned_cells.txt
+$(eval $(call stamp,kit_update,scripts/kit_update.py flow/kit.mk))
+kit_update: $(BANNED_CELLS)
+$(BANNED_CELLS): $(STAMPS)/kit_update
+	python3 scripts/kit_update.py --kit $(KIT_DIR) --out $(KIT_UPDATE)
+
+# ECO: the frozen routed layout taken to the updated kit, as a flow variant of its own
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc: $(RESULTS)/6_final.gds ;
+ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
+ECO_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco LIB_DIR=$(KIT_UPDATE)/lib RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
+	LAYER_PARASITICS_FILE=$(KIT_UPDATE)/setRC.tcl DONT_USE_CELLS="$(LAYOUT_DONT_USE) SDFHx1_ASAP7_75t_SL" \
+	ECO_SETUP_TARGET=$(ECO_SETUP_TARGET)
+# Setup margin at SS that the ECO keeps, in ps: the frozen build signed off with +21.4 ps
+ECO_SETUP_TARGET := 20
+$(eval $(call stamp,eco,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(BANNED_CELLS) flow/eco.tcl flow/config.mk flow/modes.tcl,ECO_SETUP_TARGET=$(ECO_SETUP_TARGET)))
+eco: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_frozen.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_frozen.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_ORFS) do-6_report do-gds
+
 # Equivalence of the globally placed netlist with the RTL
 $(eval $(call stamp,equivalence,$(RESULTS)/3_3_place_gp.odb $(RTL_FILES) tools/equivalence.yaml tools/tools.mk flow/write_netlist.tcl,N_COL=$(N_COL)))
 equivalence: $(BUILD)/equivalence/proved
@@ -153,17 +182,26 @@ layout_image: $(RESULTS)/6_final.gds
 # Limits of the specification and the design targets derived from them, in ps
 CLOCK_CORNERS := SS TT FF
 CLOCK_LIMITS := CLOCK_MAX_INSERTION_PS=350 CLOCK_MAX_SKEW_PS=80 CLOCK_TARGET_INSERTION_PS=300 CLOCK_TARGET_SKEW_PS=60
-corner_libs = $(foreach vt,$(KIT_VTS),$(foreach group,$(KIT_GROUPS),$(firstword $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(MACRO_LIBS)
-clock_run = CLOCK_CORNER=$(1) CLOCK_LIBS="$(call corner_libs,$(1))" CLOCK_LEFS="$(IMAGE_LEFS)" \
-	CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_SDC=$(FUNC_SDC) \
+corner_libs_in = $(foreach vt,$(KIT_VTS),$(foreach group,$(KIT_GROUPS),$(firstword $(wildcard $(2)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(MACRO_LIBS)
+corner_libs = $(call corner_libs_in,$(1),$(KIT_LIB_DIR))
+CLOCK_RESULTS ?= $(RESULTS)
+CLOCK_REPORTS ?= $(REPORTS)
+CLOCK_LIB_DIR ?= $(KIT_LIB_DIR)
+clock_run = CLOCK_CORNER=$(1) CLOCK_LIBS="$(call corner_libs_in,$(1),$(CLOCK_LIB_DIR))" CLOCK_LEFS="$(IMAGE_LEFS)" \
+	CLOCK_DEF=$(CLOCK_RESULTS)/6_final.def CLOCK_SPEF=$(CLOCK_RESULTS)/6_final.spef CLOCK_SDC=$(FUNC_SDC) \
 	$(CLOCK_LIMITS) $(2) openroad -exit -no_init scripts/clock_insertion.tcl
 
-clock_insertion: $(RESULTS)/6_final.gds
-	@failed=0; $(foreach corner,$(CLOCK_CORNERS), \
+clock_insertion: $(CLOCK_RESULTS)/6_final.gds
+	@mkdir -p $(CLOCK_REPORTS); failed=0; $(foreach corner,$(CLOCK_CORNERS), \
 		echo "clock_insertion: $(corner)"; \
-		$(call clock_run,$(corner)) > $(REPORTS)/clock_insertion_$(corner).log 2>&1 || failed=1; \
-		grep -E "^(PASS|FAIL|FIGURE|Clock insertion:)" $(REPORTS)/clock_insertion_$(corner).log || { echo "clock_insertion: no result at $(corner)"; failed=1; };) \
+		$(call clock_run,$(corner)) > $(CLOCK_REPORTS)/clock_insertion_$(corner).log 2>&1 || failed=1; \
+		grep -E "^(PASS|FAIL|FIGURE|Clock insertion:)" $(CLOCK_REPORTS)/clock_insertion_$(corner).log || { echo "clock_insertion: no result at $(corner)"; failed=1; };) \
 	test $$failed -eq 0
+
+# The same on the ECO's layout, with the updated kit
+clock_insertion_eco: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory clock_insertion CLOCK_RESULTS=$(ECO_RESULTS) CLOCK_REPORTS=$(ECO_REPORTS) \
+		CLOCK_LIB_DIR=$(KIT_UPDATE)/lib
 
 # The clock check must fail on a limit that the tree exceeds
 clock_insertion_fails: $(RESULTS)/6_final.gds
@@ -176,24 +214,49 @@ clock_insertion_fails: $(RESULTS)/6_final.gds
 # Hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC
 # Each Liberty view comes from a session with one corner loaded, and from constraints without
 # set_driving_cell, whose cell would otherwise be counted into every arc from the clock port.
-VIEWS := build/views
+# The ECO's views come from its own layout and the updated kit's Liberty.
+VIEWS ?= build/views
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_LIB_DIR ?= $(KIT_LIB_DIR)
 VIEW_CORNERS := SS TT FF
-view_run = VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(1))" VIEW_ODB=$(RESULTS)/6_final.odb \
-	VIEW_SDC=$(VIEWS)/glb_tile.views.sdc VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) \
+view_run = VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs_in,$(1),$(VIEW_LIB_DIR))" VIEW_ODB=$(VIEW_RESULTS)/6_final.odb \
+	VIEW_SDC=$(VIEWS)/glb_tile.views.sdc VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) \
 	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/write_views.tcl
 
-views: $(RESULTS)/6_final.gds
+views: $(VIEW_RESULTS)/6_final.gds
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS)/glb_tile.views.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call view_run,$(corner)) > $(VIEWS)/views_$(corner).log 2>&1 || { tail -20 $(VIEWS)/views_$(corner).log; exit 1; };)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/glb_tile.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/glb_tile.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/glb_tile.spef
-	@for file in $(addprefix $(VIEWS)/glb_tile,.gds .lef .v .spef .sdc $(patsubst %,_%.lib,$(VIEW_CORNERS))); do \
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/glb_tile.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/glb_tile.v
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/glb_tile.spef
+	@for file in $(addprefix $(VIEWS)/glb_tile,.gds .lef .pins .v .spef .sdc $(patsubst %,_%.lib,$(VIEW_CORNERS))); do \
 		test -s $$file || { echo "views: $$file missing"; exit 1; }; echo "views: $$file"; \
 	done
 
-# Whole sign-off from a clean checkout, then the project's own checks on the routed design
+views_eco: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views VIEWS=build/views_eco VIEW_RESULTS=$(ECO_RESULTS) VIEW_LIB_DIR=$(KIT_UPDATE)/lib
+
+# The ECO's own targets: no banned cell, the SLVT share, and the before and after table
+eco_cells: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/cell_mix.py --lib-dir $(KIT_UPDATE)/lib --def $(ECO_RESULTS)/6_final.def --banned $(BANNED_CELLS) --max-slvt 35
+
+# The banned-cell count must fail on a layout that uses a banned cell
+eco_cells_fails: $(BANNED_CELLS)
+	@mkdir -p $(ECO_REPORTS)
+	@if python3 scripts/cell_mix.py --lib-dir $(KIT_UPDATE)/lib --def tests/cases/banned_cell.def \
+		--banned $(BANNED_CELLS) > $(ECO_REPORTS)/eco_cells_bad.log 2>&1; then \
+		echo "eco_cells_fails: a layout with a banned cell passed"; exit 1; fi
+	@grep "^Banned instances: 1: FAIL" $(ECO_REPORTS)/eco_cells_bad.log
+	@echo "eco_cells_fails: failed as it must"
+
+ECO_TABLE := runs/eco_table.rst
+eco_table: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/eco_table.py --before build/signoff/glb_tile/report.json --after build/signoff/glb_tile-eco/report.json \
+		--before-def $(RESULTS)/6_final.def --after-def $(ECO_RESULTS)/6_final.def --banned $(BANNED_CELLS) -o $(ECO_TABLE)
+
+# Whole sign-off from a clean checkout, then the project's own checks on the routed design,
+# and the same for the ECO on the updated kit
 # The own checks run even when sign-off fails, and the target fails if any of them did.
 signoff:
 	$(MAKE) clean
@@ -205,6 +268,12 @@ signoff:
 	done; \
 	echo "signoff: SLVT share of the routed cells"; \
 	python3 scripts/cell_mix.py --lib-dir $(KIT_LIB_DIR) --def $(RESULTS)/6_final.def --max-slvt 35 || status=1; \
+	echo "signoff: ECO for the kit update"; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run $(SIGNOFF_ECO) || status=1; \
+	for step in clock_insertion_eco eco_cells eco_cells_fails views_eco eco_table; do \
+		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
+	done; \
 	exit $$status
 
 # Testbench, coverage and mutants through sign-off
@@ -274,7 +343,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps $(BUILD)/equivalence
+	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps $(BUILD)/equivalence $(KIT_UPDATE)
 
 # Own checks on the netlists: scan flush and the four-state reset check
 include tools/checks.mk

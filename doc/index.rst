@@ -15,3 +15,4 @@ macros.
    own_checks
    design_review
    integration
+   eco

@@ -8,18 +8,29 @@ and what it gets.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database:
+``make views`` builds the hand-off views of the frozen build from its routed
+database, and ``make views_eco`` builds the same files for the ECO on the
+updated kit (:doc:`eco`) in ``build/views_eco/``:
 
 ============ ===================================== ==========================
 View         File                                  Use
 ============ ===================================== ==========================
 GDS          ``build/views/glb_tile.gds``          stream-in at the top
 LEF          ``build/views/glb_tile.lef``          abstract for placement
+Pin order    ``build/views/glb_tile.pins``         signal pins edge by edge,
+                                                   clockwise from the
+                                                   southwest corner, with
+                                                   layer and position
 Liberty      ``build/views/glb_tile_<corner>.lib`` one file for each corner
 Netlist      ``build/views/glb_tile.v``            top-level simulation, STA
 SPEF         ``build/views/glb_tile.spef``         flat timing
 SDC          ``build/views/glb_tile.sdc``          the block's own constraints
 ============ ===================================== ==========================
+
+The ECO keeps the frozen build's ports, pins and outline, so the top's
+floorplan serves both. The ECO's Liberty views are characterized with the
+updated kit's cells and extraction, and the top must time against those once
+it takes the kit update itself.
 
 Each Liberty view (``SS``, ``TT`` and ``FF``) is written in a session with one
 corner loaded, from constraints without the ports' driving cells, so that the

@@ -22,4 +22,35 @@ if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/glb_tile.lef
     write_sdc $views/glb_tile.sdc
     puts "Views: glb_tile.lef, glb_tile.sdc"
+
+    # Write the signal pin order, edge by edge, clockwise from the southwest corner
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set distances [list [expr {$x - [$die xMin]}] W [expr {[$die yMax] - $y}] N \
+                    [expr {[$die xMax] - $x}] E [expr {$y - [$die yMin]}] S]
+                set edge [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+                set position [dict get {W 0 N 1 E 2 S 3} $edge]
+                set along [dict get [list W $y N $x E [expr {-$y}] S [expr {-$x}]] $edge]
+                lappend pins [list $position $along [$bterm getName] $edge [$bterm getIoType] \
+                    [[$box getTechLayer] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            }
+        }
+    }
+    set order [open $views/glb_tile.pins w]
+    puts $order "# pin direction edge layer x_um y_um, clockwise from the southwest corner"
+    foreach pin [lsort -integer -index 0 [lsort -integer -index 1 $pins]] {
+        lassign $pin position along name edge direction layer x y
+        puts $order [format "%-16s %-6s %s %s %9.3f %9.3f" $name $direction $edge $layer $x $y]
+    }
+    close $order
+    puts "Views: glb_tile.pins, [llength $pins] pins"
 }

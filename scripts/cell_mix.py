@@ -81,6 +81,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed DEF in place of a netlist")
     parser.add_argument("--lib-dir", required=True, help="folder of the kit's Liberty files")
     parser.add_argument("--max-slvt", type=float, help="largest SLVT share of cells in percent")
+    parser.add_argument("--banned", help="file of banned cell names, one a line, none of which may be used")
     options = parser.parse_args()
 
     if bool(options.netlist) == bool(options.def_file):
@@ -109,6 +110,20 @@ def main():
         counts[kind(master)] += 1
         flavour_cells[flavour] += 1
         flavour_area[flavour] += areas[master]
+
+    # Count the banned cells first, since an updated kit no longer knows them
+    if options.banned:
+        banned = set(pathlib.Path(options.banned).read_text().split())
+        if not banned:
+            print(f"No banned cell listed in {options.banned}: FAIL")
+            return 1
+        used = collections.Counter(master for master in masters if master in banned)
+        for master, count in sorted(used.items()):
+            print(f"  banned {master:24s} {count:6d}")
+        if used:
+            print(f"Banned instances: {sum(used.values())}: FAIL")
+            return 1
+        print(f"Banned instances: 0, none of the {len(banned)} banned cells is used: PASS")
 
     if unknown:
         print(f"Cells of unknown masters: {dict(unknown)}")

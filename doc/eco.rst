@@ -1,0 +1,83 @@
+Kit update ECO
+==============
+
+The foundry's late release of the kit came after sign-off of the frozen build.
+It bans every xp33 cell in all three threshold flavours and the SLVT x1 scan
+flop (``SDFHx1_ASAP7_75t_SL``), and it raises the wire capacitance per unit
+length by 10% on M1 to M3 and by 15% on M4 to M7, in the estimates and in
+extraction. The DRC and LVS decks are unchanged. The frozen build keeps its
+RTL, scripts and database, so that ``make`` rebuilds it as signed off, and the
+ECO is a stage of its own on that routed database.
+
+Updated kit
+-----------
+
+``make kit_update`` runs ``scripts/kit_update.py`` on the installed ASAP7
+platform and writes the updated kit to ``build/kit_update/``. Nothing of the
+kit is committed.
+
+============================= ===========================================================
+File                          Change
+============================= ===========================================================
+``lib/*.lib*``                every Liberty view under its own name, with the 91 banned
+                              cells taken out (277 cell groups in 41 of 106 files)
+``banned_cells.txt``          the names of the banned cells
+``setRC.tcl``                 layer capacitance of M1 to M3 times 1.10 and of M4 to M7
+                              times 1.15; the signal and clock averages, which mix every
+                              layer, times 1.15
+``rcx_patterns.rules``        coupling and fringe capacitance of every M1 to M7 table row
+                              of the extraction rules scaled the same way (2,005 rows)
+============================= ===========================================================
+
+Resistance, vias, M8 and M9 are left as they are.
+
+ECO stage
+---------
+
+``make eco`` copies the frozen build's final database into a flow variant of
+its own (``build/flow/results/asap7/glb_tile/eco``) and runs
+``flow/eco.tcl`` in it with the updated kit's Liberty, layer capacitance and
+extraction rules. The script:
+
+#. replaces every instance of a banned cell by the nearest allowed cell of
+   the same function (xp33 by xp5, xp67 or x1, the SLVT x1 scan flop by its
+   LVT twin),
+#. extracts the routed layout with the updated rules and times it in both
+   modes at the slow and the fast corner,
+#. repairs the paths that miss the ECO's own targets, without touching the
+   clock tree, and then legalizes the changed cells with every other cell
+   locked, routes the changed nets incrementally and fills the rows again,
+#. hands the database to the flow's final report and GDS merge, which extract
+   it again with the updated rules.
+
+Each step writes its result to ``reports/asap7/glb_tile/eco/eco.txt``.
+
+The ECO's targets are the frozen build's margins: setup slack of at least
+20 ps at the slow corner (``ECO_SETUP_TARGET`` in the Makefile; the frozen
+build signed off with +21.4 ps) and the flow's hold margin of 10 ps. The
+repair works on the failing paths alone (``-few_cells``) and pads hold only
+where it is missed, because by default it also resizes cells on paths that
+already meet and pads every end that meets hold narrowly, which changed 2,595
+cells in a first trial.
+
+Sign-off
+--------
+
+``signoff/glb_tile_eco.toml`` signs the ECO off at the frozen build's limits.
+It includes the same locked limits and the settings that both builds share
+(``signoff/glb_tile.common.toml``), and adds:
+
+* the three corners with the updated kit's Liberty and extraction rules,
+* a ``[frozen]`` table against the frozen build's final layout, which keeps
+  the ports, the pins and their order, the outline, the logic and the clock
+  tree,
+* the ECO's own targets as goals: at most 500 cells added and 500 moved,
+  setup slack of at least 20 ps and hold slack of at least 10 ps.
+
+The project's own checks on the ECO are ``eco_cells`` (no banned instance,
+and the SLVT share), ``eco_cells_fails`` (the same count must fail on
+``tests/cases/banned_cell.def``, which holds one banned cell),
+``clock_insertion_eco`` (insertion and skew with the updated kit) and
+``views_eco``. ``make eco_table`` writes the before and after table below
+from the two sign-off reports. ``make signoff`` runs all of them after the
+frozen build's sign-off.

@@ -1,0 +1,127 @@
+# Kit update ECO on the routed layout
+
+# Load the frozen layout with the updated kit's libraries and layer capacitance
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_frozen.odb 6_0_frozen.sdc
+source flow/modes.tcl
+source flow/power_layers.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/eco.txt w]
+
+proc note {report text} {
+    puts "ECO: $text"
+    puts $report $text
+}
+
+# Replace every banned cell by the nearest allowed cell of the same function
+# The footprints differ, so a replaced cell is legalized and its nets rerouted below.
+set banned_pattern {^(\w+xp33_ASAP7_75t_(L|R|SL)|SDFHx1_ASAP7_75t_SL)$}
+set touched {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp $banned_pattern $master]} {
+        continue
+    }
+    if {$master eq "SDFHx1_ASAP7_75t_SL"} {
+        set candidates {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_SL}
+    } else {
+        set candidates [list [string map {xp33 xp5} $master] [string map {xp33 xp67} $master] [string map {xp33 x1} $master]]
+    }
+    set replacement ""
+    foreach candidate $candidates {
+        if {[$db findMaster $candidate] ne "NULL"} {
+            set replacement $candidate
+            break
+        }
+    }
+    if {$replacement eq ""} {
+        utl::error FLW 951 "No allowed cell replaces $master at [$inst getName]."
+    }
+    $inst swapMaster [$db findMaster $replacement]
+    lappend touched $inst
+    note $report "replaced [$inst getName] $master by $replacement"
+}
+note $report "banned instances replaced: [llength $touched]"
+
+# Time the layout as extracted with the updated rules
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+note $report [format "before repair: worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
+
+# Repair where the update breaks timing or takes the frozen build's margins
+# The targets are the frozen build's setup margin at the slow corner and the flow's hold margin.
+set setup_target $::env(ECO_SETUP_TARGET)
+set hold_target $::env(HOLD_SLACK_MARGIN)
+set repair [expr {[llength $touched] > 0 || $setup_before < $setup_target || $hold_before < $hold_target}]
+if {$repair} {
+    # Note every cell as it stands, so that only new and changed cells move
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+
+    # Free the rows and take the routes as the starting guides
+    remove_fillers
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+
+    # Repair setup, then hold, on the failing paths alone and without touching the clock tree
+    # Without -few_cells the repair resizes cells on paths that already meet, and without
+    # -hold_missed_only it pads ends that meet hold narrowly, which an ECO must leave alone.
+    repair_timing -setup -setup_margin $setup_target -skip_last_gasp -few_cells
+    repair_timing -hold -hold_margin $hold_target -hold_missed_only
+
+    # Legalize the new and resized cells, with every other cell locked in place
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement
+
+    # Take the old wires off the nets of replaced banned cells, whose pins may have moved
+    # The repair has already taken them off the nets that it changed.
+    set nets [dict create]
+    foreach inst $touched {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 0
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    note $report "repair: [llength $changed] cells new or changed, [dict size $nets] nets of replaced cells unrouted"
+
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    note $report [format "after repair: worst setup %.1f ps, worst hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+} else {
+    note $report "no repair: no banned cell, and both margins hold at the new capacitance"
+}
+
+# Hand the layout to the final report of the flow
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+close $report
