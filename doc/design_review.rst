@@ -68,7 +68,8 @@ testbench's ``+test=`` runs (:doc:`verification`).
        that the reset drops.
      - moderate
      - ``fill_ready`` and ``drain_valid`` are ANDed after their last flop
-       with the asynchronously asserted core reset, and core-register
+       with the synchronized core reset, which falls one edge before the
+       logic behind them is reset (changed by R1 below), and core-register
        accesses get ERROR during core reset.
      - ``core_reset`` (several phases)
    * - B1
@@ -109,3 +110,78 @@ testbench's ``+test=`` runs (:doc:`verification`).
      - moderate
      - The strap pitch is set from a sign-off power figure.
      - ``ir`` check in the first full sign-off run
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked four more
+cases through it. Each was run on the design as it then stood, and the table
+gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``core_rst_n`` alone falls 450 ps before a ``core_clk`` edge while the
+       router runs. The synchronizer output cleared at once and took
+       ``fill_ready`` low in mid-cycle, so the router's flops could sample
+       it on either side of their edge. ``fab_rst_n`` alone reached the core
+       side of the crossing at any phase in the same way, so its pointer
+       bits could clear on different edges. RTL simulation shows no such
+       skew, and the constraints only bounded the pin's path.
+     - serious
+     - Both edges of every reset are retimed by two flops in each domain
+       that it resets, before any logic, clock gate or port gate sees it. A
+       reset must last 4 ``fab_clk`` cycles with both clocks running, which
+       puts the fabric side of the crossing in reset before the core side
+       leaves it. The AHB slave no longer delays the crossing's ready by an
+       edge, which with the retimed reset would have let a stale response
+       complete a read.
+     - bench check that every output changes only at an edge of its clock
+       (fails on the previous design in ``core_reset`` and ``fab_reset``),
+       the reset runs, and the functional constraints, in which the reset
+       pins reach only the four first-stage flops
+   * - R2
+     - A row starts before its first partial-sum line has arrived. The
+       columns run the first pixel's taps from the L0 buffets and could
+       finish its sum before the read+update had issued, so the next
+       pixel's sum would replace it in the accumulator.
+     - serious
+     - Already in the design. A last tap issues only when a read+update has
+       issued in every column group for a line that no earlier last tap has
+       claimed, and the staging holds the returned line until the sum
+       arrives.
+     - ``scoreboard`` scenarios ``late_psum_rows``,
+       ``late_psum_second_line``, ``drain_held`` and
+       ``late_psum_drain_held``. With the last tap's condition removed each
+       of them fails on a staging assertion, or on drain data with the
+       assertions off, and so does every other run but ``ahb``
+   * - R3
+     - The input buffet holds 2 lines and a shrink of 3 arrives with no
+       update outstanding. Checked against updates only, the shrink would
+       pass the head beyond the tail and the occupancy would wrap to 511.
+     - serious
+     - Already in the design. A shrink of ``n`` also waits while ``n`` is
+       greater than the occupancy. The tile's sequencer never issues such a
+       shrink, so the rule is shown on the buffet alone.
+     - ``buffet_rules`` unit test (shrink before its last fill), which fails
+       with the occupancy term removed
+   * - R4
+     - The layout of an input line and the number of L0 entries that a read
+       delivers were open. Eight pixels of one group in a line would write
+       eight entries for one credit and overflow an L0 buffet with four
+       free entries.
+     - moderate
+     - Already settled in :doc:`interface`. An input line holds the 32
+       channels of one pixel, group ``g`` in slice ``g``. Every read carries
+       its slice select and writes one entry into each L0 buffet it serves,
+       for one credit.
+     - ``workload`` (``G`` = 8, every slice), ``random`` (``G`` from 1 to
+       8), and the L0 assertion against a write into a full buffet in every
+       run

@@ -68,16 +68,16 @@ Reset
 
 ``tests/reset_x/reset_x_tb.sv`` runs the tile with ``scan_en`` and
 ``scan_mode`` at 0 and both clocks at their periods (943 ps and 2.5 ns). Both
-resets are low from the start for 20 fabric cycles and are then released
+resets are low from the start for 24 fabric cycles and are then released
 together between edges. The outputs are checked between the edges of their
-clock.
+clock from the second fabric edge on, because each reset synchronizer takes two
+edges of its own clock to assert the reset.
 
 =============================== ======================================================
 Phase                           Checked
 =============================== ======================================================
-In reset                        ``fill_ready`` and ``drain_valid`` 0; ``ahb_hreadyout``
-                                1, ``ahb_hresp`` 0 and ``ahb_hrdata`` 0 from the second
-                                fabric edge
+In reset, from the second        ``fill_ready`` and ``drain_valid`` 0; ``ahb_hreadyout``
+fabric edge                     1, ``ahb_hresp`` 0 and ``ahb_hrdata`` 0
 100 idle fabric cycles after    the same AHB values, ``drain_valid`` 0, and
 release                         ``fill_ready`` 1 from the fifth core cycle
 One AHB write and read of       ``fill_ready``, ``drain_valid``, ``ahb_hreadyout``,
@@ -90,54 +90,56 @@ is low. ``ahb_hrdata`` is checked throughout, because the interface defines it
 as 0 outside the last cycle of a read.
 
 ``tests/reset_x/remove_reset.py`` makes the bad input for ``reset_x_fails``.
-It looks through the data cone of the AHB slave's state flop
-(``u_ahb.state[0]``) for the first gate input that reset changes. It finds
+It looks through the data cone of the fill link's ready flop
+(``u_fill.ready_q``) for the first gate input that reset changes. It finds
 that input by evaluating the cells' Liberty functions with the reset asserted
 and released, and it ties the input to its released value.
 
 Results
 -------
 
-The checks ran on the synthesized netlist and on the globally placed scan
-netlist of ``N_COL`` = 10. That netlist has 12,744 scan flops in 8 chains of
-1,593, with one lock-up latch in chain 0. Run times are wall-clock times with
-4 simulator threads.
+The checks ran on the synthesized netlist and on the routed netlist
+(``6_final``) of ``N_COL`` = 10, in run 12 of ``runs/``. That netlist has
+12,751 scan flops in 8 chains of 1,593 and 1,594, with one lock-up latch in
+chain 0. Run times are wall-clock times with 4 simulator threads.
 
 =============================== ================================= ========= ======
 Check                           Design                            Result    Time
 =============================== ================================= ========= ======
-``scan_flush``                  ``3_3_place_gp``                  pass      5 s
-``scan_flush_fails``            ``3_3_place_gp``, chain 3 broken  fails     6 s
+``scan_flush``                  ``6_final``                       pass      2 s
+``scan_flush_fails``            ``6_final``, chain 3 broken       fails     3 s
 ``reset_x``                     RTL                               pass      1 s
 ``reset_x``                     synthesized netlist               pass      1 s
-``reset_x``                     ``3_3_place_gp``                  pass      1 s
-``reset_x_fails``               synthesized netlist, no reset on  fails     12 s
-                                ``u_ahb.state[0]``
+``reset_x``                     ``6_final``                       pass      1 s
+``reset_x_fails``               synthesized netlist, no reset on  fails     1 s
+                                ``u_fill.ready_q``
 =============================== ================================= ========= ======
 
-Each chain of ``3_3_place_gp`` compared 1,657 bits with no mismatch. With the
-broken chain 3, the tracer reported the chain one flop short of the report
-and one flop off the chains, and the simulation failed chain 3 alone:
+Each chain of ``6_final`` compared 1,658 or 1,659 bits with no mismatch. With
+the broken chain 3, the tracer reported the chain one flop short of the report,
+and the simulation failed chain 3 alone:
 
 .. code-block:: text
 
-   scan flush: chain 3: 1657 bits compared, 807 mismatches, 0 unknown, FAIL
+   scan flush: chain 3: 1658 bits compared, 810 mismatches, 0 unknown, FAIL
 
-Without its reset term, the AHB state stayed unknown after reset. It made
-``ahb_hreadyout`` unknown from 62.5 ns, three fabric cycles after the release,
-and ``drain_valid`` became unknown later in the run:
+Without its reset term, the ready flop stayed unknown after reset, and so did
+``fill_ready``:
 
 .. code-block:: text
 
-   reset x: 72.500 ns: ahb_hreadyout x, ahb_hresp x, ahb_hrdata xxxxxxxx
-   reset x: 1116 core and 421 fabric checks, 1442 failures
+   reset x: 61.360 ns: fill_ready x, drain_valid 0
+   reset x: 521 core and 197 fabric checks, 462 failures
+
+The bad input was first made on the AHB slave's state flop. With the reset
+synchronizers retimed on both edges, the synthesized netlist lets that flop,
+and the drain link's valid flop, settle to known values while the ports idle,
+so a copy without either reset term passed. The check now removes the reset of
+the ready flop, which holds its own value.
 
 Not checked
 -----------
 
-The routed database in the build folder predates the current placement, and
-its chains no longer match the chain report, so no result is given for a
-routed netlist. Run both targets again once routing has been repeated. The
-simulations have no delays, so they show function and connection only. Shift
+The simulations have no delays, so they show function and connection only. Shift
 timing is left to the timing sign-off in shift mode. The reset check does not
 cover a reset of one domain alone. The testbench runs cover that.

@@ -26,6 +26,11 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 8   10      sign-off           0 (+39.1)    0        +11.0      1 edge     0        8,036      ``07_first_signoff.rst``
 9   10      sign-off           0 (+34.7)    0        +10.0      1 edge     0        8,022      ``07_first_signoff.rst``
 10  10      sign-off, clean    0 (+34.7)    0        +10.0      1 edge     0        8,022      ``08_clean_rebuild.rst``
+11  10      sign-off, partial  0 (+29.5)    0        +10.7      not kept   0        8,095      ``09_reset_retiming.rst``
+12  10      sign-off, clean    0 (+21.4)    0        +10.7      6 edges    0        8,072      ``09_reset_retiming.rst``
+13  10      sign-off           0 (+21.4)    0        +10.7      6 edges    0        8,072      ``09_reset_retiming.rst``
+14  10      ECO, partial       0 (+18.6)    0        +10.6      6 edges    0        8,072      ``10_kit_update_eco.rst``
+15  10      ECO sign-off       0 (+32.1)    0        +10.6      6 edges    0        8,072      ``10_kit_update_eco.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
@@ -34,15 +39,23 @@ on, the routed figures are sign-off's, with extracted parasitics, in both modes 
 corner; the hold of run 4 is that of scan shift, whose repair came in run 5. The first row
 of run 4 is its attempt with the register file pins on an M5 track.
 
+Runs 11 to 15 are on the RTL of commit 22bcfdf, which retimes both edges of every reset
+(finding R1 of the second review). Runs 14 and 15 time the layout of run 12 with the kit
+update (``doc/eco.rst``): run 14 before the ECO changed anything, run 15 after it.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0064973, whose last change built the reset bypass as an OR
+The RTL was frozen at commit 0064973, whose last change built the reset bypass as an OR
 after the synchronizer (the crossings check of run 4 found the raw core reset at 573 pins
-through the multiplexer's consensus term). Runs 4 to 9 are on the frozen RTL. The frozen
+through the multiplexer's consensus term). Runs 4 to 10 are on that RTL. The second review
+reopened it once, for the reset retiming of commit 22bcfdf, which brought back the bypass
+as a multiplexer: the functional case analysis holds its select at 0, and the crossings
+check of run 13 found the raw resets only at the four first-stage flops. The frozen
 outline is a die of 205.362 x 136.890 um (28,112 um2) and a core of 203.202 x 134.730 um
-(27,377 um2) at 51.9% starting utilization.
+(27,377 um2) at 51.9% starting utilization, and it did not change.
 
-``runs/signoff.csv`` holds the main figures of the whole sign-off run of run 9. It is
-written by ``signoff run signoff/glb_tile.toml --record``, and each later whole run compares
-its figures with it.
+``runs/signoff.csv`` holds the main figures of the whole sign-off runs 13 (``glb_tile``) and
+15 (``glb_tile-eco``). It is written by ``signoff run CONFIG --record``, and each later whole
+run compares its figures with it. ``runs/eco_table.rst`` is written by ``make eco_table``
+from the two runs' reports.
