@@ -81,3 +81,19 @@ and the SLVT share), ``eco_cells_fails`` (the same count must fail on
 ``views_eco``. ``make eco_table`` writes the before and after table below
 from the two sign-off reports. ``make signoff`` runs all of them after the
 frozen build's sign-off.
+
+Results
+-------
+
+The frozen layout held no banned cell, because layout repair has excluded
+every xp33 cell since the first synthesis and the scan swap gives SLVT flops
+the x2 scan twin. On the updated kit it met every limit of the
+specification, with setup at SS down from +21.4 to +18.6 ps and hold
+unchanged. The ECO then changed 18 cells of the 8 paths under its 20 ps
+target to a faster flavour in place (run 15 in ``runs/``):
+
+.. include:: ../runs/eco_table.rst
+
+The clock tree is unchanged. Its insertion delay at SS grew from 291.0 to
+302.4 ps with the capacitance of M5 to M7, over the design's own target of
+300 ps and within the specification's 350 ps.

@@ -65,7 +65,7 @@ Units
      - ``glb_scoreboard``
      - the one-cycle hazard check of each command
    * - SRAM wrappers
-     - ``sram_sp_256x64``, ``sram_1r1w_128x64`
+     - ``sram_sp_256x64``, ``sram_1r1w_128x64``
      - the only modules that instance ``fakeram_256x64`` and ``fakeregfile_128x64``
    * - Column (x ``N_COL``)
      - ``pe_column``

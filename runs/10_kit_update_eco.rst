@@ -1,5 +1,5 @@
-Runs 14 and 15: the kit update by ECO
-=====================================
+Runs 14, 15 and 17: the kit update by ECO
+=========================================
 
 The kit update (``doc/eco.rst``) was applied by ``scripts/kit_update.py`` to a copy
 of the kit: 91 cells banned (277 cell groups in 41 of 106 Liberty files), and the
@@ -46,8 +46,14 @@ the frozen build at the time, so the run ended in SIGNOFF FAIL::
     PASS  goals        5 of 5 items passed
     SIGNOFF FAIL glb_tile-eco (not signed off): 28 passed; failed: mutants
 
-The row now covers both configurations. The before and after table, written by
-``make eco_table``, is ``runs/eco_table.rst``:
+The row now covers both configurations. Run 17 repeated the ECO's whole sign-off
+on the same layout with that row and the recorded figures::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF OPEN glb_tile-eco (not signed off): 29 passed; open: mutants
+
+The before and after table, written by ``make eco_table`` from runs 13 and 17, is
+``runs/eco_table.rst``:
 
 .. include:: eco_table.rst
 

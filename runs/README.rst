@@ -31,6 +31,9 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 13  10      sign-off           0 (+21.4)    0        +10.7      6 edges    0        8,072      ``09_reset_retiming.rst``
 14  10      ECO, partial       0 (+18.6)    0        +10.6      6 edges    0        8,072      ``10_kit_update_eco.rst``
 15  10      ECO sign-off       0 (+32.1)    0        +10.6      6 edges    0        8,072      ``10_kit_update_eco.rst``
+16  10      sign-off, clean    0 (+21.4)    0        +10.7      6 edges    0        8,072      ``11_clean_rebuild.rst``
+16  10      ECO, clean         0 (+32.1)    0        +10.6      6 edges    0        8,072      ``11_clean_rebuild.rst``
+17  10      ECO sign-off       0 (+32.1)    0        +10.6      6 edges    0        8,072      ``10_kit_update_eco.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
@@ -39,9 +42,9 @@ on, the routed figures are sign-off's, with extracted parasitics, in both modes 
 corner; the hold of run 4 is that of scan shift, whose repair came in run 5. The first row
 of run 4 is its attempt with the register file pins on an M5 track.
 
-Runs 11 to 15 are on the RTL of commit 22bcfdf, which retimes both edges of every reset
-(finding R1 of the second review). Runs 14 and 15 time the layout of run 12 with the kit
-update (``doc/eco.rst``): run 14 before the ECO changed anything, run 15 after it.
+Runs 11 to 17 are on the RTL of commit 22bcfdf, which retimes both edges of every reset
+(finding R1 of the second review). Runs 14, 15 and 17 time the layout of run 12 with the kit
+update (``doc/eco.rst``): run 14 before the ECO changed anything, runs 15 and 17 after it.
 
 RTL freeze
 ----------
