@@ -85,3 +85,9 @@ driver = "BUFx2_ASAP7_75t_R"
 [[goal]]
 figure = "bench_mac_util_pct"
 min = 87.5
+
+# Outline at RTL freeze: 3:2, long side north, 52% starting utilization (205.362 x 136.890 um die)
+[[goal]]
+figure = "die_area_um2"
+min = 27830
+max = 28395
