@@ -7,7 +7,7 @@ set_wire_rc -clock -layer M5
 
 # Take the memory clock pins off the tree
 # The tree builder gives macros a tree of their own that arrives far from their registers, so
-# each memory gets a copy of its bank's leaf buffer once the tree is built.
+# each memory clock pin gets a buffer beside it on its bank's leaf once the tree is built.
 set ::flow_memory_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {

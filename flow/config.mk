@@ -78,12 +78,14 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# Clock tree: LVT buffers, minimum width with double spacing on the root nets, memories on their bank's leaf
+# Clock tree: LVT buffers, minimum width with double spacing on the root nets, each memory clock pin
+# on a buffer of the full leaf size beside it
 export PRE_CTS_TCL = flow/clock_tree.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
 	-root_buf BUFx16f_ASAP7_75t_L -apply_ndr root_only -max_skew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_repair.tcl
+export FLOW_MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Final report and GDS: resistance for the power layers, memories without a layout
 export PRE_FINAL_REPORT_TCL = flow/power_layers.tcl

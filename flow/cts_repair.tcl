@@ -2,17 +2,20 @@
 
 set block [ord::get_db_block]
 
-# Give each memory a clock buffer of its own, fed from the net above its bank's register leaf
+# Give each memory clock pin a buffer of its own, fed from the net above its bank's register leaf
 # A memory clock pin loads 25 fF, as much as about 40 register clock pins. Hung on a register
 # leaf, it arrived 15 to 25 ps after that leaf's registers and set both the insertion delay
-# and the skew of the tile. A copy of the leaf buffer beside the pin keeps it level with them.
-set memories [dict create]
-foreach iterm $::flow_memory_clocks {
-    dict lappend memories [[$iterm getInst] getName] $iterm
+# and the skew of the tile. A buffer of the full leaf's size beside each pin keeps it level
+# with them. Copying the nearest leaf buffer instead took a BUFx4 or BUFx6f wherever that leaf
+# was lightly loaded, which made two memories the latest sinks by 20 ps.
+set memory_buffer [[ord::get_db] findMaster $::env(FLOW_MEMORY_CLOCK_BUFFER)]
+if {$memory_buffer eq "NULL"} {
+    utl::error FLW 943 "No clock buffer cell $::env(FLOW_MEMORY_CLOCK_BUFFER)."
 }
 set count 0
-dict for {name iterms} $memories {
-    set macro [$block findInst $name]
+foreach iterm $::flow_memory_clocks {
+    set macro [$iterm getInst]
+    set name [$macro getName]
     set bank [string range $name 0 [string last . $name]]
     lassign [$macro getLocation] x y
     set nearest ""
@@ -32,35 +35,32 @@ dict for {name iterms} $memories {
         utl::error FLW 941 "No register of bank $bank to clock $name from."
     }
     set leaf_buffer ""
-    foreach iterm [[[$nearest findITerm CLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set leaf_buffer [$iterm getInst]
+    foreach leaf_iterm [[[$nearest findITerm CLK] getNet] getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+            set leaf_buffer [$leaf_iterm getInst]
         }
     }
     if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-        utl::error FLW 942 "The register leaf of bank $bank has no clock buffer to copy."
+        utl::error FLW 942 "The register leaf of bank $bank has no clock buffer to feed from."
     }
 
-    # Place the copy outside the halo, level with the clock pin on the macro's pin edge
-    set pin_box [[lindex $iterms 0] getBBox]
+    # Place the buffer outside the halo, level with the clock pin on the macro's pin edge
+    set pin_box [$iterm getBBox]
     set macro_box [$macro getBBox]
     set halo [$macro getHalo]
-    set master [$leaf_buffer getMaster]
     if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
-        set buffer_x [expr {[$macro_box xMin] - [$halo xMin] - [$master getWidth]}]
+        set buffer_x [expr {[$macro_box xMin] - [$halo xMin] - [$memory_buffer getWidth]}]
     } else {
         set buffer_x [expr {[$macro_box xMax] + [$halo xMax]}]
     }
-    set buffer [odb::dbInst_create $block $master clkbuf_memory_$count]
+    set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$count]
     $buffer setLocation $buffer_x [$pin_box yMin]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_memory_$count]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
     [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
+    $iterm connect $net
     incr count
 }
 global_connect
