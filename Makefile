@@ -211,26 +211,29 @@ clock_insertion_fails: $(RESULTS)/6_final.gds
 	@grep -q "^FAIL clock insertion at SS" $(REPORTS)/clock_insertion_bad.log && grep "^FAIL" $(REPORTS)/clock_insertion_bad.log
 	@echo "clock_insertion_fails: failed as it must"
 
-# Hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC of both modes
 # Each Liberty view comes from a session with one corner loaded, and from constraints without
 # set_driving_cell, whose cell would otherwise be counted into every arc from the clock port.
+# The shift constraints are written in a session of their own at SS, in the same way.
 # The ECO's views come from its own layout and the updated kit's Liberty.
 VIEWS ?= build/views
 VIEW_RESULTS ?= $(RESULTS)
 VIEW_LIB_DIR ?= $(KIT_LIB_DIR)
 VIEW_CORNERS := SS TT FF
 view_run = VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs_in,$(1),$(VIEW_LIB_DIR))" VIEW_ODB=$(VIEW_RESULTS)/6_final.odb \
-	VIEW_SDC=$(VIEWS)/glb_tile.views.sdc VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) \
+	VIEW_SDC=$(VIEWS)/glb_tile.views.sdc VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) $(2) \
 	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/write_views.tcl
 
 views: $(VIEW_RESULTS)/6_final.gds
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS)/glb_tile.views.sdc
+	grep -v "^set_driving_cell" $(SHIFT_SDC) > $(VIEWS)/glb_tile.views_shift.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call view_run,$(corner)) > $(VIEWS)/views_$(corner).log 2>&1 || { tail -20 $(VIEWS)/views_$(corner).log; exit 1; };)
+	$(call view_run,SS,VIEW_MODE=shift VIEW_SDC=$(VIEWS)/glb_tile.views_shift.sdc) > $(VIEWS)/views_shift.log 2>&1 || { tail -20 $(VIEWS)/views_shift.log; exit 1; }
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/glb_tile.gds
 	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/glb_tile.v
 	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/glb_tile.spef
-	@for file in $(addprefix $(VIEWS)/glb_tile,.gds .lef .pins .v .spef .sdc $(patsubst %,_%.lib,$(VIEW_CORNERS))); do \
+	@for file in $(addprefix $(VIEWS)/glb_tile,.gds .lef .pins .v .spef .sdc .shift.sdc $(patsubst %,_%.lib,$(VIEW_CORNERS))); do \
 		test -s $$file || { echo "views: $$file missing"; exit 1; }; echo "views: $$file"; \
 	done
 

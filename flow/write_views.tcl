@@ -1,4 +1,4 @@
-# Hand-off views of one corner
+# Hand-off views of one corner or mode
 
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
@@ -12,6 +12,14 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
+
+# Write the scan shift constraints from a session of their own
+# Their reference pins are found on the routed tree, as for the functional ones.
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
+    write_sdc $views/glb_tile.shift.sdc
+    puts "Views: glb_tile.shift.sdc"
+    exit 0
+}
 
 # Write the timing model
 write_timing_model -library_name glb_tile_$corner $views/glb_tile_$corner.lib
