@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
 	floorplan_check floorplan_check_fails cell_mix paths images layout_image clock_insertion \
-	clock_insertion_fails views signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_table model ci clean
+	clock_insertion_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_table model ci clean
 
 .DEFAULT_GOAL := all
 all: place
@@ -240,6 +240,57 @@ views: $(VIEW_RESULTS)/6_final.gds
 views_eco: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views VIEWS=build/views_eco VIEW_RESULTS=$(ECO_RESULTS) VIEW_LIB_DIR=$(KIT_UPDATE)/lib
 
+# Views read back as the top reads them: the LEF against the pin order file and the netlist,
+# then each corner's timing model in a session of its own, under a wrapper, against the port budgets
+# Port budgets of the specification and the clock uncertainty, in ps
+PORT_BUDGETS := PORT_CORE_PERIOD_PS=943 PORT_FABRIC_PERIOD_PS=2500 PORT_SETUP_UNCERTAINTY_PS=28 \
+	PORT_HOLD_UNCERTAINTY_PS=8 PORT_LINK_INPUT_PS=380 PORT_LINK_OUTPUT_PS=425 PORT_AHB_PS=1250
+VIEWS_READ ?= $(VIEWS)_read
+VIEWS_PINS ?= $(VIEWS)/glb_tile.pins
+views_read_run = VIEWS_READ_CORNER=$(1) VIEWS_READ_LIB=$(VIEWS)/glb_tile_$(1).lib \
+	VIEWS_READ_LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(VIEWS)/glb_tile.lef" \
+	VIEWS_READ_DRIVER_LIB=$(firstword $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib*)) \
+	VIEWS_READ_WRAPPER=$(VIEWS_READ)/glb_tile_wrapper.v VIEWS_READ_UNUSED=$(VIEWS_READ)/unused_ports.txt $(PORT_BUDGETS) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/read_views.tcl
+
+views_read:
+	@rm -rf $(VIEWS_READ) && mkdir -p $(VIEWS_READ)
+	@failed=0; \
+	echo "views_read: pins of $(VIEWS)"; \
+	for file in $(addprefix $(VIEWS)/glb_tile,.lef .v $(patsubst %,_%.lib,$(VIEW_CORNERS))) $(VIEWS_PINS); do \
+		test -s $$file || { echo "FAIL views_read: $$file missing"; failed=1; }; \
+	done; \
+	python3 scripts/check_view_pins.py --lef $(VIEWS)/glb_tile.lef --pins $(VIEWS_PINS) --netlist $(VIEWS)/glb_tile.v \
+		--wrapper $(VIEWS_READ)/glb_tile_wrapper.v --unused $(VIEWS_READ)/unused_ports.txt > $(VIEWS_READ)/pins.log 2>&1 || failed=1; \
+	cat $(VIEWS_READ)/pins.log; \
+	grep -q "^View pins: 0 failures" $(VIEWS_READ)/pins.log || failed=1; \
+	$(foreach corner,$(VIEW_CORNERS),echo "views_read: timing model at $(corner)"; \
+		$(call views_read_run,$(corner)) > $(VIEWS_READ)/read_$(corner).log 2>&1 || failed=1; \
+		grep -E "^(PASS|FAIL|FIGURE|NOTE|ARCS)" $(VIEWS_READ)/read_$(corner).log; \
+		grep -q "^Views read: corner $(corner), 0 failures" $(VIEWS_READ)/read_$(corner).log || \
+			{ echo "FAIL views_read: the session at $(corner) ended without passing"; grep -E "^(Error|\[ERROR)" $(VIEWS_READ)/read_$(corner).log; failed=1; };) \
+	passed=$$(cat $(VIEWS_READ)/*.log | grep -c "^PASS" || true); \
+	failures=$$(cat $(VIEWS_READ)/*.log | grep -c "^FAIL" || true); \
+	echo "views_read: $$passed passed, $$failures failed"; \
+	test $$failed -eq 0 && test $$failures -eq 0
+
+views_read_eco:
+	$(MAKE) --no-print-directory views_read VIEWS=build/views_eco VIEW_LIB_DIR=$(KIT_UPDATE)/lib
+
+# The views check must fail on a pin order file with one pin on the wrong edge
+views_read_fails:
+	@mkdir -p build/views_read_bad
+	awk '$$1 == "fill_valid" { $$3 = "E" } { print }' $(VIEWS)/glb_tile.pins > build/views_read_bad/glb_tile.pins
+	@test "$$(diff $(VIEWS)/glb_tile.pins build/views_read_bad/glb_tile.pins | grep -c '^>')" -eq 1 || \
+		{ echo "views_read_fails: fill_valid was not moved"; exit 1; }
+	@if $(MAKE) --no-print-directory views_read VIEWS_PINS=build/views_read_bad/glb_tile.pins \
+		VIEWS_READ=build/views_read_bad/read > build/views_read_bad/views_read.log 2>&1; then \
+		echo "views_read_fails: the check passed fill_valid on the east edge"; exit 1; fi
+	@grep "^FAIL" build/views_read_bad/views_read.log
+	@grep -q "^FAIL pin edge: 1 of 370 pins differ: fill_valid on N in the LEF, E in the pin order file" build/views_read_bad/views_read.log || \
+		{ echo "views_read_fails: the check did not name fill_valid's edge"; exit 1; }
+	@echo "views_read_fails: fill_valid on the wrong edge failed the check, as it must"
+
 # The ECO's own targets: no banned cell, the SLVT share, and the before and after table
 eco_cells: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/cell_mix.py --lib-dir $(KIT_UPDATE)/lib --def $(ECO_RESULTS)/6_final.def --banned $(BANNED_CELLS) --max-slvt 35
@@ -266,7 +317,7 @@ signoff:
 	$(MAKE) final
 	@status=0; \
 	signoff run $(SIGNOFF) || status=1; \
-	for step in clock_insertion clock_insertion_fails scan_flush scan_flush_fails reset_x reset_x_fails views layout_image; do \
+	for step in clock_insertion clock_insertion_fails scan_flush scan_flush_fails reset_x reset_x_fails views views_read views_read_fails layout_image; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	echo "signoff: SLVT share of the routed cells"; \
@@ -274,7 +325,7 @@ signoff:
 	echo "signoff: ECO for the kit update"; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	signoff run $(SIGNOFF_ECO) || status=1; \
-	for step in clock_insertion_eco eco_cells eco_cells_fails views_eco eco_table; do \
+	for step in clock_insertion_eco eco_cells eco_cells_fails views_eco views_read_eco eco_table; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	exit $$status
