@@ -170,12 +170,18 @@ images: $(RESULTS)/3_3_place_gp.odb
 			QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(REPORTS)/$$stage.image.log 2>&1; \
 	done
 
-# Picture of the routed layout for the README
+# Picture of the floorplan for the README, from the routed layout
+# The layout is drawn at four times the width and then scaled down, because the viewer
+# leaves out every cell that would be smaller than a pixel.
 LAYOUT_IMAGE := doc/images/glb_tile.png
+LAYOUT_IMAGE_WIDTH := 460
 layout_image: $(RESULTS)/6_final.gds
 	@mkdir -p $(dir $(LAYOUT_IMAGE))
-	FLOW_IMAGE_LEFS="$(IMAGE_LEFS)" FLOW_IMAGE_DEF=$(RESULTS)/6_final.def FLOW_IMAGE_PNG=$(LAYOUT_IMAGE) \
-		FLOW_IMAGE_WIDTH=460 FLOW_IMAGE_SIGNALS=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(REPORTS)/6_final.image.log 2>&1
+	FLOW_IMAGE_LEFS="$(IMAGE_LEFS)" FLOW_IMAGE_DEF=$(RESULTS)/6_final.def FLOW_IMAGE_PNG=$(REPORTS)/6_final.floorplan.png \
+		FLOW_IMAGE_WIDTH=$$((4 * $(LAYOUT_IMAGE_WIDTH))) FLOW_IMAGE_FLOORPLAN=1 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/image.tcl > $(REPORTS)/6_final.image.log 2>&1 || { tail -20 $(REPORTS)/6_final.image.log; exit 1; }
+	klayout -zz -rd source=$(REPORTS)/6_final.floorplan.png -rd target=$(LAYOUT_IMAGE) -rd width=$(LAYOUT_IMAGE_WIDTH) \
+		-r scripts/shrink_image.py
 	@echo "layout_image: $(LAYOUT_IMAGE), $$(stat -c %s $(LAYOUT_IMAGE)) bytes"
 
 # Core clock insertion delay and skew on the routed design at each corner

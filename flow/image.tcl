@@ -5,10 +5,21 @@ foreach lef $::env(FLOW_IMAGE_LEFS) {
 }
 read_def $::env(FLOW_IMAGE_DEF)
 
-# Leave out fill and taps, and on a routed layout the M8 and M9 straps, which would cover the wiring
+# Show the floorplan alone: macros, placed cells and pins
+# Fill, taps, power straps and every wire are left out. The pins stay, because the
+# viewer draws them with their nets.
 set options {}
-if {[info exists ::env(FLOW_IMAGE_SIGNALS)]} {
-    lappend options -display_option {Layers/M8 false} -display_option {Layers/M9 false}
+if {[info exists ::env(FLOW_IMAGE_FLOORPLAN)]} {
+    foreach option {
+        {Instances/Physical/* false}
+        {Nets/Power false}
+        {Nets/Ground false}
+        {{Shape Types/Routing/Segments} false}
+        {{Shape Types/Routing/Vias} false}
+        {Misc/Instances/Names false}
+    } {
+        lappend options -display_option $option
+    }
 }
 set width 1600
 if {[info exists ::env(FLOW_IMAGE_WIDTH)]} {
