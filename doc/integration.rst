@@ -2,69 +2,150 @@ Integration notes
 =================
 
 The tile is delivered as one hardened block for the accelerator top, which
-places 16 copies of it in a mesh. This page says what the top must provide
-and what it gets.
+places 16 copies of it in a mesh, each with the mesh router against its north
+edge.
+
+Which build to integrate
+------------------------
+
+There are two builds of the same RTL. The frozen build was signed off on the
+kit as installed. The ECO is that layout taken to the kit's late update
+(:doc:`eco`), with 18 cells changed in place. Integrate the ECO once your top
+uses the updated kit, and the frozen build only while it does not. The two
+builds have the same outline, ports, pin order file and LEF abstract (their
+files were equal in run ?), so the top's floorplan serves both, and only the
+timing views, the netlist, the SPEF and the GDS change.
 
 Views
 -----
 
-``make views`` builds the hand-off views of the frozen build from its routed
-database, and ``make views_eco`` builds the same files for the ECO on the
-updated kit (:doc:`eco`) in ``build/views_eco/``:
+``make views`` writes the frozen build's views to ``build/views/`` and
+``make views_eco`` writes the ECO's to ``build/views_eco/``, under the same
+names:
 
-============ ===================================== ==========================
-View         File                                  Use
-============ ===================================== ==========================
-GDS          ``build/views/glb_tile.gds``          stream-in at the top
-LEF          ``build/views/glb_tile.lef``          abstract for placement
-Pin order    ``build/views/glb_tile.pins``         signal pins edge by edge,
-                                                   clockwise from the
-                                                   southwest corner, with
-                                                   layer and position
-Liberty      ``build/views/glb_tile_<corner>.lib`` one file for each corner
-Netlist      ``build/views/glb_tile.v``            top-level simulation, STA
-SPEF         ``build/views/glb_tile.spef``         flat timing
-SDC          ``build/views/glb_tile.sdc``          the block's own constraints
-============ ===================================== ==========================
+=================== ================================== ===============================================
+View                File                               How the top uses it
+=================== ================================== ===============================================
+GDS                 ``glb_tile.gds``                   merged into the top's stream
+LEF abstract        ``glb_tile.lef``                   placement and routing of the top
+Pin order           ``glb_tile.pins``                  the router's and fabric's pins placed to face
+                                                       the tile's, edge by edge
+Liberty             ``glb_tile_SS.lib``,               timing of the top, one corner a session, and
+                    ``glb_tile_TT.lib``,               the tile's insertion delay for the top's tree
+                    ``glb_tile_FF.lib``
+Netlist             ``glb_tile.v``                     simulation of the top, and flat timing
+SPEF                ``glb_tile.spef``                  flat timing, with the netlist
+SDC, functional     ``glb_tile.sdc``                   the tile's own constraints in flat timing
+SDC, scan shift     ``glb_tile.shift.sdc``             the same for scan shift at 100 MHz
+=================== ================================== ===============================================
 
-The ECO keeps the frozen build's ports, pins and outline, so the top's
-floorplan serves both. The ECO's Liberty views are characterized with the
-updated kit's cells and extraction, and the top must time against those once
-it takes the kit update itself.
+The ECO's Liberty views are characterized with the updated kit's cells and
+extraction, and its SPEF is extracted with the updated rules.
 
-Each Liberty view (``SS``, ``TT`` and ``FF``) is written in a session with one
-corner loaded, from constraints without the ports' driving cells, so that the
-fast view keeps the fast clock-to-output.
+Each Liberty view is written in a session with one corner loaded, from
+constraints without the ports' driving cells, so the fast view keeps the fast
+clock to output. Its setup and hold arcs include the tile's 5% derates, but
+its clock to output arcs do not. Derate the tile's instance by 5% as you
+derate every other cell. Arcs through the memories rest on their typical-only
+views at every corner and are estimates. The model also leaves out the
+tile's exceptions with ``-through`` or ``-to``, which can only make it
+tighter.
+
+Both SDC views are written from the routed design, without the driving
+cells. Their port budgets refer to registers inside the tile
+(``-reference_pin``), so they serve flat timing with the netlist and the
+SPEF, and are not meant for timing against the Liberty views.
+
+``make views_read`` and ``make views_read_eco`` read the views back as your
+top does (run ?, ``runs/23_views_read.rst``). They compare the LEF with the
+pin order file and the netlist, and time each corner's Liberty view under a
+wrapper against the port budgets below. A port that no cell uses (15 of the
+AHB inputs, ``ahb_htrans[0]``, ``ahb_hwdata[7:6]`` and ``ahb_hwdata[31:20]``)
+has no arc in the model and needs no timing.
+
+Placement and routing at the top
+--------------------------------
+
+The die is 205.362 x 136.890 um. The mesh router abuts the north edge. Every
+signal pin is on the north or the west edge:
+
+=============================== ====== ========== ==============================
+Pins                            Edge   Layers     Position along the edge (um)
+=============================== ====== ========== ==============================
+``fill_*`` (131)                north  M5, M7     x 60.9 to 102.7
+``drain_*`` (130)               north  M5, M7     x 103.1 to 162.4
+``core_clk``, ``core_rst_n``    west   M6, M4     y 1.5 and 3.0
+``scan_*`` (18)                 west   M4, M6     y 46.0 to 128.6
+``fab_clk``, ``fab_rst_n``      west   M6, M4     y 124.9 and 129.1
+``ahb_*`` (85)                  west   M4, M6     y 128.0 to 136.0, and the unused
+                                                  ``ahb_hwdata[7]`` at y 0.8
+=============================== ====== ========== ==============================
+
+``glb_tile.pins`` gives each pin's direction, edge, layer and position,
+clockwise from the southwest corner.
+
+The tile routes its signals on M1 to M7 and its power on M8 and M9. The LEF
+abstract obstructs M1 to M9 over the whole outline, so your top places
+nothing over the tile and routes no signal across it, and reaches each pin
+from outside the outline on the pin's own layer. Keep the west edge's
+channel free for the AHB, scan, clock and reset nets. The east and south
+edges carry no pin and may abut other blocks. Over the tile, M8 and M9 are
+the tile's own straps, which your grid continues.
+
+Clocks and timing
+-----------------
+
+``core_clk`` enters at the southwest corner from the accelerator's clock
+spine. Deliver it, and every other input, with the slew that a
+``BUFx2_ASAP7_75t_R`` gives. The tile's tree reaches its registers and
+memories with these delays behind that driver:
+
+========= ============================= ============================= ==================
+Corner    Frozen build, run ?           ECO, run ?                    Specification
+========= ============================= ============================= ==================
+SS        251.1 to 291.0 ps (39.9)      260.8 to 302.4 ps (41.6)      350 ps (skew 80)
+TT        183.1 to 213.6 ps (30.5)      190.3 to 221.8 ps (31.6)
+FF        144.1 to 170.2 ps (26.1)      149.5 to 176.8 ps (27.2)
+========= ============================= ============================= ==================
+
+The figures are the earliest to the latest arrival at the registers and
+memories, with the skew in parentheses (``make clock_insertion`` and ``make
+clock_insertion_eco``). Each Liberty view also holds the tree as clock tree
+paths, which your tree builder reads. At SS they span 230.7 to 290.4 ps for
+the frozen build and 240.5 to 301.3 ps for the ECO, behind the same driver
+(run ?). Balance the router's and the fabric's registers to the middle of
+those paths, which is 260.6 ps and 270.9 ps for ``core_clk``, and 86.2 ps and
+89.6 ps for ``fab_clk``. That middle lies about 10 ps after the mean arrival
+that sign-off measured (250.1 ps and 260.7 ps, run ?).
+
+The budgets at the ports count from the mean arrival of the clock at the
+tile's registers:
+
+============== ========== ====================== ===================== =====================
+Ports          Clock      Delay outside the tile Worst slack, frozen   Worst slack, ECO
+============== ========== ====================== ===================== =====================
+fill_*,        core_clk   380 ps input,          +77.2 ps setup (SS),  +55.0 ps setup (SS),
+drain_ready               0 ps hold              +40.6 ps hold (FF)    +43.4 ps hold (FF)
+drain_*,       core_clk   425 ps output,         +112.4 ps setup (SS), +91.3 ps setup (SS),
+fill_ready                0 ps hold              +34.0 ps hold (FF)    +33.7 ps hold (FF)
+ahb_* inputs   fab_clk    1.25 ns input          +593.4 ps setup (SS), +568.1 ps setup (SS),
+                                                 +23.5 ps hold (FF)    +25.4 ps hold (FF)
+ahb_* outputs  fab_clk    1.25 ns output         +578.4 ps setup (SS), +564.4 ps setup (SS),
+                                                 +63.8 ps hold (FF)    +65.1 ps hold (FF)
+============== ========== ====================== ===================== =====================
+
+The slacks are those of the Liberty views read as your top reads them, with
+28 ps of setup and 8 ps of hold uncertainty and your registers clocked at the
+middle of the tile's insertion (run ?). Flat timing of the routed tile with
+its own constraints differed from them by up to 21 ps, and gave less hold
+slack at the link inputs (26.6 ps at FF for the frozen build, 28.3 ps for the
+ECO), so keep that margin, or time the ports flat with the netlist, SPEF and
+SDC views.
 
 The tile is one flat level, so its sign-off timing is already flat timing of
 the whole tile: every path from a port to a register, and between registers,
 is timed on the extracted layout at every corner, and no timing across a
 hierarchy is left out.
-
-Placement at the top
---------------------
-
-The mesh router abuts the north edge, where the fill link sits on the west
-half and the drain link on the east half, on M5 and M7. AHB, scan and the
-fabric clock are on the west edge, on M4 and M6. ``core_clk`` enters at the
-southwest corner from the accelerator's clock spine. The tile uses M1 to M7
-for signals. M8 and M9 carry the accelerator's power, and the tile's own M8
-and M9 straps line up with the top's, with the supply pins on M9.
-
-Clocks and timing
------------------
-
-Budgets at the ports count from the mean clock arrival at the tile's
-registers. The top must deliver ``core_clk`` with the slew that a
-``BUFx2_ASAP7_75t_R`` gives, and must meet these budgets:
-
-============== ======== ==========================================
-Ports          Clock    Delay outside the tile
-============== ======== ==========================================
-fill_*         core_clk 380 ps input delay
-drain_*        core_clk 425 ps output delay
-ahb_*          fab_clk  1.25 ns input and output delay
-============== ======== ==========================================
 
 Resets
 ------
@@ -81,9 +162,24 @@ high the pins act on the logic directly.
 Power
 -----
 
+The supply pins are ``VDD`` and ``VSS`` on M9: 28 straps each, 2 um wide,
+running north to south over the whole core, ``VSS`` from x = 2.08 um and
+``VDD`` from x = 5.68 um, each at a pitch of 7.2 um. The M8 straps under them
+have the same width and pitch. Your grid continues the M9 straps across the
+tile's edges, and the bumps feed them.
+
 The static IR drop limit of 3% is shared between the tile and the top,
 because their drops add. The tile takes 2.5% and leaves 0.5% to the
 accelerator's grid above the bumps. The tile's analysis holds the M8 and M9
 straps drawn over it and is fed at the bumps, 60 points for VDD and 54 for
-VSS on a 43.2 x 34.2 um checkerboard, and run 9 measured 1.84% on VDD and
-1.50% on VSS.
+VSS on a 43.2 x 34.2 um checkerboard:
+
+======= ========================= =========================
+Rail    Frozen build, run ?       ECO, run ?
+======= ========================= =========================
+VDD     1.68% (11.8 mV)           1.69% (11.8 mV)
+VSS     1.48% (10.4 mV)           1.48% (10.4 mV)
+======= ========================= =========================
+
+The drop of the accelerator's grid from its supply to the bumps must stay
+within the 0.5% that is left.
