@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
 	floorplan_check floorplan_check_fails cell_mix paths images layout_image clock_insertion \
-	clock_insertion_fails views signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_table model ci clean
+	clock_insertion_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_table model ci clean
 
 .DEFAULT_GOAL := all
 all: place
@@ -170,12 +170,18 @@ images: $(RESULTS)/3_3_place_gp.odb
 			QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(REPORTS)/$$stage.image.log 2>&1; \
 	done
 
-# Picture of the routed layout for the README
+# Picture of the floorplan for the README, from the routed layout
+# The layout is drawn at four times the width and then scaled down, because the viewer
+# leaves out every cell that would be smaller than a pixel.
 LAYOUT_IMAGE := doc/images/glb_tile.png
+LAYOUT_IMAGE_WIDTH := 460
 layout_image: $(RESULTS)/6_final.gds
 	@mkdir -p $(dir $(LAYOUT_IMAGE))
-	FLOW_IMAGE_LEFS="$(IMAGE_LEFS)" FLOW_IMAGE_DEF=$(RESULTS)/6_final.def FLOW_IMAGE_PNG=$(LAYOUT_IMAGE) \
-		FLOW_IMAGE_WIDTH=460 FLOW_IMAGE_SIGNALS=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(REPORTS)/6_final.image.log 2>&1
+	FLOW_IMAGE_LEFS="$(IMAGE_LEFS)" FLOW_IMAGE_DEF=$(RESULTS)/6_final.def FLOW_IMAGE_PNG=$(REPORTS)/6_final.floorplan.png \
+		FLOW_IMAGE_WIDTH=$$((4 * $(LAYOUT_IMAGE_WIDTH))) FLOW_IMAGE_FLOORPLAN=1 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/image.tcl > $(REPORTS)/6_final.image.log 2>&1 || { tail -20 $(REPORTS)/6_final.image.log; exit 1; }
+	klayout -zz -rd source=$(REPORTS)/6_final.floorplan.png -rd target=$(LAYOUT_IMAGE) -rd width=$(LAYOUT_IMAGE_WIDTH) \
+		-r scripts/shrink_image.py
 	@echo "layout_image: $(LAYOUT_IMAGE), $$(stat -c %s $(LAYOUT_IMAGE)) bytes"
 
 # Core clock insertion delay and skew on the routed design at each corner
@@ -211,31 +217,85 @@ clock_insertion_fails: $(RESULTS)/6_final.gds
 	@grep -q "^FAIL clock insertion at SS" $(REPORTS)/clock_insertion_bad.log && grep "^FAIL" $(REPORTS)/clock_insertion_bad.log
 	@echo "clock_insertion_fails: failed as it must"
 
-# Hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC of both modes
 # Each Liberty view comes from a session with one corner loaded, and from constraints without
 # set_driving_cell, whose cell would otherwise be counted into every arc from the clock port.
+# The shift constraints are written in a session of their own at SS, in the same way.
 # The ECO's views come from its own layout and the updated kit's Liberty.
 VIEWS ?= build/views
 VIEW_RESULTS ?= $(RESULTS)
 VIEW_LIB_DIR ?= $(KIT_LIB_DIR)
 VIEW_CORNERS := SS TT FF
 view_run = VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs_in,$(1),$(VIEW_LIB_DIR))" VIEW_ODB=$(VIEW_RESULTS)/6_final.odb \
-	VIEW_SDC=$(VIEWS)/glb_tile.views.sdc VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) \
+	VIEW_SDC=$(VIEWS)/glb_tile.views.sdc VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) $(2) \
 	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/write_views.tcl
 
 views: $(VIEW_RESULTS)/6_final.gds
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS)/glb_tile.views.sdc
+	grep -v "^set_driving_cell" $(SHIFT_SDC) > $(VIEWS)/glb_tile.views_shift.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call view_run,$(corner)) > $(VIEWS)/views_$(corner).log 2>&1 || { tail -20 $(VIEWS)/views_$(corner).log; exit 1; };)
+	$(call view_run,SS,VIEW_MODE=shift VIEW_SDC=$(VIEWS)/glb_tile.views_shift.sdc) > $(VIEWS)/views_shift.log 2>&1 || { tail -20 $(VIEWS)/views_shift.log; exit 1; }
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/glb_tile.gds
 	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/glb_tile.v
 	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/glb_tile.spef
-	@for file in $(addprefix $(VIEWS)/glb_tile,.gds .lef .pins .v .spef .sdc $(patsubst %,_%.lib,$(VIEW_CORNERS))); do \
+	@for file in $(addprefix $(VIEWS)/glb_tile,.gds .lef .pins .v .spef .sdc .shift.sdc $(patsubst %,_%.lib,$(VIEW_CORNERS))); do \
 		test -s $$file || { echo "views: $$file missing"; exit 1; }; echo "views: $$file"; \
 	done
 
 views_eco: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views VIEWS=build/views_eco VIEW_RESULTS=$(ECO_RESULTS) VIEW_LIB_DIR=$(KIT_UPDATE)/lib
+
+# Views read back as the top reads them: the LEF against the pin order file and the netlist,
+# then each corner's timing model in a session of its own, under a wrapper, against the port budgets
+# Port budgets of the specification and the clock uncertainty, in ps
+PORT_BUDGETS := PORT_CORE_PERIOD_PS=943 PORT_FABRIC_PERIOD_PS=2500 PORT_SETUP_UNCERTAINTY_PS=28 \
+	PORT_HOLD_UNCERTAINTY_PS=8 PORT_LINK_INPUT_PS=380 PORT_LINK_OUTPUT_PS=425 PORT_AHB_PS=1250
+VIEWS_READ ?= $(VIEWS)_read
+VIEWS_PINS ?= $(VIEWS)/glb_tile.pins
+views_read_run = VIEWS_READ_CORNER=$(1) VIEWS_READ_LIB=$(VIEWS)/glb_tile_$(1).lib \
+	VIEWS_READ_LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(VIEWS)/glb_tile.lef" \
+	VIEWS_READ_DRIVER_LIB=$(firstword $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib*)) \
+	VIEWS_READ_WRAPPER=$(VIEWS_READ)/glb_tile_wrapper.v VIEWS_READ_UNUSED=$(VIEWS_READ)/unused_ports.txt $(PORT_BUDGETS) \
+	$(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/read_views.tcl
+
+views_read:
+	@rm -rf $(VIEWS_READ) && mkdir -p $(VIEWS_READ)
+	@failed=0; \
+	echo "views_read: pins of $(VIEWS)"; \
+	for file in $(addprefix $(VIEWS)/glb_tile,.lef .v $(patsubst %,_%.lib,$(VIEW_CORNERS))) $(VIEWS_PINS); do \
+		test -s $$file || { echo "FAIL views_read: $$file missing"; failed=1; }; \
+	done; \
+	python3 scripts/check_view_pins.py --lef $(VIEWS)/glb_tile.lef --pins $(VIEWS_PINS) --netlist $(VIEWS)/glb_tile.v \
+		--wrapper $(VIEWS_READ)/glb_tile_wrapper.v --unused $(VIEWS_READ)/unused_ports.txt > $(VIEWS_READ)/pins.log 2>&1 || failed=1; \
+	cat $(VIEWS_READ)/pins.log; \
+	grep -q "^View pins: 0 failures" $(VIEWS_READ)/pins.log || failed=1; \
+	$(foreach corner,$(VIEW_CORNERS),echo "views_read: timing model at $(corner)"; \
+		$(call views_read_run,$(corner)) > $(VIEWS_READ)/read_$(corner).log 2>&1 || failed=1; \
+		grep -E "^(PASS|FAIL|FIGURE|NOTE|ARCS)" $(VIEWS_READ)/read_$(corner).log; \
+		grep -q "^Views read: corner $(corner), 0 failures" $(VIEWS_READ)/read_$(corner).log || \
+			{ echo "FAIL views_read: the session at $(corner) ended without passing"; grep -E "^(Error|\[ERROR)" $(VIEWS_READ)/read_$(corner).log; failed=1; };) \
+	passed=$$(cat $(VIEWS_READ)/*.log | grep -c "^PASS" || true); \
+	failures=$$(cat $(VIEWS_READ)/*.log | grep -c "^FAIL" || true); \
+	echo "views_read: $$passed passed, $$failures failed"; \
+	test $$failed -eq 0 && test $$failures -eq 0
+
+views_read_eco:
+	$(MAKE) --no-print-directory views_read VIEWS=build/views_eco VIEW_LIB_DIR=$(KIT_UPDATE)/lib
+
+# The views check must fail on a pin order file with one pin on the wrong edge
+views_read_fails:
+	@mkdir -p build/views_read_bad
+	awk '$$1 == "fill_valid" { $$3 = "E" } { print }' $(VIEWS)/glb_tile.pins > build/views_read_bad/glb_tile.pins
+	@test "$$(diff $(VIEWS)/glb_tile.pins build/views_read_bad/glb_tile.pins | grep -c '^>')" -eq 1 || \
+		{ echo "views_read_fails: fill_valid was not moved"; exit 1; }
+	@if $(MAKE) --no-print-directory views_read VIEWS_PINS=build/views_read_bad/glb_tile.pins \
+		VIEWS_READ=build/views_read_bad/read > build/views_read_bad/views_read.log 2>&1; then \
+		echo "views_read_fails: the check passed fill_valid on the east edge"; exit 1; fi
+	@grep "^FAIL" build/views_read_bad/views_read.log
+	@grep -q "^FAIL pin edge: 1 of 370 pins differ: fill_valid on N in the LEF, E in the pin order file" build/views_read_bad/views_read.log || \
+		{ echo "views_read_fails: the check did not name fill_valid's edge"; exit 1; }
+	@echo "views_read_fails: fill_valid on the wrong edge failed the check, as it must"
 
 # The ECO's own targets: no banned cell, the SLVT share, and the before and after table
 eco_cells: $(ECO_RESULTS)/6_final.gds
@@ -263,7 +323,7 @@ signoff:
 	$(MAKE) final
 	@status=0; \
 	signoff run $(SIGNOFF) || status=1; \
-	for step in clock_insertion clock_insertion_fails scan_flush scan_flush_fails reset_x reset_x_fails views layout_image; do \
+	for step in clock_insertion clock_insertion_fails scan_flush scan_flush_fails reset_x reset_x_fails views views_read views_read_fails layout_image; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	echo "signoff: SLVT share of the routed cells"; \
@@ -271,7 +331,7 @@ signoff:
 	echo "signoff: ECO for the kit update"; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	signoff run $(SIGNOFF_ECO) || status=1; \
-	for step in clock_insertion_eco eco_cells eco_cells_fails views_eco eco_table; do \
+	for step in clock_insertion_eco eco_cells eco_cells_fails views_eco views_read_eco eco_table; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	exit $$status
