@@ -408,18 +408,20 @@ Changes that no port-level test can show
 ----------------------------------------
 
 Sign-off's mutant check has left the following changes alive in one draw or
-another (the survivors of the last whole run are in ``runs/``). With ``+trace``
-the bench prints every fill and drain transfer and every AHB response with its
-cycle on lines that begin with ``TRACE``, so two builds can be compared. Each
-change below was run through every run and scenario above with that trace,
-and none changes a drain beat or a register value. That comparison was made
-before the reset synchronizers were changed to act on both edges, and before
-the reset checks above and the ``late_psum_drain_held`` scenarios were
-written, and has not been repeated since, except for the credit flag of
-group 1, whose changed copy passes every run of the present bench. With
-``N_COL`` = 10 five of these changes are drawn in the present draw, one more
-than the bar of 26 caught in 30 allows, so ``signoff/pending`` lists the
-mutant check.
+another. With ``+trace`` the bench prints every fill and drain transfer and
+every AHB response with its cycle on lines that begin with ``TRACE``, so two
+builds can be compared. The survivors of the present draw were traced again
+through every run of the present bench (``runs/18_mutants_trace.rst``). Four
+change no transfer at all. The credit flag of group 1 and the partial-sum
+shrink without its check cycle change only the cycle of fill and drain
+transfers, which no check of the bench fixes. With ``N_COL`` = 10 the draw
+leaves 25 of 30 caught, one fewer than the bar of 26, so ``signoff/pending``
+lists the mutant check.
+
+The mutant build takes ``glb_tile`` from a flat netlist without assertions, so
+the RTL's own assertions can't catch a mutant there. In the bench's own build,
+``staging_never_overfilled`` fails at once on the change to the last tap's
+check below.
 
 .. list-table::
    :header-rows: 1
@@ -443,26 +445,25 @@ mutant check.
      - Every partial-sum shrink frees ``WL`` lines, an even number, from an
        even head, so inverting bit 0 of an offset never moves it across the
        freed range.
+   * - BUSY may clear while the weight stream is not idle
+     - The change has no effect. While the weight stream's phase is not idle,
+       its command register is valid in every cycle but the one after the
+       launch, and in that cycle the input stream's phase is not idle either.
    * - The partial-sum shrink issues without its check cycle
      - Every line that a shrink frees has just been drained, and a drain read
        waits for the line's last update, so the check always passes. The
-       shrink issues one cycle earlier. A held fill refills the freed lines in
-       order, so the line of the last drain read is rewritten at least two
-       cycles after its bank read. Only the cycle count changes.
+       shrink issues one cycle earlier, so a full partial-sum buffet takes its
+       next line and the next pass starts a cycle sooner (the workload ends in
+       19,128 cycles instead of 19,143). Data and order are unchanged.
    * - A weight credit return of 1 in group 1 ignored, or group 1's weight
        credit flag taking a single credit for none
-     - Weight L0 buffets are shrunk by 3. Only the cycle of some weight reads
-       of group 1 changes, seen as a fill beat taken a cycle earlier or later
-       (the workload ends in 19,142 cycles instead of 19,143 with the flag
-       changed). The scenarios that keep the L0 weight buffets full for
-       hundreds of cycles drain correct data.
-   * - BUSY may clear before the weight stream's last shrink
-     - The last shrink follows the last weight read within a few cycles and
-       waits for nothing, because every line it frees was read. The last
-       drain beat comes at least 10 cycles after that read. The ports are
-       identical cycle for cycle.
+     - Group 1 stops reading weights one line earlier at the start of a job,
+       so the link loses one cycle less to reads of the weight banks (the
+       workload ends in 19,142 cycles instead of 19,143). Data and order are
+       unchanged.
    * - The core side of the crossing leaves reset one ``core_clk`` edge early
      - Both sides of the crossing share one reset, and the fabric side leaves
        it two ``fab_clk`` edges (at least 2.5 ns) after the release, later than
        the core side in either case, so no access reaches the core side
-       sooner. The ports are identical cycle for cycle.
+       sooner. The ports are identical cycle for cycle. This change is not in
+       the present draw and was not traced again.
