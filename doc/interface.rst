@@ -135,6 +135,42 @@ The tile returns ``out[y][x]`` as ``L`` lines for each output pixel (line
 row by row and pixel by pixel, in ``2HWL`` beats. The router may hold ``drain_ready`` low
 for any time. The tile then stops and resumes without loss.
 
+Link timing
+-----------
+
+The router needs only the order of the lines, and most cycle counts on the
+links are left to the implementation. The tile does fix the cycle at which
+room freed in a full partial-sum buffet reaches the fill link, measured
+against the drain link. It follows from the read pipeline and the shrink
+rule in :doc:`specification`.
+
+The partial-sum stream frees the ``WL`` lines of output row ``y`` with one
+shrink, right after the drain read of the row's last line (line ``L-1`` of
+pixel ``W-1``) in pass 0 of row ``y+1``. Counted in ``core_clk`` cycles from
+that read:
+
+===== ============================================ ==========================================
+Cycle Partial-sum buffet and fill link             Drain path
+===== ============================================ ==========================================
+0                                                  drain read of the row's last line issues
+1     shrink checked                               bank address and enable
+2     shrink issues                                SRAM access into the read register
+3     a partial-sum half that waits for room is    line written into the drain line buffer
+      taken
+4     ``fill_ready`` high                          low half loaded into the link register
+5                                                  ``drain_valid`` shows the low half
+===== ============================================ ==========================================
+
+An update write can delay the waiting half, and older lines in the drain line
+buffer can delay the drain beat. While the partial-sum buffet is full and the
+link holds at a partial-sum beat, ``fill_ready`` therefore stays low at least
+until the cycle before ``drain_valid`` first shows the low half of the row's
+last line. This holds for rows 0 to ``H-2`` whenever ``drain_valid`` was low
+in the cycle before the row's first beat and ``drain_ready`` has been high
+since, because each drain read of pass 0 follows a read+update, so no two
+come in consecutive cycles and no older line waits in the line buffer. The
+drain reads of the last row come back to back, and its lines queue there.
+
 Registers
 ---------
 
