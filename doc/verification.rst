@@ -144,6 +144,13 @@ Checks in every run
    * - Every job ends, with no 6,000 cycles without a transfer while the
        router is ready.
      - Fill link, Drain link
+   * - Where the link has held at a partial-sum beat for at least 5 cycles
+       before the drain read of a row's last line, ``fill_ready`` stays low
+       until the cycle before ``drain_valid`` first shows that line's low half
+       (rows 0 to ``H-2``, with ``drain_valid`` low in the cycle before the
+       row's first beat and ``drain_ready`` high since). The beat that waits
+       is the older of the last two beats that the tile took.
+     - Link timing
 
 A check of ``STATUS`` skips a bit only while the read could have been executed
 before or after the event that changes it.
@@ -297,7 +304,8 @@ The ``scoreboard`` run ends with these scenarios:
        held for 100 cycles. ``drain_ready`` high, toggling, or low for 10 to
        60 cycles at a time.
      - Each row shrink is refilled at once from the held link, right behind
-       the last drain read of the freed lines.
+       the last drain read of the freed lines, and not before the cycle that
+       Link timing in :doc:`interface` gives.
    * - ``weights_ahead_inputs_late`` (8, 2, 2), (8, 2, 1)
      - 40 and 60 idle cycles before every input line.
      - The columns wait for inputs while every weight is in, so the weight
@@ -400,9 +408,10 @@ What is not checked
 * The number of outstanding updates. Eight at once can't be forced from the
   ports, because the partial-sum staging holds 4 lines.
 * The bound of 8 wait states for a read queued behind other accesses.
-* The cycle in which a command issues. The specification allows the read
-  pipeline a second distribution stage, so the bench checks data, order and
-  the 87.5% floor, never a cycle count.
+* Cycle counts other than those of Link timing in :doc:`interface`. The
+  specification allows the read paths to the columns a second distribution
+  stage, so the bench checks data, order, the 87.5% floor and the link timing,
+  which rests on the drain path and the partial-sum shrink as built.
 
 Changes that no port-level test can show
 ----------------------------------------
@@ -412,11 +421,10 @@ another. With ``+trace`` the bench prints every fill and drain transfer and
 every AHB response with its cycle on lines that begin with ``TRACE``, so two
 builds can be compared. The survivors of the present draw were traced again
 through every run of the present bench (``runs/18_mutants_trace.rst``). Four
-change no transfer at all. The credit flag of group 1 and the partial-sum
-shrink without its check cycle change only the cycle of fill and drain
-transfers, which no check of the bench fixes. With ``N_COL`` = 10 the draw
-leaves 25 of 30 caught, one fewer than the bar of 26, so ``signoff/pending``
-lists the mutant check.
+change no transfer at all. The credit flag of group 1 changes only the cycle
+of fill and drain transfers, which no check of the bench fixes. The partial-sum
+shrink without its check cycle did the same, and the check of Link timing
+now catches it (``runs/19_mutants_attempt1.rst``).
 
 The mutant build takes ``glb_tile`` from a flat netlist without assertions, so
 the RTL's own assertions can't catch a mutant there. In the bench's own build,
@@ -449,12 +457,6 @@ check below.
      - The change has no effect. While the weight stream's phase is not idle,
        its command register is valid in every cycle but the one after the
        launch, and in that cycle the input stream's phase is not idle either.
-   * - The partial-sum shrink issues without its check cycle
-     - Every line that a shrink frees has just been drained, and a drain read
-       waits for the line's last update, so the check always passes. The
-       shrink issues one cycle earlier, so a full partial-sum buffet takes its
-       next line and the next pass starts a cycle sooner (the workload ends in
-       19,128 cycles instead of 19,143). Data and order are unchanged.
    * - A weight credit return of 1 in group 1 ignored, or group 1's weight
        credit flag taking a single credit for none
      - Group 1 stops reading weights one line earlier at the start of a job,

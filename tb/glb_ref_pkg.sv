@@ -62,6 +62,18 @@ package glb_ref_pkg;
     return 32 / lines_per_pixel(columns);
   endfunction
 
+  // Link timing fixed by the interface, in core cycles after a command issues
+  localparam int SHRINK_AFTER_READ = 2;
+  localparam int HALF_AFTER_SHRINK = 1;
+  localparam int READY_AFTER_HALF = 1;
+  localparam int DRAIN_OFFER_AFTER_READ = 5;
+
+  // Cycles by which fill_ready may lead the low half of a row's last drain line, after a hold at a
+  // full partial-sum buffet
+  function automatic int psum_room_lead();
+    return DRAIN_OFFER_AFTER_READ - (SHRINK_AFTER_READ + HALF_AFTER_SHRINK + READY_AFTER_HALF);
+  endfunction
+
   function automatic bit shape_legal(logic [31:0] word, int columns);
     int width;
     int height;

@@ -372,6 +372,32 @@ module glb_tile_tb;
   int drain_row_hold_max = 0;
   int drain_hold_request = 0;
 
+  // Link timing fixed by the interface
+
+  // fill_ready, and how long the link has held at a partial-sum beat, at the last 16 edges
+  logic fill_ready_at[16];
+  int psum_hold_at[16];
+  int psum_hold = 0;
+  int psum_room_checks[int];
+
+  // Tags of the last two beats that the tile stored. While fill_ready is low the tile holds both,
+  // and the older one is the beat that waits.
+  logic [1:0] stored_tag_last = TAG_RESERVED;
+  logic [1:0] stored_tag_before = TAG_RESERVED;
+
+  function automatic void fill_timing(longint edge_number, logic ready, bit taken, logic [1:0] tag);
+    if (ready === 1'b0 && stored_tag_before == TAG_PSUM)
+      psum_hold++;
+    else
+      psum_hold = 0;
+    fill_ready_at[edge_number % 16] = ready;
+    psum_hold_at[edge_number % 16] = psum_hold;
+    if (taken && tag != TAG_RESERVED) begin
+      stored_tag_before = stored_tag_last;
+      stored_tag_last = tag;
+    end
+  endfunction
+
   function automatic int fill_delay(beat_t beat);
     int delay;
     delay = 0;
@@ -390,12 +416,16 @@ module glb_tile_tb;
     bit in_reset;
     bit ready_now;
     bit drain_hold_due;
+    bit taken;
+    logic [1:0] taken_tag;
     drain_hold_due = 1'b0;
     forever begin
       @(core_pre);
       edge_number = core_edges + 1;
       ready = fill_ready;
       in_reset = core_reset_holds(edge_number);
+      taken = 1'b0;
+      taken_tag = TAG_RESERVED;
       if (core_checks_on) begin
         if (ready !== 1'b0 && ready !== 1'b1)
           fail("fill_ready is unknown");
@@ -414,6 +444,8 @@ module glb_tile_tb;
         end else begin
           void'(fill_q.pop_front());
           fill_accepts++;
+          taken = 1'b1;
+          taken_tag = fill_offer.tag;
           if (fill_measure && fill_first_edge < 0)
             fill_first_edge = core_edges + 1;
           if (fill_offer.tag == TAG_RESERVED) begin
@@ -424,6 +456,7 @@ module glb_tile_tb;
         end
         fill_offering = 1'b0;
       end
+      fill_timing(edge_number, ready, taken, taken_tag);
 
       @(posedge core_clk);
       #(LINK_DRIVE * 1ns);
@@ -476,6 +509,9 @@ module glb_tile_tb;
     int job;
     int index;
     bit last;
+    int row;
+    bit row_first;
+    bit row_last_low;
   } expect_t;
 
   expect_t drain_q[$];
@@ -488,6 +524,27 @@ module glb_tile_tb;
   int drain_pause_max = 0;
   int drain_pause = 0;
 
+  // A hold at a full partial-sum buffet, in progress before the last drain read of a row, ends with
+  // the row's shrink. drain_valid first shows the low half of the row's last line at edge
+  // offer_edge, so fill_ready stays low until psum_room_lead() edges before it.
+  function automatic void psum_room_check(longint offer_edge, expect_t e);
+    longint before_read;
+    before_read = offer_edge - 1 - DRAIN_OFFER_AFTER_READ;
+
+    // Take only a hold of 5 cycles or more. Update writes delay a partial-sum half by 2 cycles at most,
+    // so only a full buffet holds it longer.
+    if (psum_hold_at[before_read % 16] < 5)
+      return;
+    psum_room_checks[e.job] = psum_room_checks.exists(e.job) ? psum_room_checks[e.job] + 1 : 1;
+    for (longint at = before_read + 1; at < offer_edge - psum_room_lead(); at++) begin
+      if (fill_ready_at[at % 16] !== 1'b0) begin
+        fail($sformatf("job %0d row %0d: fill_ready high %0d cycles before the low half of the row's last line %s",
+                       e.job, e.row, offer_edge - at, "while the partial-sum buffet was full"));
+        return;
+      end
+    end
+  endfunction
+
   initial begin : drain_link
     longint edge_number;
     logic valid;
@@ -497,8 +554,12 @@ module glb_tile_tb;
     bit hold_pending;
     logic [127:0] hold_data;
     expect_t expected;
+    bit row_clean;
+    logic valid_before;
     hold_pending = 1'b0;
     hold_data = '0;
+    row_clean = 1'b0;
+    valid_before = 1'b0;
     forever begin
       @(core_pre);
       edge_number = core_edges + 1;
@@ -516,6 +577,16 @@ module glb_tile_tb;
         end else begin
           if (hold_pending && ((valid !== 1'b1 && !may_drop) || (valid === 1'b1 && data !== hold_data)))
             fail("a drain beat was not held while drain_ready was low");
+
+          // Follow a row's drain from an idle link with drain_ready high
+          if (valid === 1'b1 && !hold_pending && drain_q.size() > 0) begin
+            if (drain_q[0].row_first)
+              row_clean = valid_before !== 1'b1;
+            if (drain_q[0].row_last_low && row_clean)
+              psum_room_check(edge_number, drain_q[0]);
+          end
+          if (drain_ready !== 1'b1)
+            row_clean = 1'b0;
           if (valid === 1'b1 && drain_ready === 1'b1 && core_reset_window(edge_number)) begin
             // Transferred at edge 1 or 2 of a core reset, so it belongs to the job that the reset ends
             if (drain_ended_q.size() == 0) begin
@@ -547,6 +618,7 @@ module glb_tile_tb;
           hold_pending = valid === 1'b1 && drain_ready !== 1'b1;
           hold_data = data;
         end
+        valid_before = valid;
       end
 
       @(posedge core_clk);
@@ -824,6 +896,8 @@ module glb_tile_tb;
     function void fill_flush();
       fill_q.delete();
       fill_gen++;
+      stored_tag_last = TAG_RESERVED;
+      stored_tag_before = TAG_RESERVED;
       fill_hold = 0;
       fill_head_serial = -1;
       fill_reserved_queued = 0;
@@ -1141,6 +1215,9 @@ module glb_tile_tb;
               e.job = j.id;
               e.index = index++;
               e.last = y == j.height - 1 && x == j.width - 1 && k == j.lines - 1 && half == 1;
+              e.row = y;
+              e.row_first = x == 0 && k == 0 && half == 0;
+              e.row_last_low = y < j.height - 1 && x == j.width - 1 && k == j.lines - 1 && half == 0;
               drain_q.push_back(e);
               drain_expected++;
             end
@@ -1249,6 +1326,9 @@ module glb_tile_tb;
         status_check($sformatf("STATUS after clearing DONE of job %0d", j.id));
       end
       note($sformatf("job %0d done, %0d beats drained", j.id, job_drain_end[j.id]));
+      if (psum_room_checks.exists(j.id))
+        note($sformatf("job %0d: fill_ready checked against %0d row shrinks at a full partial-sum buffet", j.id,
+                       psum_room_checks[j.id]));
     endtask
 
     task random_read();
