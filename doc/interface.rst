@@ -139,10 +139,23 @@ Link timing
 -----------
 
 The router needs only the order of the lines, and most cycle counts on the
-links are left to the implementation. The tile does fix the cycle at which
-room freed in a full partial-sum buffet reaches the fill link, measured
-against the drain link. It follows from the read pipeline and the shrink
-rule in :doc:`specification`.
+links are left to the implementation. The tile does fix two of them, which
+follow from the read pipeline, the credits and the shrink rule in
+:doc:`specification`: the cycles that weight reads take from the fill link at
+the start of a job, and the cycle at which room freed in a full partial-sum
+buffet reaches the fill link, measured against the drain link.
+
+A weight read issues in the cycle after the edge at which its line is counted
+(the edge that takes the line's high half), as long as its column group has an
+L0 credit. In that cycle it takes the banks of its column group (all four for
+group 0, bank 0 for group 1), and the low half of the next line, which is due
+in the same cycle, waits one cycle (see Where requests meet below). If you
+write START while the tile is idle and holds no line of another job, and then
+offer the job's weight beats in every cycle, ``fill_ready`` is low in exactly
+``8L`` cycles between the first and the last weight beat. That is one cycle
+for each of the first ``8L`` lines, which the 8 L0 credits of each column group
+allow. No credit returns in that time, because the columns wait for the input
+lines, which follow the weights.
 
 The partial-sum stream frees the ``WL`` lines of output row ``y`` with one
 shrink, right after the drain read of the row's last line (line ``L-1`` of
