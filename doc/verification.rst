@@ -151,6 +151,11 @@ Checks in every run
        row's first beat and ``drain_ready`` high since). The beat that waits
        is the older of the last two beats that the tile took.
      - Link timing
+   * - For a job started while the tile holds no line of another job, whose
+       weight beats are offered in every cycle, ``fill_ready`` is low in
+       exactly ``8L`` cycles between the first and the last weight beat. A job
+       whose weight beats meet a gap, a tag 3 beat or a reset is only noted.
+     - Link timing
 
 A check of ``STATUS`` skips a bit only while the read could have been executed
 before or after the event that changes it.
@@ -411,7 +416,8 @@ What is not checked
 * Cycle counts other than those of Link timing in :doc:`interface`. The
   specification allows the read paths to the columns a second distribution
   stage, so the bench checks data, order, the 87.5% floor and the link timing,
-  which rests on the drain path and the partial-sum shrink as built.
+  which rests on the weight reads, the drain path and the partial-sum shrink
+  as built.
 
 Changes that no port-level test can show
 ----------------------------------------
@@ -421,10 +427,10 @@ another. With ``+trace`` the bench prints every fill and drain transfer and
 every AHB response with its cycle on lines that begin with ``TRACE``, so two
 builds can be compared. The survivors of the present draw were traced again
 through every run of the present bench (``runs/18_mutants_trace.rst``). Four
-change no transfer at all. The credit flag of group 1 changes only the cycle
-of fill and drain transfers, which no check of the bench fixes. The partial-sum
-shrink without its check cycle did the same, and the check of Link timing
-now catches it (``runs/19_mutants_attempt1.rst``).
+change no transfer at all, and are listed below. The partial-sum shrink
+without its check cycle and the credit flag of group 1 changed only the cycle
+of fill and drain transfers, and the checks of Link timing in :doc:`interface` now catch them
+(``runs/19_mutants_attempt1.rst`` and ``runs/20_mutants_attempt2.rst``).
 
 The mutant build takes ``glb_tile`` from a flat netlist without assertions, so
 the RTL's own assertions can't catch a mutant there. In the bench's own build,
@@ -457,12 +463,6 @@ check below.
      - The change has no effect. While the weight stream's phase is not idle,
        its command register is valid in every cycle but the one after the
        launch, and in that cycle the input stream's phase is not idle either.
-   * - A weight credit return of 1 in group 1 ignored, or group 1's weight
-       credit flag taking a single credit for none
-     - Group 1 stops reading weights one line earlier at the start of a job,
-       so the link loses one cycle less to reads of the weight banks (the
-       workload ends in 19,142 cycles instead of 19,143). Data and order are
-       unchanged.
    * - The core side of the crossing leaves reset one ``core_clk`` edge early
      - Both sides of the crossing share one reset, and the fabric side leaves
        it two ``fab_clk`` edges (at least 2.5 ns) after the release, later than

@@ -63,6 +63,7 @@ package glb_ref_pkg;
   endfunction
 
   // Link timing fixed by the interface, in core cycles after a command issues
+  localparam int L0_CREDITS = 8;
   localparam int SHRINK_AFTER_READ = 2;
   localparam int HALF_AFTER_SHRINK = 1;
   localparam int READY_AFTER_HALF = 1;
@@ -72,6 +73,13 @@ package glb_ref_pkg;
   // full partial-sum buffet
   function automatic int psum_room_lead();
     return DRAIN_OFFER_AFTER_READ - (SHRINK_AFTER_READ + HALF_AFTER_SHRINK + READY_AFTER_HALF);
+  endfunction
+
+  // Cycles that weight reads take from the link while an idle tile takes a started job's weights.
+  // Each column group reads one line for each of its L0 credits, and 9GL > 8L for every legal G,
+  // so each read finds the next line's low half due.
+  function automatic int weight_start_stalls(int columns);
+    return L0_CREDITS * lines_per_pixel(columns);
   endfunction
 
   function automatic bit shape_legal(logic [31:0] word, int columns);

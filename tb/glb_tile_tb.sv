@@ -385,6 +385,53 @@ module glb_tile_tb;
   logic [1:0] stored_tag_last = TAG_RESERVED;
   logic [1:0] stored_tag_before = TAG_RESERVED;
 
+  // Beats in the tile that no finished job has used
+  int beats_owed = 0;
+
+  // Weight beats of a job started on an idle tile
+  int weight_watch_job = -1;
+  bit weight_counting = 1'b0;
+  bit weight_clean = 1'b0;
+  int weight_beats_left = 0;
+  int weight_stalls = 0;
+
+  // Count the cycles with fill_ready low between the job's first and last weight beat, which must be
+  // offered in every cycle
+  function automatic void weight_timing(bit taken, logic [1:0] tag, logic ready);
+    if (weight_watch_job < 0)
+      return;
+    if (!weight_counting) begin
+      if (taken && tag == TAG_WEIGHT) begin
+        weight_counting = 1'b1;
+        weight_clean = 1'b1;
+        weight_beats_left--;
+        weight_stalls = 0;
+      end else if (taken) begin
+        weight_watch_job = -1;
+      end
+      return;
+    end
+    if (taken && tag == TAG_WEIGHT)
+      weight_beats_left--;
+    else if (taken || ready === 1'b1)
+      weight_clean = 1'b0;
+    else
+      weight_stalls++;
+    if (weight_beats_left > 0)
+      return;
+
+    if (!weight_clean)
+      note($sformatf("job %0d: weight beats not offered in every cycle, weight read stalls not counted", weight_watch_job));
+    else if (weight_stalls != weight_start_stalls(columns))
+      fail($sformatf("job %0d: fill_ready low in %0d cycles among the weight beats, expected %0d", weight_watch_job,
+                     weight_stalls, weight_start_stalls(columns)));
+    else
+      note($sformatf("job %0d: fill_ready low in %0d cycles among the weight beats, as expected", weight_watch_job,
+                     weight_stalls));
+    weight_watch_job = -1;
+    weight_counting = 1'b0;
+  endfunction
+
   function automatic void fill_timing(longint edge_number, logic ready, bit taken, logic [1:0] tag);
     if (ready === 1'b0 && stored_tag_before == TAG_PSUM)
       psum_hold++;
@@ -395,7 +442,9 @@ module glb_tile_tb;
     if (taken && tag != TAG_RESERVED) begin
       stored_tag_before = stored_tag_last;
       stored_tag_last = tag;
+      beats_owed++;
     end
+    weight_timing(taken, tag, ready);
   endfunction
 
   function automatic int fill_delay(beat_t beat);
@@ -898,6 +947,9 @@ module glb_tile_tb;
       fill_gen++;
       stored_tag_last = TAG_RESERVED;
       stored_tag_before = TAG_RESERVED;
+      beats_owed = 0;
+      weight_watch_job = -1;
+      weight_counting = 1'b0;
       fill_hold = 0;
       fill_head_serial = -1;
       fill_reserved_queued = 0;
@@ -1230,8 +1282,17 @@ module glb_tile_tb;
 
     function void job_fill(glb_job j, int split_pct, int reserved_beats);
       fill_line_t lines[$];
+      watch_weights(j);
       j.fill_order(lines);
       push_lines(lines, split_pct, reserved_beats);
+    endfunction
+
+    // Watch the weight beats of a started job whose lines are the only ones that the tile will hold
+    function void watch_weights(glb_job j);
+      if (st_running && st_job == j.id && fill_q.size() == 0 && beats_owed == 0 && !weight_counting) begin
+        weight_watch_job = j.id;
+        weight_beats_left = 2 * j.weight.size();
+      end
     endfunction
 
     // Fill a scenario's job, pausing before the partial-sum lines of every output row from 1 on
@@ -1239,6 +1300,7 @@ module glb_tile_tb;
       fill_line_t lines[$];
       int pause_at[int];
       int first;
+      watch_weights(j);
       j.fill_order(lines);
       if (s.psum_row_pause > 0) begin
         first = j.weight.size() + j.width * j.lines + 3 * (j.width + 2);
@@ -1313,6 +1375,7 @@ module glb_tile_tb;
         fail($sformatf("job %0d: STATUS %h after its last beat", j.id, data));
       st_running = 1'b0;
       st_done = 1'b1;
+      beats_owed -= 2 * j.fill_line_count();
       st_mac_cycles = j.mac_cycles();
       st_cycles_low = longint'((end_t - st_start_seen_t) / core_period) - 2;
       st_cycles_high = longint'((end_t - st_start_issue_t) / core_period) + 3;
