@@ -429,8 +429,10 @@ builds can be compared. The survivors of the present draw were traced again
 through every run of the present bench (``runs/18_mutants_trace.rst``). Four
 change no transfer at all, and are listed below. The partial-sum shrink
 without its check cycle and the credit flag of group 1 changed only the cycle
-of fill and drain transfers, and the checks of Link timing in :doc:`interface` now catch them
-(``runs/19_mutants_attempt1.rst`` and ``runs/20_mutants_attempt2.rst``).
+of fill and drain transfers, and the checks of Link timing in
+:doc:`interface` now catch them (``runs/19_mutants_attempt1.rst`` and
+``runs/20_mutants_attempt2.rst``). With ``N_COL`` = 10 the present draw then
+has 26 of 30 caught over all modules, the bar, and 20 of 20 in control logic.
 
 The mutant build takes ``glb_tile`` from a flat netlist without assertions, so
 the RTL's own assertions can't catch a mutant there. In the bench's own build,
