@@ -175,10 +175,10 @@ Cycle Partial-sum buffet and fill link             Drain path
 ===== ============================================ ==========================================
 
 An update write can delay the waiting half, and older lines in the drain line
-buffer can delay the drain beat. While the partial-sum buffet is full and the
-link holds at a partial-sum beat, ``fill_ready`` therefore stays low at least
-until the cycle before ``drain_valid`` first shows the low half of the row's
-last line. This holds for rows 0 to ``H-2`` whenever ``drain_valid`` was low
+buffer can delay the drain beat. So if the partial-sum buffet is full when the
+drain read of a row's last line issues, and the link holds at a partial-sum
+beat, ``fill_ready`` stays low at least until the cycle before ``drain_valid``
+first shows the low half of that line. This holds for rows 0 to ``H-2`` whenever ``drain_valid`` was low
 in the cycle before the row's first beat and ``drain_ready`` has been high
 since, because each drain read of pass 0 follows a read+update, so no two
 come in consecutive cycles and no older line waits in the line buffer. The

@@ -154,7 +154,7 @@ Checks in every run
    * - For a job started while the tile holds no line of another job, whose
        weight beats are offered in every cycle, ``fill_ready`` is low in
        exactly ``8L`` cycles between the first and the last weight beat. A job
-       whose weight beats meet a gap, a tag 3 beat or a reset is only noted.
+       with a gap or a tag 3 beat among its weight beats is only noted.
      - Link timing
 
 A check of ``STATUS`` skips a bit only while the read could have been executed
