@@ -62,8 +62,10 @@ package glb_ref_pkg;
     return 32 / lines_per_pixel(columns);
   endfunction
 
-  // Link timing fixed by the interface, in core cycles after a command issues
+  // L0 credits of each column group
   localparam int L0_CREDITS = 8;
+
+  // Link timing fixed by the interface, in core cycles after a command issues
   localparam int SHRINK_AFTER_READ = 2;
   localparam int HALF_AFTER_SHRINK = 1;
   localparam int READY_AFTER_HALF = 1;
