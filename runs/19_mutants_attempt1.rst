@@ -13,7 +13,7 @@ Fix
 ---
 
 The row shrink is the command after the drain read of the row's last line, and the
-same read puts that line on the drain link. Commit 4dd63a6 states the resulting
+same read puts that line on the drain link. Commit e32db4c states the resulting
 timing in Link timing of ``doc/interface.rst``. From the read (cycle 0), the shrink
 is checked in cycle 1 and issues in cycle 2, the waiting partial-sum half is taken in
 cycle 3 and ``fill_ready`` rises in cycle 4. The line passes the bank address flops,
@@ -22,7 +22,7 @@ full, ``fill_ready`` therefore stays low until the cycle before ``drain_valid``
 first shows the low half of the row's last line. This holds for rows 0 to ``H-2``
 when the drain link was idle before the row and ``drain_ready`` stayed high.
 
-Commit aa8bfba checks it. The bench keeps ``fill_ready`` and the length of the
+Commit f9d879c checks it. The bench keeps ``fill_ready`` and the length of the
 link's hold at a partial-sum beat for the last 16 edges, taking the waiting beat as
 the older of the last two beats that the tile took. The reference model gives the
 lead of 1 cycle from the pipeline figures. Where the link has held for at least 5
@@ -39,9 +39,10 @@ workload, ``limits`` and ``scoreboard`` runs failed, the first with::
     3673.448 ns BENCH ERROR job 2 row 0: fill_ready high 2 cycles before the low half of the row's last line while the partial-sum buffet was full
 
 On the real RTL ``make -f tools/sim.mk sim`` passed every run in both simulators,
-with the same notes of the check in each. The function checks on commit aa8bfba
+with the same notes of the check in each. The function checks on commit f9d879c
 (``signoff run signoff/glb_tile.toml --only design,bench,coverage,mutants``,
-2026-12-20) then gave::
+2026-12-20, before the branch was rebased onto later layout and documentation
+commits) then gave::
 
     OPEN  mutants      1 of 2 items passed, 406 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
@@ -49,7 +50,7 @@ with the same notes of the check in each. The function checks on commit aa8bfba
 and ``mutants.csv`` records mutant 102 as caught by ``test=limits,seed=2``.
 
 ============================== ================ ================
-Figure                         Before (bf420a6) After (aa8bfba)
+Figure                         Before (bf420a6) After (f9d879c)
 ============================== ================ ================
 Mutants over all modules       25 of 30         25 of 30
 Mutants in control logic       19 of 20         20 of 20

@@ -15,14 +15,14 @@ failed.
 Fix
 ---
 
-Commit ef42ad9 states the timing in Link timing of ``doc/interface.rst``. A weight
+Commit 4354021 states the timing in Link timing of ``doc/interface.rst``. A weight
 read issues in the cycle after its line is counted and takes its group's banks,
 and the next line's low half, due in that cycle, waits one cycle. For a job
 started on an idle tile whose weight beats are offered in every cycle,
 ``fill_ready`` is therefore low in exactly ``8L`` cycles among the weight beats,
 since no credit returns before the columns have inputs.
 
-Commit 1910728 checks it. The bench watches a job whose lines it queues after
+Commit 9e345fb checks it. The bench watches a job whose lines it queues after
 START while the tile holds no beat of another job, and counts the cycles with
 ``fill_ready`` low from the first to the last weight beat. A gap in the offered
 beats or a beat of another tag between them leaves the job unchecked, with a note,
@@ -39,8 +39,9 @@ failed, the workload with::
 
 On the real RTL ``make -f tools/sim.mk sim`` passed every run in both simulators,
 which printed the same notes. The copy with the early partial-sum shrink still failed
-the check of attempt 1. The function checks on commit 1910728 (``signoff run
-signoff/glb_tile.toml --only design,bench,coverage,mutants``, 2026-12-20) gave::
+the check of attempt 1. The function checks on commit 9e345fb (``signoff run
+signoff/glb_tile.toml --only design,bench,coverage,mutants``, 2026-12-20, before the
+branch was rebased onto later layout and documentation commits) gave::
 
     FAIL  mutants      2 of 3 items passed, 392 s
             fail pending/all: nothing fails under the pending row glb_tile*:mutants:all: remove the row
@@ -50,7 +51,7 @@ with ``all`` passing at "86.667 % (at least 85), 26 of 30 caught" and ``control`
 ``test=idle_reset,seed=8``.
 
 ============================== ================ ================
-Figure                         Before (aa8bfba) After (1910728)
+Figure                         Before (f9d879c) After (9e345fb)
 ============================== ================ ================
 Mutants over all modules       25 of 30         26 of 30
 Mutants in control logic       20 of 20         20 of 20
@@ -59,8 +60,11 @@ Simulation of the nine runs    2.42 s           2.54 s
 ``bench_cycles``               19,143           19,143
 ============================== ================ ================
 
-The mutant check now meets both bars. It fails only because ``signoff/pending`` still
-lists it, and the row has to be removed before the next whole run.
+The same checks on the final bench (commit 9aa8809, whose bench and RTL were run
+before the last rebase) gave the same verdict and figures, with 1.97 s of
+simulation. The mutant check now meets both bars. It fails only because
+``signoff/pending`` still lists it, and the row has to be removed before the next
+whole run.
 
 Survivors left
 --------------
