@@ -24,10 +24,10 @@ when the drain link was idle before the row and ``drain_ready`` stayed high.
 
 Commit f9d879c checks it. The bench keeps ``fill_ready`` and the length of the
 link's hold at a partial-sum beat for the last 16 edges, taking the waiting beat as
-the older of the last two beats that the tile took. The reference model gives the
-lead of 1 cycle from the pipeline figures. Where the link has held for at least 5
-cycles before the row's last drain read, ``fill_ready`` must stay low from that read
-to the cycle before the lead. The check applies at 12 row shrinks in the workload, 1
+the older of the last two beats that the tile took. From the pipeline figures the
+reference model gives 1 cycle by which ``fill_ready`` may precede the drain beat.
+Where the link has held for at least 5 cycles before the row's last drain read,
+``fill_ready`` must stay low from that read until then. The check applies at 12 row shrinks in the workload, 1
 in ``limits`` and 41 in the ``full_psum_buffet`` scenarios, in both simulators.
 
 Results
