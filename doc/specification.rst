@@ -141,7 +141,10 @@ The check reads only registered state (occupancy, head, table, credits) and
 the registered command, and its decision is registered, so it costs exactly
 one cycle and reads and read+updates can issue back to back. A shrink is
 checked in the cycle before it issues, and the command after a shrink is
-checked again in its own cycle, so each shrink costs one more cycle. A fill half and a read can't
+checked again in its own cycle. A read that issues in cycle 0 and is followed
+by a shrink and another read therefore lets the shrink issue in cycle 2 and
+the read in cycle 4, so each shrink costs two cycles more than a command that
+issues back to back. A fill half and a read can't
 use a single-port bank in the same cycle: the read goes first and the fill
 waits. On the partial-sum banks, update writes go before fill writes on the
 write port.

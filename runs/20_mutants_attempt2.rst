@@ -80,3 +80,13 @@ Not checked
 The check was run with ``N_COL`` = 10 only, so ``8L`` = 8 for ``L`` = 1 is untested.
 The gate-level runs of the bench, in which both new checks also run, were not
 repeated, because this clone holds no synthesized or routed netlist.
+
+Specification correction
+------------------------
+
+Tracing the shrink showed that the specification understated its cost. It said that
+each shrink costs one more cycle. In the scoreboard a shrink that follows a read in
+cycle 0 issues in cycle 2, after its check cycle, and the next command is checked
+again and issues in cycle 4, so a shrink costs two cycles more than a command that
+issues back to back. ``doc/specification.rst`` now gives those cycles. The RTL was
+not changed, and the workload's throughput of 96.29% already includes the cost.
