@@ -317,12 +317,13 @@ eco_table: $(ECO_RESULTS)/6_final.gds
 
 # Whole sign-off from a clean checkout, then the project's own checks on the routed design,
 # and the same for the ECO on the updated kit
+# Each whole run writes its figures to runs/signoff.csv, which later runs are compared with.
 # The own checks run even when sign-off fails, and the target fails if any of them did.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
 	@status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF) --record || status=1; \
 	for step in clock_insertion clock_insertion_fails scan_flush scan_flush_fails reset_x reset_x_fails views views_read views_read_fails layout_image; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
@@ -330,7 +331,7 @@ signoff:
 	python3 scripts/cell_mix.py --lib-dir $(KIT_LIB_DIR) --def $(RESULTS)/6_final.def --max-slvt 35 || status=1; \
 	echo "signoff: ECO for the kit update"; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	signoff run $(SIGNOFF_ECO) || status=1; \
+	signoff run $(SIGNOFF_ECO) --record || status=1; \
 	for step in clock_insertion_eco eco_cells eco_cells_fails views_eco views_read_eco eco_table; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
