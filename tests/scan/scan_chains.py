@@ -54,7 +54,7 @@ def next_stops(net, cells, loads, chain_out):
                 stops.append(("latch", name, inversions, buffers))
             elif re.match(r"(BUF|HB)", master) and pin == "A":
                 pending.append((pins["Y"], inversions, buffers + 1))
-            elif master.startswith("INV") and pin == "A":
+            elif re.match(r"(INV|CKINV)", master) and pin == "A":
                 pending.append((pins["Y"], inversions + 1, buffers + 1))
     return stops
 
