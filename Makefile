@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
 	floorplan_check floorplan_check_fails cell_mix paths images layout_image clock_insertion \
-	clock_insertion_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_table model ci clean
+	clock_insertion_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean
 
 .DEFAULT_GOAL := all
 all: place
@@ -309,6 +309,59 @@ eco_cells_fails: $(BANNED_CELLS)
 		echo "eco_cells_fails: a layout with a banned cell passed"; exit 1; fi
 	@grep "^Banned instances: 1: FAIL" $(ECO_REPORTS)/eco_cells_bad.log
 	@echo "eco_cells_fails: failed as it must"
+
+# ECO trial: banned cells planted in a copy of the frozen layout and replaced by the ECO script,
+# run as make eco runs it but in a flow variant of its own, then checked against the frozen layout
+ECO_TRIAL_BAD := build/eco_trial_fails
+eco_trial_dir = $(BUILD)/$(1)/asap7/$(DESIGN)/$(2)
+
+# Run the trial in flow variant $(1) with ECO script $(2)
+# The later FLOW_VARIANT on the command line takes the place of the ECO's own.
+define eco_trial_run
+rm -rf $(foreach kind,results reports logs objects,$(call eco_trial_dir,$(kind),$(1))); \
+mkdir -p $(foreach kind,results reports logs,$(call eco_trial_dir,$(kind),$(1))); \
+status=0; start=$$SECONDS; \
+echo "eco_trial: planting banned cells in $(call eco_trial_dir,results,$(1))/6_0_frozen.odb"; \
+$(ORFS) FLOW_VARIANT=$(1) ECO_TRIAL_FROZEN=$(RESULTS)/6_final.odb run RUN_SCRIPT=tests/eco/plant_banned.tcl \
+	RUN_LOG_NAME_STEM=6_0_plant > /dev/null 2>&1 || status=1; \
+grep -E "^plant: [0-9]+ |^\[ERROR" $(call eco_trial_dir,logs,$(1))/6_0_plant.log || status=1; \
+echo "eco_trial: planted in $$((SECONDS - start)) s"; \
+if [ $$status -ne 0 ]; then echo "FAIL flow: no planted layout"; else \
+	for name in 6_0_frozen 6_1_fill 6_final; do cp $(RESULTS)/6_final.sdc $(call eco_trial_dir,results,$(1))/$$name.sdc; done; \
+	start=$$SECONDS; echo "eco_trial: running $(2) on the updated kit"; \
+	$(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=6_0_eco > /dev/null 2>&1 || \
+		{ status=1; echo "FAIL flow: $(2) stopped"; }; \
+	grep -E "^ECO: (banned|before|after|repair|no repair)|^\[ERROR" $(call eco_trial_dir,logs,$(1))/6_0_eco.log || true; \
+	echo "eco_trial: ECO script took $$((SECONDS - start)) s"; \
+	start=$$SECONDS; echo "eco_trial: final report and GDS"; \
+	$(ECO_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds > $(call eco_trial_dir,logs,$(1))/6_report_gds.log 2>&1 || \
+		{ status=1; echo "FAIL flow: final report and GDS stopped"; grep -E "^\[ERROR" $(call eco_trial_dir,logs,$(1))/6_report_gds.log | head -5; }; \
+	echo "eco_trial: final report and GDS took $$((SECONDS - start)) s"; \
+fi; \
+python3 tests/eco/check_trial.py --planted $(call eco_trial_dir,reports,$(1))/planted.txt \
+	--eco-report $(call eco_trial_dir,reports,$(1))/eco.txt --log $(call eco_trial_dir,logs,$(1))/6_0_eco.log \
+	--drc $(call eco_trial_dir,reports,$(1))/eco_drc.rpt --frozen-def $(RESULTS)/6_final.def \
+	--trial-def $(call eco_trial_dir,results,$(1))/6_final.def --banned $(BANNED_CELLS) --lib-dir $(KIT_UPDATE)/lib \
+	--lef $(IMAGE_LEFS) --config flow/config.mk --setup-target $(ECO_SETUP_TARGET) || status=1; \
+test $$status -eq 0
+endef
+
+eco_trial: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(BANNED_CELLS)
+	@$(call eco_trial_run,eco_trial,flow/eco.tcl)
+
+# The trial must fail with a copy of the ECO script whose replacement loop skips every cell
+eco_trial_fails: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(BANNED_CELLS)
+	@mkdir -p $(ECO_TRIAL_BAD)
+	sed 's/if {!\[regexp \$$banned_pattern \$$master\]} {/if {1} {/' flow/eco.tcl > $(ECO_TRIAL_BAD)/eco.tcl
+	@test "$$(diff flow/eco.tcl $(ECO_TRIAL_BAD)/eco.tcl | grep -c '^>')" -eq 1 || \
+		{ echo "eco_trial_fails: the test for banned cells was not found"; exit 1; }
+	@echo "eco_trial_fails: running the trial with $(ECO_TRIAL_BAD)/eco.tcl, output in $(ECO_TRIAL_BAD)/eco_trial.log"
+	@if ( $(call eco_trial_run,eco_trial_bad,$(ECO_TRIAL_BAD)/eco.tcl) ) > $(ECO_TRIAL_BAD)/eco_trial.log 2>&1; then \
+		echo "eco_trial_fails: the trial passed without the replacement loop"; exit 1; fi
+	@grep -E "^(FAIL|eco_trial: [0-9]+ passed)" $(ECO_TRIAL_BAD)/eco_trial.log
+	@grep -q "^FAIL replaced: " $(ECO_TRIAL_BAD)/eco_trial.log && grep -q "^FAIL banned: " $(ECO_TRIAL_BAD)/eco_trial.log || \
+		{ echo "eco_trial_fails: the replacement checks did not fail"; exit 1; }
+	@echo "eco_trial_fails: failed as it must"
 
 ECO_TABLE := runs/eco_table.rst
 eco_table: $(ECO_RESULTS)/6_final.gds
