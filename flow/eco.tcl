@@ -18,6 +18,7 @@ proc note {report text} {
 # The footprints differ, so a replaced cell is legalized and its nets rerouted below.
 set banned_pattern {^(\w+xp33_ASAP7_75t_(L|R|SL)|SDFHx1_ASAP7_75t_SL)$}
 set touched {}
+set replaced [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp $banned_pattern $master]} {
@@ -40,6 +41,7 @@ foreach inst [$block getInsts] {
     }
     $inst swapMaster [$db findMaster $replacement]
     lappend touched $inst
+    dict set replaced [$inst getName] $replacement
     note $report "replaced [$inst getName] $master by $replacement"
 }
 note $report "banned instances replaced: [llength $touched]"
@@ -66,6 +68,23 @@ if {$repair} {
     remove_fillers
     global_route -start_incremental
     estimate_parasitics -global_routing
+
+    # Legalize the replaced cells before the repair, with every other cell locked in place
+    # A replacement can be wider than the banned cell, and the repair legalizes as it works,
+    # so it would push the neighbours of such a cell aside.
+    if {[llength $touched] > 0} {
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $replaced [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+    }
 
     # Repair setup, then hold, on the failing paths alone and without touching the clock tree
     # Without -few_cells the repair resizes cells on paths that already meet, and without
