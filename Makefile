@@ -320,29 +320,29 @@ eco_trial_dir = $(BUILD)/$(1)/asap7/$(DESIGN)/$(2)
 define eco_trial_run
 rm -rf $(foreach kind,results reports logs objects,$(call eco_trial_dir,$(kind),$(1))); \
 mkdir -p $(foreach kind,results reports logs,$(call eco_trial_dir,$(kind),$(1))); \
-status=0; start=$$SECONDS; \
+status=0; stopped=""; start=$$SECONDS; \
 echo "eco_trial: planting banned cells in $(call eco_trial_dir,results,$(1))/6_0_frozen.odb"; \
 $(ORFS) FLOW_VARIANT=$(1) ECO_TRIAL_FROZEN=$(RESULTS)/6_final.odb run RUN_SCRIPT=tests/eco/plant_banned.tcl \
-	RUN_LOG_NAME_STEM=6_0_plant > /dev/null 2>&1 || status=1; \
-grep -E "^plant: [0-9]+ |^\[ERROR" $(call eco_trial_dir,logs,$(1))/6_0_plant.log || status=1; \
+	RUN_LOG_NAME_STEM=6_0_plant > /dev/null 2>&1 || stopped="planting"; \
+grep -E "^plant: [0-9]+ |^\[ERROR" $(call eco_trial_dir,logs,$(1))/6_0_plant.log || true; \
 echo "eco_trial: planted in $$((SECONDS - start)) s"; \
-if [ $$status -ne 0 ]; then echo "FAIL flow: no planted layout"; else \
+if [ -z "$$stopped" ]; then \
 	for name in 6_0_frozen 6_1_fill 6_final; do cp $(RESULTS)/6_final.sdc $(call eco_trial_dir,results,$(1))/$$name.sdc; done; \
 	start=$$SECONDS; echo "eco_trial: running $(2) on the updated kit"; \
 	$(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=6_0_eco > /dev/null 2>&1 || \
-		{ status=1; echo "FAIL flow: $(2) stopped"; }; \
+		stopped="$(2)"; \
 	grep -E "^ECO: (banned|before|after|repair|no repair)|^\[ERROR" $(call eco_trial_dir,logs,$(1))/6_0_eco.log || true; \
 	echo "eco_trial: ECO script took $$((SECONDS - start)) s"; \
 	start=$$SECONDS; echo "eco_trial: final report and GDS"; \
 	$(ECO_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds > $(call eco_trial_dir,logs,$(1))/6_report_gds.log 2>&1 || \
-		{ status=1; echo "FAIL flow: final report and GDS stopped"; grep -E "^\[ERROR" $(call eco_trial_dir,logs,$(1))/6_report_gds.log | head -5; }; \
+		{ stopped="$$stopped final report"; grep -E "^\[ERROR" $(call eco_trial_dir,logs,$(1))/6_report_gds.log | head -5; }; \
 	echo "eco_trial: final report and GDS took $$((SECONDS - start)) s"; \
 fi; \
 python3 tests/eco/check_trial.py --planted $(call eco_trial_dir,reports,$(1))/planted.txt \
 	--eco-report $(call eco_trial_dir,reports,$(1))/eco.txt --log $(call eco_trial_dir,logs,$(1))/6_0_eco.log \
 	--drc $(call eco_trial_dir,reports,$(1))/eco_drc.rpt --frozen-def $(RESULTS)/6_final.def \
 	--trial-def $(call eco_trial_dir,results,$(1))/6_final.def --banned $(BANNED_CELLS) --lib-dir $(KIT_UPDATE)/lib \
-	--lef $(IMAGE_LEFS) --config flow/config.mk --setup-target $(ECO_SETUP_TARGET) || status=1; \
+	--lef $(IMAGE_LEFS) --config flow/config.mk --setup-target $(ECO_SETUP_TARGET) --stopped "$$stopped" || status=1; \
 test $$status -eq 0
 endef
 

@@ -276,14 +276,18 @@ def main():
     parser.add_argument("--lef", required=True, nargs="+", help="LEF files with every master")
     parser.add_argument("--config", required=True, type=pathlib.Path, help="layout settings with HOLD_SLACK_MARGIN")
     parser.add_argument("--setup-target", required=True, type=float, help="ECO setup target in ps")
+    parser.add_argument("--stopped", default="", help="flow steps of the trial that stopped with an error")
     args = parser.parse_args()
 
     checks = Checks()
+    stopped = args.stopped.split()
+    checks.report("flow", not stopped, f"stopped at {' '.join(stopped)}" if stopped else
+                  "planting, ECO script, final report and GDS finished")
     try:
         planted = read_planted(args.planted)
     except (OSError, ValueError) as error:
-        print(f"FAIL planted: {error}")
-        print("eco_trial: 0 passed, 1 failed")
+        checks.report("planted", False, str(error))
+        print(f"eco_trial: {checks.passed} passed, {checks.failed} failed")
         return 1
     print(f"eco_trial: {len(planted)} planted cells in {args.planted}", flush=True)
     banned = set(args.banned.read_text().split())
