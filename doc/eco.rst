@@ -44,6 +44,8 @@ extraction rules. The script:
    LVT twin),
 #. extracts the routed layout with the updated rules and times it in both
    modes at the slow and the fast corner,
+#. legalizes the replaced cells with every other cell locked, because a
+   replacement can be wider than the banned cell,
 #. repairs the paths that miss the ECO's own targets, without touching the
    clock tree, and then legalizes the changed cells with every other cell
    locked, routes the changed nets incrementally and fills the rows again,
@@ -59,6 +61,46 @@ repair works on the failing paths alone (``-few_cells``) and pads hold only
 where it is missed, because by default it also resizes cells on paths that
 already meet and pads every end that meets hold narrowly, which changed 2,595
 cells in a first trial.
+
+Trial on planted banned cells
+-----------------------------
+
+The frozen layout holds no banned cell, so ``make eco_trial`` exercises the
+replacement on a copy of it in a flow variant of its own (``eco_trial``).
+``tests/eco/plant_banned.tcl`` swaps 24 cells, always the same ones, to
+banned twins: the first logic cell by name with an xp33 twin in each of 20
+tiles of the core, one cell in each half of the die whose replacement is wider
+than its twin, packed against its right-hand neighbour as a placer packs an
+xp33 cell, and the first SLVT x2 scan flop in each half, swapped to
+``SDFHx1_ASAP7_75t_SL``. The trial then runs ``flow/eco.tcl``, the final
+report and the GDS merge with the updated kit as ``make eco`` does, and
+``tests/eco/check_trial.py`` prints a PASS or FAIL line for each check below.
+The target fails on any FAIL, a missing file or a line it cannot parse, and
+``make eco_trial_fails`` must fail on a copy of the ECO script whose
+replacement loop skips every cell. The trial cannot cover the 18 xp33
+functions (AOI32xp33 among them) that have no allowed cell of the same
+function, because the frozen layout cannot hold them, and the ECO script
+stops on such a cell. The results are in ``runs/25_eco_trial.rst``.
+
+========== ================================================================
+Check      Passes when
+========== ================================================================
+flow       planting, the ECO script, the final report and the GDS merge end
+           without an error
+replaced   ``eco.txt`` names every planted cell as replaced by an allowed
+           cell, and counts as many as were planted
+banned     ``scripts/cell_mix.py --banned`` finds no banned instance in the
+           trial's final DEF
+router     ``eco_drc.rpt`` holds no violation and the log ends detailed
+           routing with none
+timing     the worst setup and hold after the repair reach
+           ``ECO_SETUP_TARGET`` and ``HOLD_SLACK_MARGIN``
+changes    against the frozen DEF, only planted cells and the cells that the
+           repair counts changed master, only buffers were removed, and no
+           other cell moved
+routes     every net of a planted cell has wires
+overlaps   no two standard cells overlap in a row
+========== ================================================================
 
 Sign-off
 --------
