@@ -363,6 +363,28 @@ eco_trial_fails: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(BANNED_CELLS)
 		{ echo "eco_trial_fails: the replacement checks did not fail"; exit 1; }
 	@echo "eco_trial_fails: failed as it must"
 
+# Stand-in for sign-off's frozen check while the ECO changes nothing
+# That check stops when the final layout equals its start, so the ECO's layout is compared with
+# the frozen one here: equal DEF files keep ports, pins, order, outline, logic and clock tree.
+ECO_UNCHANGED_BAD := build/eco_unchanged_fails
+eco_unchanged_run = if cmp -s $(1) $(2); then \
+	echo "eco_unchanged: PASS, $(2) equals $(1): no cell added, moved or changed"; \
+	else echo "eco_unchanged: FAIL, $(2) differs from $(1) at $$(cmp $(1) $(2) | head -1)"; exit 1; fi
+
+eco_unchanged: $(ECO_RESULTS)/6_final.gds
+	@$(call eco_unchanged_run,$(RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.def)
+
+# The comparison must fail on a copy of the ECO's layout with one cell moved by one site
+eco_unchanged_fails: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_UNCHANGED_BAD)
+	perl -pe '$$inside = 1 if /^COMPONENTS/; $$moved = 1 if $$inside && !$$moved && s/\+ PLACED \( (\d+) /"+ PLACED ( " . ($$1 + 54) . " "/e' \
+		$(ECO_RESULTS)/6_final.def > $(ECO_UNCHANGED_BAD)/6_final.def
+	@test "$$(diff $(ECO_RESULTS)/6_final.def $(ECO_UNCHANGED_BAD)/6_final.def | grep -c '^>')" -eq 1 || \
+		{ echo "eco_unchanged_fails: no cell was moved in the copy"; exit 1; }
+	@if ( $(call eco_unchanged_run,$(RESULTS)/6_final.def,$(ECO_UNCHANGED_BAD)/6_final.def) ); then \
+		echo "eco_unchanged_fails: a moved cell passed"; exit 1; fi
+	@echo "eco_unchanged_fails: failed as it must"
+
 ECO_TABLE := runs/eco_table.rst
 eco_table: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/eco_table.py --before build/signoff/glb_tile/report.json --after build/signoff/glb_tile-eco/report.json \
@@ -385,7 +407,8 @@ signoff:
 	echo "signoff: ECO for the kit update"; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	signoff run $(SIGNOFF_ECO) --record || status=1; \
-	for step in clock_insertion_eco eco_cells eco_cells_fails views_eco views_read_eco eco_table; do \
+	for step in clock_insertion_eco eco_cells eco_cells_fails eco_unchanged eco_unchanged_fails eco_trial eco_trial_fails \
+		views_eco views_read_eco eco_table; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -68,10 +68,15 @@ def main():
         if key not in before or key not in after:
             sys.exit(f"eco table: FAIL, figure {key} missing from a report")
         rows.append((label + " (ps)", f"{1000 * before[key]:+.1f}", f"{1000 * after[key]:+.1f}"))
+    # Sign-off measures no change when the ECO's layout equals its start, so equal layouts count as none
+    unchanged = pathlib.Path(args.before_def).read_bytes() == pathlib.Path(args.after_def).read_bytes()
     for key, label in CHANGES:
-        if key not in after:
+        if key in after:
+            rows.append((label, "", str(after[key])))
+        elif unchanged:
+            rows.append((label, "", "0 (layout unchanged)"))
+        else:
             sys.exit(f"eco table: FAIL, figure {key} missing from the ECO's report")
-        rows.append((label, "", str(after[key])))
     rows.append(("Sign-off verdict", before_verdict, after_verdict))
 
     lines = [
