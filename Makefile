@@ -117,7 +117,7 @@ ECO_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco LIB_DIR=$(KIT_UPDATE)/lib RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
 	LAYER_PARASITICS_FILE=$(KIT_UPDATE)/setRC.tcl DONT_USE_CELLS="$(LAYOUT_DONT_USE) SDFHx1_ASAP7_75t_SL" \
 	ECO_SETUP_TARGET=$(ECO_SETUP_TARGET)
-# Setup margin at SS that the ECO keeps, in ps: the frozen build signed off with +21.4 ps
+# Setup margin at SS that the ECO keeps, in ps, as the goal in signoff/glb_tile_eco.toml
 ECO_SETUP_TARGET := 20
 $(eval $(call stamp,eco,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(BANNED_CELLS) flow/eco.tcl flow/config.mk flow/modes.tcl,ECO_SETUP_TARGET=$(ECO_SETUP_TARGET)))
 eco: $(ECO_RESULTS)/6_final.gds
