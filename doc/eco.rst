@@ -54,9 +54,9 @@ extraction rules. The script:
 
 Each step writes its result to ``reports/asap7/glb_tile/eco/eco.txt``.
 
-The ECO's targets are the frozen build's margins: setup slack of at least
-20 ps at the slow corner (``ECO_SETUP_TARGET`` in the Makefile; the frozen
-build signed off with +21.4 ps) and the flow's hold margin of 10 ps. The
+The ECO's targets are setup slack of at least 20 ps at the slow corner
+(``ECO_SETUP_TARGET`` in the Makefile, the frozen build's margin when the
+ECO was first run) and the flow's hold margin of 10 ps. The
 repair works on the failing paths alone (``-few_cells``) and pads hold only
 where it is missed, because by default it also resizes cells on paths that
 already meet and pads every end that meets hold narrowly, which changed 2,595
@@ -80,7 +80,7 @@ The target fails on any FAIL, a missing file or a line it cannot parse, and
 replacement loop skips every cell. The trial cannot cover the 18 xp33
 functions (AOI32xp33 among them) that have no allowed cell of the same
 function, because the frozen layout cannot hold them, and the ECO script
-stops on such a cell. The results are in ``runs/25_eco_trial.rst``.
+stops on such a cell. The results are in ``runs/18_eco_trial.rst``.
 
 ========== ================================================================
 Check      Passes when
@@ -119,23 +119,42 @@ It includes the same locked limits and the settings that both builds share
 The project's own checks on the ECO are ``eco_cells`` (no banned instance,
 and the SLVT share), ``eco_cells_fails`` (the same count must fail on
 ``tests/cases/banned_cell.def``, which holds one banned cell),
-``clock_insertion_eco`` (insertion and skew with the updated kit) and
-``views_eco``. ``make eco_table`` writes the before and after table below
-from the two sign-off reports. ``make signoff`` runs all of them after the
-frozen build's sign-off.
+``clock_insertion_eco`` (insertion and skew with the updated kit),
+``eco_trial`` with ``eco_trial_fails`` (above), ``eco_unchanged`` with
+``eco_unchanged_fails`` (below) and ``views_eco``. ``make eco_table`` writes
+the before and after table below from the two sign-off reports. ``make
+signoff`` runs all of them after the frozen build's sign-off.
+
+When the ECO changes nothing, its final DEF equals the frozen DEF, and
+sign-off's frozen check stops with "frozen.start is the final layout itself"
+and measures no change figures. ``signoff/pending`` then lists that check and
+its two goals on cells added and moved, with a reason that starts with
+``tool:``. ``make eco_unchanged`` stands in for them: it passes only when the
+two DEF files are equal byte for byte, so ports, pins, their order, the
+outline, the logic and the clock tree are all kept, and
+``eco_unchanged_fails`` shows it failing on a copy with one cell moved by a
+site.
 
 Results
 -------
 
-The frozen layout held no banned cell, because layout repair has excluded
+The frozen layout holds no banned cell, because layout repair has excluded
 every xp33 cell since the first synthesis and the scan swap gives SLVT flops
-the x2 scan twin. On the updated kit it met every limit of the
-specification, with setup at SS down from +21.4 to +18.6 ps and hold
-unchanged. The ECO then changed 18 cells of the 8 paths under its 20 ps
-target to a faster flavour in place (run 15 in ``runs/``):
+the x2 scan twin. Since the memory clock buffers were sized for their pins
+(``runs/12_clock_tree_drift.rst``), the frozen layout also keeps the ECO's
+own margins on the updated kit: the ECO's extraction gives +35.6 ps of setup
+and +11.8 ps of hold before any repair, so it changes no cell, and sign-off
+on the updated kit gives +41.2 ps of setup at SS and +11.8 ps of hold at FF
+(run 27 in ``runs/``):
 
 .. include:: ../runs/eco_table.rst
 
-The clock tree is unchanged. Its insertion delay at SS grew from 291.0 to
-302.4 ps with the capacitance of M5 to M7, over the design's own target of
-300 ps and within the specification's 350 ps.
+The clock tree is unchanged. Its insertion delay at SS grows from 266.9 to
+279.1 ps with the capacitance of M5 to M7, within the design's own target of
+300 ps.
+
+The layout of run 13, before that change, did not keep the margin: it lost
+setup from +21.4 to +18.6 ps at SS on the updated kit, and the ECO changed 18
+cells of the 8 paths under its 20 ps target to a faster flavour in place
+(runs 15 and 17, ``runs/10_kit_update_eco.rst``). Its insertion delay at SS
+reached 302.4 ps on the updated kit.

@@ -57,7 +57,7 @@ cells. Their port budgets refer to registers inside the tile
 SPEF, and are not meant for timing against the Liberty views.
 
 ``make views_read`` and ``make views_read_eco`` read the views back as your
-top does (run ?, ``runs/23_views_read.rst``). They compare the LEF with the
+top does (run ?, ``runs/17_views_read.rst``). They compare the LEF with the
 pin order file and the netlist, and time each corner's Liberty view under a
 wrapper against the port budgets below. A port that no cell uses (15 of the
 AHB inputs, ``ahb_htrans[0]``, ``ahb_hwdata[7:6]`` and ``ahb_hwdata[31:20]``)

@@ -426,12 +426,12 @@ Sign-off's mutant check has left the following changes alive in one draw or
 another. With ``+trace`` the bench prints every fill and drain transfer and
 every AHB response with its cycle on lines that begin with ``TRACE``, so two
 builds can be compared. The survivors of the present draw were traced again
-through every run of the present bench (``runs/18_mutants_trace.rst``). Four
+through every run of the present bench (``runs/13_mutants_trace.rst``). Four
 change no transfer at all, and are listed below. The partial-sum shrink
 without its check cycle and the credit flag of group 1 changed only the cycle
 of fill and drain transfers, and the checks of Link timing in
-:doc:`interface` now catch them (``runs/19_mutants_attempt1.rst`` and
-``runs/20_mutants_attempt2.rst``). With ``N_COL`` = 10 the present draw then
+:doc:`interface` now catch them (``runs/14_mutants_attempt1.rst`` and
+``runs/15_mutants_attempt2.rst``). With ``N_COL`` = 10 the present draw then
 has 26 of 30 caught over all modules, the bar, and 20 of 20 in control logic.
 
 The mutant build takes ``glb_tile`` from a flat netlist without assertions, so

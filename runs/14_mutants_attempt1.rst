@@ -4,7 +4,7 @@ Mutant attempt 1: room in a full partial-sum buffet
 The control survivor 102 inverts ``shrink_ready`` in the partial-sum buffet, so a
 shrink issues in the cycle in which it enters the command register, without its
 check cycle. Its check always passes in the programs that the sequencer generates,
-and the trace comparison of ``runs/18_mutants_trace.rst`` showed that it changes only
+and the trace comparison of ``runs/13_mutants_trace.rst`` showed that it changes only
 when transfers happen: a full partial-sum buffet takes its next line a cycle sooner,
 and each row change of the workload is a cycle shorter. No check of the bench held a
 transfer to a cycle, because the interface left every cycle count open.

@@ -7,7 +7,7 @@ a cycle in which no read takes one. At the start of a job the weight stream read
 each weight line as it arrives, alternating between the column groups, until the 8
 L0 credits of a group are taken. With the change, group 1 stops after its seventh
 line. Line 15 is then not read while the link delivers line 16, whose low half no
-longer waits for bank 0, and every run of ``runs/18_mutants_trace.rst`` took a weight
+longer waits for bank 0, and every run of ``runs/13_mutants_trace.rst`` took a weight
 beat a cycle sooner. The interface left these cycles open ("``fill_ready`` can also
 be low for a few cycles while a buffet's banks are busy with reads"), so nothing
 failed.
