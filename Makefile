@@ -23,7 +23,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
-	floorplan_check floorplan_check_fails cell_mix paths images layout_image clock_insertion \
+	floorplan_check floorplan_check_fails cell_mix hold_breakdown paths images layout_image clock_insertion \
 	clock_insertion_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean
 
 .DEFAULT_GOAL := all
@@ -154,6 +154,16 @@ floorplan_check_fails:
 # SLVT share of the placed cells
 cell_mix: $(RESULTS)/3_3_place_gp.odb
 	python3 scripts/cell_mix.py --lib-dir $(KIT_LIB_DIR) --def $(RESULTS)/3_3_place_gp.def --max-slvt 35
+
+# Hold buffers of the routed layout by endpoint class, mode and corner, and the stage that added them
+hold_breakdown: $(RESULTS)/6_final.gds
+	$(call run_script,flow/write_def.tcl,5_1_def,FLOW_STAGE=5_1_grt)
+	FLOW_SCAN_EN_FREE=1 HOLD_MARGIN_PS=10 HOLD_LEFS="$(IMAGE_LEFS)" \
+		HOLD_SLOW_LIBS="$(call corner_libs,SS)" HOLD_FAST_LIBS="$(call corner_libs,FF)" \
+		HOLD_DEF=$(RESULTS)/6_final.def HOLD_SPEF=$(RESULTS)/6_final.spef \
+		HOLD_FUNC_SDC=$(FUNC_SDC) HOLD_SHIFT_SDC=$(SHIFT_SDC) \
+		HOLD_STAGES="cts $(RESULTS)/4_cts.def grt $(RESULTS)/5_1_grt.def" \
+		openroad -exit -no_init -threads 4 scripts/hold_breakdown.tcl | tee $(REPORTS)/hold_breakdown.log
 
 # Worst paths of a saved stage
 PATHS_STAGE ?= 3_place
