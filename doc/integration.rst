@@ -10,11 +10,14 @@ Which build to integrate
 
 There are two builds of the same RTL. The frozen build was signed off on the
 kit as installed. The ECO is that layout taken to the kit's late update
-(:doc:`eco`), with 18 cells changed in place. Integrate the ECO once your top
-uses the updated kit, and the frozen build only while it does not. The two
-builds have the same outline, ports, pin order file and LEF abstract (their
-files were equal in run ?), so the top's floorplan serves both, and only the
-timing views, the netlist, the SPEF and the GDS change.
+(:doc:`eco`). In release 1.0 the ECO changed no cell, because the frozen
+layout keeps every limit and the ECO's own margins on the updated kit, so
+the two builds share the layout, netlist and GDS, and differ in their
+Liberty views and SPEF, which the updated kit's cells and extraction give.
+Integrate the ECO once your top uses the updated kit, and the frozen build
+only while it does not. The two builds have the same outline, ports, pin
+order file and LEF abstract (their files were equal in run 27), so the top's
+floorplan serves both.
 
 Views
 -----
@@ -57,7 +60,7 @@ cells. Their port budgets refer to registers inside the tile
 SPEF, and are not meant for timing against the Liberty views.
 
 ``make views_read`` and ``make views_read_eco`` read the views back as your
-top does (run ?, ``runs/17_views_read.rst``). They compare the LEF with the
+top does (run 27, ``runs/17_views_read.rst``). They compare the LEF with the
 pin order file and the netlist, and time each corner's Liberty view under a
 wrapper against the port budgets below. A port that no cell uses (15 of the
 AHB inputs, ``ahb_htrans[0]``, ``ahb_hwdata[7:6]`` and ``ahb_hwdata[31:20]``)
@@ -101,22 +104,22 @@ spine. Deliver it, and every other input, with the slew that a
 memories with these delays behind that driver:
 
 ========= ============================= ============================= ==================
-Corner    Frozen build, run ?           ECO, run ?                    Specification
+Corner    Frozen build, run 27          ECO, run 27                   Specification
 ========= ============================= ============================= ==================
-SS        251.1 to 291.0 ps (39.9)      260.8 to 302.4 ps (41.6)      350 ps (skew 80)
-TT        183.1 to 213.6 ps (30.5)      190.3 to 221.8 ps (31.6)
-FF        144.1 to 170.2 ps (26.1)      149.5 to 176.8 ps (27.2)
+SS        250.5 to 266.9 ps (16.4)      260.5 to 279.1 ps (18.6)      350 ps (skew 80)
+TT        182.0 to 200.0 ps (18.1)      189.0 to 208.7 ps (19.8)
+FF        143.0 to 163.3 ps (20.3)      148.3 to 170.1 ps (21.8)
 ========= ============================= ============================= ==================
 
 The figures are the earliest to the latest arrival at the registers and
 memories, with the skew in parentheses (``make clock_insertion`` and ``make
 clock_insertion_eco``). Each Liberty view also holds the tree as clock tree
-paths, which your tree builder reads. At SS they span 230.7 to 290.4 ps for
-the frozen build and 240.5 to 301.3 ps for the ECO, behind the same driver
-(run ?). Balance the router's and the fabric's registers to the middle of
-those paths, which is 260.6 ps and 270.9 ps for ``core_clk``, and 86.2 ps and
-89.6 ps for ``fab_clk``. That middle lies about 10 ps after the mean arrival
-that sign-off measured (250.1 ps and 260.7 ps, run ?).
+paths, which your tree builder reads. At SS they span 230.4 to 271.5 ps for
+the frozen build and 240.1 to 282.9 ps for the ECO, behind the same driver
+(run 27). Balance the router's and the fabric's registers to the middle of
+those paths, which is 250.9 ps and 261.5 ps for ``core_clk``, and 85.2 ps and
+88.4 ps for ``fab_clk``. That middle lies within 2 ps of the mean arrival
+that sign-off measured (249.2 ps and 259.6 ps, run 27).
 
 The budgets at the ports count from the mean arrival of the clock at the
 tile's registers:
@@ -124,23 +127,24 @@ tile's registers:
 ============== ========== ====================== ===================== =====================
 Ports          Clock      Delay outside the tile Worst slack, frozen   Worst slack, ECO
 ============== ========== ====================== ===================== =====================
-fill_*,        core_clk   380 ps input,          +77.2 ps setup (SS),  +55.0 ps setup (SS),
-drain_ready               0 ps hold              +40.6 ps hold (FF)    +43.4 ps hold (FF)
-drain_*,       core_clk   425 ps output,         +112.4 ps setup (SS), +91.3 ps setup (SS),
-fill_ready                0 ps hold              +34.0 ps hold (FF)    +33.7 ps hold (FF)
-ahb_* inputs   fab_clk    1.25 ns input          +593.4 ps setup (SS), +568.1 ps setup (SS),
-                                                 +23.5 ps hold (FF)    +25.4 ps hold (FF)
-ahb_* outputs  fab_clk    1.25 ns output         +578.4 ps setup (SS), +564.4 ps setup (SS),
-                                                 +63.8 ps hold (FF)    +65.1 ps hold (FF)
+fill_*,        core_clk   380 ps input,          +79.8 ps setup (SS),  +66.2 ps setup (SS),
+drain_ready               0 ps hold              +34.7 ps hold (FF)    +36.4 ps hold (FF)
+drain_*,       core_clk   425 ps output,         +113.8 ps setup (SS), +94.9 ps setup (SS),
+fill_ready                0 ps hold              +35.4 ps hold (FF)    +35.0 ps hold (FF)
+ahb_* inputs   fab_clk    1.25 ns input          +590.8 ps setup (SS), +563.7 ps setup (SS),
+                                                 +26.8 ps hold (FF)    +28.5 ps hold (FF)
+ahb_* outputs  fab_clk    1.25 ns output         +573.5 ps setup (SS), +559.0 ps setup (SS),
+                                                 +63.3 ps hold (FF)    +64.7 ps hold (FF)
 ============== ========== ====================== ===================== =====================
 
 The slacks are those of the Liberty views read as your top reads them, with
 28 ps of setup and 8 ps of hold uncertainty and your registers clocked at the
-middle of the tile's insertion (run ?). Flat timing of the routed tile with
-its own constraints differed from them by up to 21 ps, and gave less hold
-slack at the link inputs (26.6 ps at FF for the frozen build, 28.3 ps for the
-ECO), so keep that margin, or time the ports flat with the netlist, SPEF and
-SDC views.
+middle of the tile's insertion (run 27). On the layouts of run 18, flat
+timing of the routed tile with its own constraints differed from the views
+by up to 21 ps, and gave less hold slack at the link inputs than the views
+did, so keep that margin, or time the ports flat with the netlist, SPEF and
+SDC views (``runs/17_views_read.rst``). That comparison was not repeated on
+the layouts of run 27.
 
 The tile is one flat level, so its sign-off timing is already flat timing of
 the whole tile: every path from a port to a register, and between registers,
@@ -175,9 +179,9 @@ straps drawn over it and is fed at the bumps, 60 points for VDD and 54 for
 VSS on a 43.2 x 34.2 um checkerboard:
 
 ======= ========================= =========================
-Rail    Frozen build, run ?       ECO, run ?
+Rail    Frozen build, run 27      ECO, run 27
 ======= ========================= =========================
-VDD     1.68% (11.8 mV)           1.69% (11.8 mV)
+VDD     1.86% (13.0 mV)           1.87% (13.1 mV)
 VSS     1.48% (10.4 mV)           1.48% (10.4 mV)
 ======= ========================= =========================
 

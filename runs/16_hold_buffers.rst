@@ -1,7 +1,7 @@
-Run 22: hold buffers of the frozen layout
-=========================================
+Hold buffers of the frozen layout
+=================================
 
-A clean rebuild of commit bf420a6 places 3,609 hold buffers, 6.90% of its 52,275
+The layout of run 18, a clean rebuild of commit bf420a6, places 3,609 hold buffers, 6.90% of its 52,275
 placed cells and 230.2 um2 of cell area. The clock tree stage added 1,950 of them and
 global routing 1,660, and global routing removed one of the first (``hold5309``)::
 
@@ -277,11 +277,92 @@ With the fast corner's list short of the RVT INVBUF library::
 A buffer on no timed path and no setup path ends the run the same way. An earlier version
 of the script, without the setup path, ended so on ``hold8418``.
 
+Trial of the fix (run 30)
+-------------------------
+
+The fix was tried on the scripts of commit 94c539a in a clean clone, with ``by_gate``
+below in place of ``by_location`` for both domains in ``flow/scan_stitch.tcl``. The
+gate groups are taken from west to east by their mean x, and each is stitched along the
+strips as before:
+
+.. code-block:: tcl
+
+    proc by_gate {flops strip} {
+        set groups [dict create]
+        foreach inst $flops {
+            set gate ""
+            foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set gate [[$iterm getInst] getName]
+                }
+            }
+            dict lappend groups $gate $inst
+        }
+        set keyed {}
+        dict for {gate members} $groups {
+            set sum 0
+            foreach inst $members {
+                incr sum [lindex [$inst getLocation] 0]
+            }
+            lappend keyed [list [expr {$sum / [llength $members]}] $members]
+        }
+        set order {}
+        foreach item [lsort -integer -index 0 $keyed] {
+            lappend order {*}[by_location [lindex $item 1] $strip]
+        }
+        return $order
+    }
+
+The layout flow ran on 6 threads and ``signoff run --only slack,electrical`` and ``make
+scan_flush`` were run on its layout:
+
+=================================== ================= =================
+Figure                              Run 27            Run 30
+=================================== ================= =================
+Hold buffers after the clock tree   1,939             1,323
+Hold buffers after global routing   1,431             581
+Hold buffers in the layout          3,370             1,904
+Buffers and inverters on the chains 2,193             498
+Setup at SS                         +42.5 ps          +32.1 ps
+Hold at FF                          +11.2 ps          +11.4 ps
+Scan flush                          8 chains pass     8 chains pass
+=================================== ================= =================
+
+The fix saves 1,466 hold buffers, as the hop table predicted. The worst setup path of run
+30 is again a multiplier of a MAC column (column 9, operand to product, 840.4 ps of data
+path), the class whose data path varies by 20 ps between builds of the same RTL
+(``runs/12_clock_tree_drift.rst``), so the loss of 10 ps is not the scan order's. The fix
+was not taken into release 1.0. It changes the frozen layout, so the ECO on the updated
+kit, where the layout of run 27 keeps its 20 ps margin with 21 ps to spare, would have to
+be judged again, and both whole sign-off runs and the release runs repeated. It is the
+first change for the next release.
+
+Release 1.0 layout (run 27)
+---------------------------
+
+``make hold_breakdown`` on the layout of run 27, whose memory clock buffers are sized for
+their pins:
+
+============================== ======= ====== ======== ============= ============
+Class                          Buffers Chains Area um2 Placed cells  Hold buffers
+============================== ======= ====== ======== ============= ============
+Memory inputs                  997     960    65.4     1.91%         29.6%
+Scan shift (SI, lockup latch)  1,721   1,480  100.5    3.30%         51.1%
+Register to register           180     106    14.0     0.34%         5.3%
+Output ports                   0       0      0.0      0.00%         0.0%
+From input ports               472     276    30.4     0.90%         14.0%
+Total                          3,370   2,822  210.3    6.46%         100.0%
+============================== ======= ====== ======== ============= ============
+
+The sized memory clock buffers took 65 buffers from the memory inputs and 171 from the
+input ports, whose mean skew fell from 32.0 to 29.5 ps. The scan class is unchanged
+(1,637 of its buffers on 2,470 hops between gates), so the fix above saves as much on
+this layout as in the trial.
+
 Not checked
 -----------
 
 The repair's own estimates at the clock tree and global route stages were not
 reproduced, so why global routing added 551 buffers that the extracted layout does not
-need is open. The fix above was not tried, and its saving rests on the hop table. The
-memory figures rest on typical-only views and predate commit 7305884. Why the flow timed
+need is open. The memory figures rest on typical-only views. Why the flow timed
 a hold check at ``hold8418`` is open. The script runs in about 8 minutes on 4 threads.

@@ -1,4 +1,4 @@
-Run ?: the hand-off views read as the top reads them
+Run 26: the hand-off views read as the top reads them
 =====================================================
 
 The hand-off views of both builds were written and read back from the layouts of a
@@ -216,3 +216,24 @@ Not checked
   typical-only view at every corner, and is an estimate. The worst port paths above
   start and end at flops, but the tile's tree reaches the memories' clock pins, and
   the latest insertion figure is at one of them.
+
+On the layouts of run 27
+------------------------
+
+``make signoff`` ran both targets again in run 27, on the layouts with the memory clock
+buffers sized for their pins, and both ended with ``views_read: 66 passed, 0 failed``.
+The LEF and pin order files of the two builds were again equal. Worst slack of the views
+over the three corners, setup at SS and hold at FF in every case:
+
+=================== ====================== ======================
+Ports               Frozen build           ECO, updated kit
+=================== ====================== ======================
+Link inputs         +79.8 / +34.7 ps       +66.2 / +36.4 ps
+Link outputs        +113.8 / +35.4 ps      +94.9 / +35.0 ps
+AHB inputs          +590.8 / +26.8 ps      +563.7 / +28.5 ps
+AHB outputs         +573.5 / +63.3 ps      +559.0 / +64.7 ps
+=================== ====================== ======================
+
+The model's clock tree paths at SS span 230.4 to 271.5 ps for ``core_clk`` in the frozen
+build (middle 250.9 ps) and 240.1 to 282.9 ps in the ECO (middle 261.5 ps). The flat
+comparison above was not repeated on these layouts.

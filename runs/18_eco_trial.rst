@@ -1,4 +1,4 @@
-Run ?: the ECO's replacement of banned cells on a planted layout
+Run 25: the ECO's replacement of banned cells on a planted layout
 =================================================================
 
 The frozen layout holds no banned cell, so the first step of ``flow/eco.tcl`` had

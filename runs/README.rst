@@ -34,6 +34,21 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 16  10      sign-off, clean    0 (+21.4)    0        +10.7      6 edges    0        8,072      ``11_clean_rebuild.rst``
 16  10      ECO, clean         0 (+32.1)    0        +10.6      6 edges    0        8,072      ``11_clean_rebuild.rst``
 17  10      ECO sign-off       0 (+32.1)    0        +10.6      6 edges    0        8,072      ``10_kit_update_eco.rst``
+18  10      sign-off, clean    0 (+21.4)    0        +10.7      6 edges    0        8,072      ``12_clock_tree_drift.rst``
+18  10      ECO, clean         0 (+32.1)    0        +10.6      6 edges    0        8,072      ``12_clock_tree_drift.rst``
+19  10      sign-off, partial  0 (+34.7)    0        +10.0      1 edge     0        8,022      ``12_clock_tree_drift.rst``
+20  10      sign-off, partial  0 (+42.5)    0        +11.2      1 edge     0        8,100      ``12_clock_tree_drift.rst``
+21  10      function checks    not timed    not run  not run    not run    not run  not made   ``13_mutants_trace.rst``
+22  10      function checks    not timed    not run  not run    not run    not run  not made   ``14_mutants_attempt1.rst``
+23  10      function checks    not timed    not run  not run    not run    not run  not made   ``15_mutants_attempt2.rst``
+24  10      sign-off, clean    0 (+42.5)    0        +11.2      1 edge     0        8,100      ``19_release.rst``
+25  10      ECO trial          0 (+24.2)    0        +11.8      not kept   0        not kept   ``18_eco_trial.rst``
+26  10      views read back    see record   not run  see record not run    not run  not made   ``17_views_read.rst``
+27  10      sign-off, clean    0 (+42.5)    0        +11.2      1 edge     0        8,100      ``19_release.rst``
+27  10      ECO, clean         0 (+41.2)    0        +11.8      1 edge     0        8,100      ``19_release.rst``
+28  10      release run        0 (+42.5)    0        +11.2      1 edge     0        8,100      ``19_release.rst``
+29  10      ECO release run    0 (+41.2)    0        +11.8      1 edge     0        8,100      ``19_release.rst``
+30  10      sign-off, partial  0 (+32.1)    0        +11.4      4 edges    0        7,970      ``16_hold_buffers.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
@@ -45,6 +60,15 @@ of run 4 is its attempt with the register file pins on an M5 track.
 Runs 11 to 17 are on the RTL of commit 22bcfdf, which retimes both edges of every reset
 (finding R1 of the second review). Runs 14, 15 and 17 time the layout of run 12 with the kit
 update (``doc/eco.rst``): run 14 before the ECO changed anything, runs 15 and 17 after it.
+
+Runs 18 to 29 are on the same RTL. Run 18 rebuilt the layouts of runs 12 to 17 from a clean
+clone, and run 19 those of run 9, to find the cause of the clock drift between them. Run 20 is
+the first layout with each memory clock pin on a buffer of the full leaf's size. Runs 21 to 23
+are the function checks of the mutant attempts, runs 25 and 26 the ECO trial and the views
+read back, and runs 24 and 27 ``make signoff`` from a clean build. From run 20 on, the ECO
+changes no cell, so its rows give the frozen layout timed on the updated kit. Runs 28 and 29
+are the release runs of both configurations on the layouts of run 27. Run 30 is a trial of
+the scan chains stitched by clock gate, which release 1.0 does not take.
 
 RTL freeze
 ----------
