@@ -37,7 +37,8 @@ Scan shift
 ----------
 
 ``tests/scan/scan_chains.py`` follows each chain in the netlist from
-``scan_in[i]`` to ``scan_out[i]`` through scan inputs, buffers, inverters and the
+``scan_in[i]`` to ``scan_out[i]`` through scan inputs, buffers, inverters (clock
+inverters among them, which the repair can also place on a scan path) and the
 lock-up latch. It counts the inversions on the way, since every scan flop
 outputs QN only, and compares the length and end flops of each chain with
 ``scan_chains.txt``. It fails on a report line it cannot read, a chain missing
