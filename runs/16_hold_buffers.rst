@@ -313,8 +313,9 @@ strips as before:
         return $order
     }
 
-The layout flow ran on 6 threads and ``signoff run --only slack,electrical`` and ``make
-scan_flush`` were run on its layout:
+The layout flow ran on 6 threads. On its layout, ``make scan_flush``, the whole
+``signoff run signoff/glb_tile.toml``, and ``make eco`` with ``make clock_insertion``
+were run:
 
 =================================== ================= =================
 Figure                              Run 27            Run 30
@@ -322,20 +323,29 @@ Figure                              Run 27            Run 30
 Hold buffers after the clock tree   1,939             1,323
 Hold buffers after global routing   1,431             581
 Hold buffers in the layout          3,370             1,904
+Placed cells                        52,207            50,705
+Standard cell area                  8,100 um2         7,970 um2
+Wire length                         333,844 um        318,980 um
 Buffers and inverters on the chains 2,193             498
 Setup at SS                         +42.5 ps          +32.1 ps
 Hold at FF                          +11.2 ps          +11.4 ps
+Clock insertion / skew at SS        266.9 / 16.4 ps   269.1 / 27.8 ps
+IR drop, VDD / VSS                  1.86 / 1.48%      1.71 / 1.48%
+Power on the workload               101.0 mW          101.1 mW
 Scan flush                          8 chains pass     8 chains pass
+Updated kit, ECO's setup estimate   +35.6 ps          +24.4 ps
 =================================== ================= =================
 
-The fix saves 1,466 hold buffers, as the hop table predicted. The worst setup path of run
-30 is again a multiplier of a MAC column (column 9, operand to product, 840.4 ps of data
-path), the class whose data path varies by 20 ps between builds of the same RTL
-(``runs/12_clock_tree_drift.rst``), so the loss of 10 ps is not the scan order's. The fix
-was not taken into release 1.0. It changes the frozen layout, so the ECO on the updated
-kit, where the layout of run 27 keeps its 20 ps margin with 21 ps to spare, would have to
-be judged again, and both whole sign-off runs and the release runs repeated. It is the
-first change for the next release.
+The whole run passed 27 checks and failed only ``record``, whose figures are those of
+run 27 (the wire length is 4.5% shorter). On the updated kit the ECO would again change
+no cell. The fix saves 1,466 hold buffers, as the hop table predicted. The worst setup
+path of run 30 is again a multiplier of a MAC column (column 9, operand to product,
+840.4 ps of data path), the class whose data path varies by 20 ps between builds of the
+same RTL (``runs/12_clock_tree_drift.rst``), so the loss of 10 ps is not the scan
+order's. The skew at SS rose from 16.4 to 27.8 ps, which was not analysed. The fix was
+not taken into release 1.0, because it changes the frozen layout, whose sign-off, ECO
+and release runs would all have to be repeated. It is the first change for the next
+release, after the skew has been read.
 
 Release 1.0 layout (run 27)
 ---------------------------

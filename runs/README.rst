@@ -48,7 +48,7 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 27  10      ECO, clean         0 (+41.2)    0        +11.8      1 edge     0        8,100      ``19_release.rst``
 28  10      release run        0 (+42.5)    0        +11.2      1 edge     0        8,100      ``19_release.rst``
 29  10      ECO release run    0 (+41.2)    0        +11.8      1 edge     0        8,100      ``19_release.rst``
-30  10      sign-off, partial  0 (+32.1)    0        +11.4      4 edges    0        7,970      ``16_hold_buffers.rst``
+30  10      sign-off, trial    0 (+32.1)    0        +11.4      4 edges    0        7,970      ``16_hold_buffers.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
