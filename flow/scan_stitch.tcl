@@ -71,6 +71,39 @@ proc by_location {flops strip} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Name the clock gate that drives a flop's clock net, or "" for the clock tree itself
+proc clock_gate {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
+# Order flops by clock gate, the gates' groups from west to east, each group along the strips
+# Hops between flops under different gates carried most of the hold buffers, because the
+# gates' subtrees reach their flops up to 26 ps apart.
+proc by_gate {flops strip} {
+    set groups [dict create]
+    foreach inst $flops {
+        dict lappend groups [clock_gate $inst] $inst
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+        set sum 0
+        foreach inst $members {
+            incr sum [lindex [$inst getLocation] 0]
+        }
+        lappend keyed [list [expr {$sum / [llength $members]}] $members]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 $keyed] {
+        lappend order {*}[by_location [lindex $item 1] $strip]
+    }
+    return $order
+}
+
 # Make a net for an output pin that has none
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
@@ -98,7 +131,11 @@ foreach inst [$block getInsts] {
 }
 
 # Order the fabric domain first, then the core domain, so at most one chain changes clock
-set order [concat [by_location [dict get $domains fab_clk] $strip] [by_location [dict get $domains core_clk] $strip]]
+set order [concat [by_gate [dict get $domains fab_clk] $strip] [by_gate [dict get $domains core_clk] $strip]]
+set gate_of [dict create]
+foreach inst $order {
+    dict set gate_of $inst [clock_gate $inst]
+}
 set total [llength $order]
 if {$total < $chains} {
     utl::error FLW 932 "Only $total scan flops for $chains chains."
@@ -132,8 +169,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # Stitch each chain from its scan input to its scan output
+# A lockup latch, open while the launching clock is low, follows the last flop of each clock
+# and of each gate's group. Which gates' subtrees arrive too far apart for the hold margin is
+# known only once the tree is built, and a latch costs no more than the hold buffer that most
+# of these hops would otherwise take.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set lockups 0
+set gate_lockups 0
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -144,15 +186,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set previous ""
     foreach inst [lindex $members $chain] {
-        if {$previous ne "" && [dict get $clock_of $previous] ne [dict get $clock_of $inst]} {
-            set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
+        set other_clock [expr {$previous ne "" && [dict get $clock_of $previous] ne [dict get $clock_of $inst]}]
+        set other_gate [expr {$previous ne "" && [dict get $gate_of $previous] ne [dict get $gate_of $inst]}]
+        if {$other_clock || $other_gate} {
+            set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$lockups]
             [$latch findITerm D] connect $net
             [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-            set net [odb::dbNet_create $block scan_lockup_${chain}_q]
+            set net [odb::dbNet_create $block scan_lockup_${chain}_${lockups}_q]
             [$latch findITerm Q] connect $net
             $latch setLocation {*}[$previous getLocation]
             $latch setPlacementStatus PLACED
             incr lockups
+            incr gate_lockups [expr {!$other_clock}]
         }
         [$inst findITerm SI] connect $net
         set net [output_net $inst QN]
@@ -196,4 +241,4 @@ global_connect
 
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
-puts "Scan chains: $chains chains of $shortest to $longest flops, $lockups lockup latches, $total flops"
+puts "Scan chains: $chains chains of $shortest to $longest flops, $lockups lockup latches ($gate_lockups between clock gates), $total flops"

@@ -55,11 +55,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into 8 chains after global placement"
 
-# The one chain that changes clock does so through a lockup latch
+# Scan chains pass between clocks and between clock gates through lockup latches
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from the fabric clock to the core clock"
+reason = "lockup latch where a scan chain passes from the fabric clock to the core clock, or from one clock gate's flops to another's"
 
 # Clock and reset crossings
 [[crossing]]
