@@ -24,7 +24,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
 	floorplan_check floorplan_check_fails cell_mix hold_breakdown paths images layout_image clock_insertion \
-	clock_insertion_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean
+	clock_insertion_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean
 
 .DEFAULT_GOAL := all
 all: place
@@ -395,6 +395,30 @@ eco_unchanged_fails: $(ECO_RESULTS)/6_final.gds
 		echo "eco_unchanged_fails: a moved cell passed"; exit 1; fi
 	@echo "eco_unchanged_fails: failed as it must"
 
+# Hold buffers of the routed layout against the release bound
+HOLD_BUFFER_BOUND := 1685
+HOLD_COUNT_BAD := build/checks/hold_count_fails
+HOLD_COUNT_REPEAT := s/^COMPONENTS (\d+) ;/"COMPONENTS " . ($$1 + $$ENV{ADDED}) . " ;"/e; print; if (/^ *- hold\d+ /) { for $$n (1 .. $$ENV{COPIES}) { ($$line = $$_) =~ s/- hold(\d+) /- hold$${1}0$$n /; print $$line } }
+hold_count: $(RESULTS)/6_final.gds
+	python3 scripts/hold_count.py --def $(RESULTS)/6_final.def --max $(HOLD_BUFFER_BOUND)
+
+hold_count_eco: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/hold_count.py --def $(ECO_RESULTS)/6_final.def --max $(HOLD_BUFFER_BOUND)
+
+# The count must fail on a copy of the layout whose hold buffers are repeated past the bound
+hold_count_fails: $(RESULTS)/6_final.gds
+	@mkdir -p $(HOLD_COUNT_BAD)
+	@held=$$(grep -c '^ *- hold[0-9]* ' $(RESULTS)/6_final.def || true); \
+	[ $$held -gt 0 ] || { echo "hold_count_fails: no hold buffer in the layout to repeat"; exit 1; }; \
+	copies=$$(( $(HOLD_BUFFER_BOUND) / held + 1 )); \
+	echo "hold_count_fails: $$held hold buffers, each repeated $$copies times"; \
+	ADDED=$$(( held * copies )) COPIES=$$copies perl -ne '$(HOLD_COUNT_REPEAT)' $(RESULTS)/6_final.def > $(HOLD_COUNT_BAD)/6_final.def
+	@if python3 scripts/hold_count.py --def $(HOLD_COUNT_BAD)/6_final.def --max $(HOLD_BUFFER_BOUND) > $(HOLD_COUNT_BAD)/run.log; then \
+		cat $(HOLD_COUNT_BAD)/run.log; echo "hold_count_fails: the count passed a layout over its bound"; exit 1; fi
+	@grep -E "^(FIGURE|FAIL)" $(HOLD_COUNT_BAD)/run.log
+	@grep -q "^FAIL hold count: [0-9]* hold buffers, over the bound" $(HOLD_COUNT_BAD)/run.log
+	@echo "hold_count_fails: failed as it must"
+
 ECO_TABLE := runs/eco_table.rst
 eco_table: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/eco_table.py --before build/signoff/glb_tile/report.json --after build/signoff/glb_tile-eco/report.json \
@@ -409,7 +433,7 @@ signoff:
 	$(MAKE) final
 	@status=0; \
 	signoff run $(SIGNOFF) --record || status=1; \
-	for step in clock_insertion clock_insertion_fails scan_flush scan_flush_fails reset_x reset_x_fails views views_read views_read_fails layout_image; do \
+	for step in clock_insertion clock_insertion_fails hold_count hold_count_fails scan_flush scan_flush_fails reset_x reset_x_fails views views_read views_read_fails layout_image; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	echo "signoff: SLVT share of the routed cells"; \
@@ -417,7 +441,7 @@ signoff:
 	echo "signoff: ECO for the kit update"; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	signoff run $(SIGNOFF_ECO) --record || status=1; \
-	for step in clock_insertion_eco eco_cells eco_cells_fails eco_unchanged eco_unchanged_fails eco_trial eco_trial_fails \
+	for step in clock_insertion_eco hold_count_eco eco_cells eco_cells_fails eco_unchanged eco_unchanged_fails eco_trial eco_trial_fails \
 		views_eco views_read_eco eco_table; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
