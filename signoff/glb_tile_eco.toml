@@ -77,3 +77,17 @@ min = 0.020
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
+
+# Release 1.1 targets on the frozen layout, with power not above release 1.0's ECO figure on
+# the updated kit (101.4 mW), whose wires carry 10 to 15% more capacitance
+[[goal]]
+figure = "placed_cells"
+max = 50700
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8099.9
+
+[[goal]]
+figure = "power_mw"
+max = 101.4
