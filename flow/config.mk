@@ -67,8 +67,8 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export PLACE_DENSITY = 0.60
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 30
 
 # Global route: repair in both modes
 export PRE_GLOBAL_ROUTE_TCL = flow/modes.tcl
@@ -86,6 +86,7 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_repair.tcl
 export FLOW_MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export FLOW_MEMORY_CLOCK_ADVANCE_PS = 25
 
 # Final report and GDS: resistance for the power layers, memories without a layout
 export PRE_FINAL_REPORT_TCL = flow/power_layers.tcl

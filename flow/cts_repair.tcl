@@ -13,6 +13,7 @@ if {$memory_buffer eq "NULL"} {
     utl::error FLW 943 "No clock buffer cell $::env(FLOW_MEMORY_CLOCK_BUFFER)."
 }
 set count 0
+set memory_buffers {}
 foreach iterm $::flow_memory_clocks {
     set macro [$iterm getInst]
     set name [$macro getName]
@@ -61,6 +62,7 @@ foreach iterm $::flow_memory_clocks {
     [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
+    lappend memory_buffers $buffer $iterm
     incr count
 }
 global_connect
@@ -86,6 +88,101 @@ puts "Clock tree: [llength $trunk] trunk nets on M6 and M7"
 # Read the constraints again so that port delays count from the mean clock arrival
 source flow/modes.tcl
 estimate_parasitics -placement
+
+# Clock each memory ahead of the registers that launch into it
+# The memories ask 50 ps of hold at every corner, and clocked level with the tree they took
+# about 1,000 hold buffers at their inputs. Their input paths have over 450 ps of setup slack
+# and their outputs 218 ps of clock to output, so each memory buffer is tried on the feed of
+# its bank's register leaf and up to two tree levels higher, and keeps the feed whose
+# slow-corner arrival comes nearest FLOW_MEMORY_CLOCK_ADVANCE_PS ahead of the mean arrival at
+# its launching registers. Hung higher, the buffer stands beside the tree buffer that feeds it
+# and drives the long wire to the memory itself. Left beside the memory, that wire loaded the
+# upper tree and made every register below it 10 to 15 ps later.
+set advance $::env(FLOW_MEMORY_CLOCK_ADVANCE_PS)
+set launchers [dict create]
+set candidates [dict create]
+foreach {buffer iterm} $memory_buffers {
+    set macro [[$iterm getInst] getName]
+    set inputs [get_pins -of_objects [get_cells $macro] -filter "direction==input"]
+    set clock_pins {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[string match */CLK [get_full_name $pin]]} {
+            lappend clock_pins $pin
+        }
+    }
+    if {![llength $clock_pins]} {
+        utl::error FLW 944 "No register launches into $macro."
+    }
+    dict set launchers $buffer $clock_pins
+}
+proc memory_pin {iterm} {
+    foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+        if {[string match */[[$iterm getMTerm] getName] [get_full_name $pin]]} {
+            return $pin
+        }
+    }
+    utl::error FLW 945 "No timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+}
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Try every feed, then keep the nearest
+set levels 3
+foreach {buffer iterm} $memory_buffers {
+    set feeds [list [[$buffer findITerm A] getNet]]
+    set places [list [$buffer getLocation]]
+    while {[llength $feeds] < $levels} {
+        set parent ""
+        foreach feed_iterm [[lindex $feeds end] getITerms] {
+            if {[$feed_iterm isOutputSignal]} {
+                set parent [$feed_iterm getInst]
+            }
+        }
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+            break
+        }
+        lappend feeds [[$parent findITerm A] getNet]
+        lappend places [$parent getLocation]
+    }
+    dict set candidates $buffer [list $feeds $places]
+}
+proc hang_memory_buffer {buffer feed place} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    $buffer setLocation {*}$place
+}
+set trials [dict create]
+for {set level 0} {$level < $levels} {incr level} {
+    foreach {buffer iterm} $memory_buffers {
+        lassign [dict get $candidates $buffer] feeds places
+        set index [expr {min($level, [llength $feeds] - 1)}]
+        hang_memory_buffer $buffer [lindex $feeds $index] [lindex $places $index]
+    }
+    estimate_parasitics -placement
+    foreach {buffer iterm} $memory_buffers {
+        set target [expr {[mean_arrival [dict get $launchers $buffer]] - $advance}]
+        dict lappend trials $buffer [expr {abs([get_property [memory_pin $iterm] arrival_max_rise] - $target)}]
+    }
+}
+foreach {buffer iterm} $memory_buffers {
+    lassign [dict get $candidates $buffer] feeds places
+    set errors [dict get $trials $buffer]
+    set best [lsearch -exact $errors [tcl::mathfunc::min {*}$errors]]
+    set best [expr {min($best, [llength $feeds] - 1)}]
+    hang_memory_buffer $buffer [lindex $feeds $best] [lindex $places $best]
+}
+estimate_parasitics -placement
+foreach {buffer iterm} $memory_buffers {
+    set memory_pin [memory_pin $iterm]
+    puts [format "Clock tree: %s at %.1f ps, its launching registers at %.1f ps, fed from %s" \
+        [get_full_name $memory_pin] [get_property $memory_pin arrival_max_rise] \
+        [mean_arrival [dict get $launchers $buffer]] [[[$buffer findITerm A] getNet] getName]]
+}
 
 # Repair setup and hold against them
 repair_timing_helper
