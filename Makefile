@@ -116,10 +116,12 @@ ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 ECO_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco LIB_DIR=$(KIT_UPDATE)/lib RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
 	LAYER_PARASITICS_FILE=$(KIT_UPDATE)/setRC.tcl DONT_USE_CELLS="$(LAYOUT_DONT_USE) SDFHx1_ASAP7_75t_SL" \
-	ECO_SETUP_TARGET=$(ECO_SETUP_TARGET)
-# Setup margin at SS that the ECO keeps, in ps, as the goal in signoff/glb_tile_eco.toml
+	ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)
+# Setup margin at SS and hold margin at FF that the ECO keeps, in ps, as the goals in
+# signoff/glb_tile_eco.toml
 ECO_SETUP_TARGET := 20
-$(eval $(call stamp,eco,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(BANNED_CELLS) flow/eco.tcl flow/config.mk flow/modes.tcl,ECO_SETUP_TARGET=$(ECO_SETUP_TARGET)))
+ECO_HOLD_TARGET := 10
+$(eval $(call stamp,eco,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(BANNED_CELLS) flow/eco.tcl flow/config.mk flow/modes.tcl,ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)))
 eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
@@ -352,7 +354,7 @@ python3 tests/eco/check_trial.py --planted $(call eco_trial_dir,reports,$(1))/pl
 	--eco-report $(call eco_trial_dir,reports,$(1))/eco.txt --log $(call eco_trial_dir,logs,$(1))/6_0_eco.log \
 	--drc $(call eco_trial_dir,reports,$(1))/eco_drc.rpt --frozen-def $(RESULTS)/6_final.def \
 	--trial-def $(call eco_trial_dir,results,$(1))/6_final.def --banned $(BANNED_CELLS) --lib-dir $(KIT_UPDATE)/lib \
-	--lef $(IMAGE_LEFS) --config flow/config.mk --setup-target $(ECO_SETUP_TARGET) --stopped "$$stopped" || status=1; \
+	--lef $(IMAGE_LEFS) --setup-target $(ECO_SETUP_TARGET) --hold-target $(ECO_HOLD_TARGET) --stopped "$$stopped" || status=1; \
 test $$status -eq 0
 endef
 

@@ -53,9 +53,10 @@ set hold_before [worst_slack -min]
 note $report [format "before repair: worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
 
 # Repair where the update breaks timing or takes the frozen build's margins
-# The targets are the frozen build's setup margin at the slow corner and the flow's hold margin.
+# The targets are the ECO's own goals, not the layout flow's margins, which allow for the
+# estimates of the earlier stages.
 set setup_target $::env(ECO_SETUP_TARGET)
-set hold_target $::env(HOLD_SLACK_MARGIN)
+set hold_target $::env(ECO_HOLD_TARGET)
 set repair [expr {[llength $touched] > 0 || $setup_before < $setup_target || $hold_before < $hold_target}]
 if {$repair} {
     # Note every cell as it stands, so that only new and changed cells move

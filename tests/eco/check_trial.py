@@ -44,13 +44,6 @@ def read_planted(path):
     return planted
 
 
-def read_config(path, name):
-    found = re.search(rf"^export {name}\s*\??=\s*(\S+)", path.read_text(), re.M)
-    if not found:
-        raise ValueError(f"{path}: no {name}")
-    return float(found.group(1))
-
-
 def lef_sizes(paths):
     sizes = {}
     for path in paths:
@@ -274,8 +267,8 @@ def main():
     parser.add_argument("--banned", required=True, type=pathlib.Path, help="banned cell names, one a line")
     parser.add_argument("--lib-dir", required=True, type=pathlib.Path, help="Liberty of the updated kit")
     parser.add_argument("--lef", required=True, nargs="+", help="LEF files with every master")
-    parser.add_argument("--config", required=True, type=pathlib.Path, help="layout settings with HOLD_SLACK_MARGIN")
     parser.add_argument("--setup-target", required=True, type=float, help="ECO setup target in ps")
+    parser.add_argument("--hold-target", required=True, type=float, help="ECO hold target in ps")
     parser.add_argument("--stopped", default="", help="flow steps of the trial that stopped with an error")
     args = parser.parse_args()
 
@@ -297,7 +290,7 @@ def main():
     replacement = check_replaced(checks, eco_text, planted, banned)
     check_banned(checks, args.trial_def, args.lib_dir, args.banned)
     check_router(checks, args.drc, log_text)
-    check_timing(checks, eco_text, args.setup_target, read_config(args.config, "HOLD_SLACK_MARGIN"))
+    check_timing(checks, eco_text, args.setup_target, args.hold_target)
 
     print(f"eco_trial: reading {args.frozen_def} and {args.trial_def}", flush=True)
     try:
