@@ -88,7 +88,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(call run_script,flow/write_def.tcl,4_2_def,FLOW_STAGE=4_cts)
 
 # Global and detailed routing, fill cells
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/modes.tcl flow/global_route_pre.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(ORFS) do-route

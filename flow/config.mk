@@ -70,8 +70,11 @@ export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 30
 
-# Global route: repair in both modes
-export PRE_GLOBAL_ROUTE_TCL = flow/modes.tcl
+# Global route: repair in both modes, hold only where it misses the margin
+# The hold margin here is the flow's 10 ps and a guard of 2 ps, so that few ends are left
+# for the repair after detailed routing.
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
+export FLOW_GRT_HOLD_MARGIN = 12
 
 # Routing layers: signals on M1 to M7, M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
