@@ -8,6 +8,11 @@ SIMULATOR := poppy
 # Place and route: the flow scripts run on the layout tool
 export OPENROAD_EXE := $(shell command -v $(LAYOUT))
 
+# Hold repair after global routing: pad only the ends that miss the margin
+# Without this option the layout tool also pads ends that already meet it, as far as 30 ps
+# of slack, which sign-off does not need.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # Synthesis into folder $(1), with the run record beside the netlist
 define synthesis
 	@echo "Synthesis of $(DESIGN) into $(1)"
