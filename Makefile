@@ -88,7 +88,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(call run_script,flow/write_def.tcl,4_2_def,FLOW_STAGE=4_cts)
 
 # Global and detailed routing, fill cells
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/modes.tcl flow/global_route_pre.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/modes.tcl flow/global_route_pre.tcl $(POST_DETAIL_ROUTE_TCL) $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(ORFS) do-route
@@ -164,7 +164,7 @@ hold_breakdown: $(RESULTS)/6_final.gds
 		HOLD_SLOW_LIBS="$(call corner_libs,SS)" HOLD_FAST_LIBS="$(call corner_libs,FF)" \
 		HOLD_DEF=$(RESULTS)/6_final.def HOLD_SPEF=$(RESULTS)/6_final.spef \
 		HOLD_FUNC_SDC=$(FUNC_SDC) HOLD_SHIFT_SDC=$(SHIFT_SDC) \
-		HOLD_STAGES="cts $(RESULTS)/4_cts.def grt $(RESULTS)/5_1_grt.def" \
+		HOLD_STAGES="cts $(RESULTS)/4_cts.def grt $(RESULTS)/5_1_grt.def route $(RESULTS)/5_route.def" \
 		openroad -exit -no_init -threads 4 scripts/hold_breakdown.tcl | tee $(REPORTS)/hold_breakdown.log
 
 # Worst paths of a saved stage

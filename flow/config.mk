@@ -76,6 +76,13 @@ export SETUP_SLACK_MARGIN = 30
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 export FLOW_GRT_HOLD_MARGIN = 12
 
+# Detailed route: hold repair on extracted wires for the ends that the estimates missed
+# The margin is the flow's 10 ps and 4 ps for sign-off's own extraction, which timed the
+# worst ends up to 3.2 ps lower than the flow does.
+export FLOW_ROUTE_HOLD_MARGIN = 14
+# The route stage drops HOLD_SLACK_MARGIN, so the flow's margin reaches its check by this name.
+export FLOW_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
 # Routing layers: signals on M1 to M7, M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
