@@ -8,10 +8,13 @@ SIMULATOR := poppy
 # Place and route: the flow scripts run on the layout tool
 export OPENROAD_EXE := $(shell command -v $(LAYOUT))
 
-# Hold repair after global routing: pad only the ends that miss the margin
-# Without this option the layout tool also pads ends that already meet it, as far as 30 ps
-# of slack, which sign-off does not need.
+# Hold repair: pad only the ends that miss the margin
+# Without this option the layout tool also pads ends that already meet it, which sign-off
+# does not need.
 export HOLD_REPAIR_ARGS := -hold_missed_only
+
+# Hold repair after detailed routing, on extracted wires, with the tool's routed repair
+export POST_DETAIL_ROUTE_TCL := tools/route_hold.tcl
 
 # Synthesis into folder $(1), with the run record beside the netlist
 define synthesis
