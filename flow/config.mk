@@ -71,13 +71,10 @@ export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 30
 
 # Global route: repair in both modes, hold only where it misses the margin
-# The hold margin here is the flow's 10 ps and a guard of 2 ps, so that few ends are left
-# for the repair after detailed routing.
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
-export FLOW_GRT_HOLD_MARGIN = 12
 
 # Detailed route: hold repair on extracted wires for the ends that the estimates missed
-# The margin is the flow's 10 ps and 4 ps for sign-off's own extraction, which timed the
+# The margin is sign-off's 10 ps and 4 ps for sign-off's own extraction, which timed the
 # worst ends up to 3.2 ps lower than the flow does.
 export FLOW_ROUTE_HOLD_MARGIN = 14
 # The route stage drops HOLD_SLACK_MARGIN, so the flow's margin reaches its check by this name.
