@@ -81,14 +81,14 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(call run_script,flow/write_def.tcl,3_6_def,FLOW_STAGE=3_place)
 
 # Clock tree
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/config.mk flow/clock_tree.tcl flow/cts_repair.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/config.mk flow/clock_tree.tcl flow/cts_repair.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 	$(call run_script,flow/write_def.tcl,4_2_def,FLOW_STAGE=4_cts)
 
 # Global and detailed routing, fill cells
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/modes.tcl flow/global_route_pre.tcl $(POST_DETAIL_ROUTE_TCL) $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/modes.tcl flow/global_route_pre.tcl $(POST_DETAIL_ROUTE_TCL) flow/threshold_recovery.tcl flow/power_layers.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(ORFS) do-route

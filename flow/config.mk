@@ -68,7 +68,10 @@ export IO_PLACER_V = M5 M7
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 12
-export SETUP_SLACK_MARGIN = 30
+
+# Setup margin: none before the tree, 30 ps from the tree on (flow/modes.tcl)
+export SETUP_SLACK_MARGIN = 0
+export FLOW_SETUP_SLACK_MARGIN = 30
 
 # Global route: repair in both modes, hold only where it misses the margin
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
@@ -86,14 +89,19 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree: LVT buffers, minimum width with double spacing on the root nets, each memory clock pin
-# on a buffer of the full leaf size beside it
+# on a buffer of the full leaf size, fed from the tree level that clocks it ahead of its
+# launching registers
 export PRE_CTS_TCL = flow/clock_tree.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
 	-root_buf BUFx16f_ASAP7_75t_L -apply_ndr root_only -max_skew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_repair.tcl
 export FLOW_MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export FLOW_MEMORY_CLOCK_ADVANCE_PS = 25
+export FLOW_MEMORY_CLOCK_ADVANCE_PS = 15
+
+# Routed layout: cells back to RVT where the extracted slack allows
+export PRE_FILLCELL_TCL = flow/threshold_recovery.tcl
+export FLOW_THRESHOLD_RECOVERY_GUARD_PS = 50
 
 # Final report and GDS: resistance for the power layers, memories without a layout
 export PRE_FINAL_REPORT_TCL = flow/power_layers.tcl

@@ -184,7 +184,7 @@ foreach {buffer iterm} $memory_buffers {
         [mean_arrival [dict get $launchers $buffer]] [[[$buffer findITerm A] getNet] getName]]
 }
 
-# Repair setup and hold against them
-repair_timing_helper
+# Repair setup and hold against them, padding hold only where it misses the margin
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose

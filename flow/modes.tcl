@@ -1,5 +1,11 @@
 # Functional and scan shift modes
 
+# Repair setup to the margin of the stages after the tree
+# With the margin set for the whole flow, the repair at the floorplan, which sees neither
+# wires nor a tree, resized 22,896 cells, 16,712 of them into barred xp33 cells and 278 flops
+# into SLVT x2 scan flops.
+set ::env(SETUP_SLACK_MARGIN) $::env(FLOW_SETUP_SLACK_MARGIN)
+
 # Read the functional constraints into a mode of their own
 # The first named mode takes the place of the flow's unnamed one, with its constraints.
 set ::clock_tree_built 1
