@@ -378,6 +378,8 @@ eco_trial_fails: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(BANNED_CELLS)
 # Stand-in for sign-off's frozen check while the ECO changes nothing
 # That check stops when the final layout equals its start, so the ECO's layout is compared with
 # the frozen one here: equal DEF files keep ports, pins, order, outline, logic and clock tree.
+# Release 1.0's ECO changed no cell. Release 1.1's resizes cells, the frozen check measures
+# them, and make signoff no longer runs this pair.
 ECO_UNCHANGED_BAD := build/eco_unchanged_fails
 eco_unchanged_run = if cmp -s $(1) $(2); then \
 	echo "eco_unchanged: PASS, $(2) equals $(1): no cell added, moved or changed"; \
@@ -443,7 +445,7 @@ signoff:
 	echo "signoff: ECO for the kit update"; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	signoff run $(SIGNOFF_ECO) --record || status=1; \
-	for step in clock_insertion_eco hold_count_eco eco_cells eco_cells_fails eco_unchanged eco_unchanged_fails eco_trial eco_trial_fails \
+	for step in clock_insertion_eco hold_count_eco eco_cells eco_cells_fails eco_trial eco_trial_fails \
 		views_eco views_read_eco eco_table; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \

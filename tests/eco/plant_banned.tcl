@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
             set clocked 1
         }
     }
-    if {[$master getName] eq "SDFHx2_ASAP7_75t_SL"} {
+    if {[string match SDFHx2_ASAP7_75t_* [$master getName]]} {
         lappend flops [list [$inst getName] $inst]
     } elseif {!$clocked && [banned_twin $db $master] ne ""} {
         lappend candidates [list [$inst getName] $inst]
@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
 }
 set candidates [lsort -index 0 $candidates]
 set flops [lsort -index 0 $flops]
-puts "plant: [llength $candidates] logic cells with an xp33 twin, [llength $flops] SLVT x2 scan flops"
+puts "plant: [llength $candidates] logic cells with an xp33 twin, [llength $flops] x2 scan flops"
 
 # Split the core into tiles, five across and four high
 set core [$block getCoreArea]
@@ -136,7 +136,8 @@ if {[dict size $halves] != 2} {
     utl::error FLW 962 "A cell with a wider replacement and a neighbour beside it was found in [dict size $halves] half of the die, not both."
 }
 
-# Pick the first SLVT x2 scan flop by name in each half of the die
+# Pick the first x2 scan flop by name in each half of the die
+# Since release 1.1 the routed layout keeps no SLVT scan flop, so the picks may be RVT or LVT.
 set flop_halves [dict create]
 set slvt_x1 [$db findMaster SDFHx1_ASAP7_75t_SL]
 foreach entry $flops {
@@ -148,7 +149,7 @@ foreach entry $flops {
     }
 }
 if {[dict size $flop_halves] != 2} {
-    utl::error FLW 963 "Found SLVT x2 scan flops in [dict size $flop_halves] half of the die, not both."
+    utl::error FLW 963 "Found x2 scan flops in [dict size $flop_halves] half of the die, not both."
 }
 
 # Swap each pick to its banned twin and list it
