@@ -56,7 +56,10 @@ Each step writes its result to ``reports/asap7/glb_tile/eco/eco.txt``.
 
 The ECO's targets are setup slack of at least 20 ps at the slow corner
 (``ECO_SETUP_TARGET`` in the Makefile, the frozen build's margin when the
-ECO was first run) and the flow's hold margin of 10 ps. The
+ECO was first run) and hold slack of at least 10 ps (``ECO_HOLD_TARGET``),
+the margin that the top's flat timing takes from the block. From release 1.1
+the layout flow repairs hold to 12 ps, 2 ps of it for the estimates of the
+earlier stages, so the ECO keeps a target of its own. The
 repair works on the failing paths alone (``-few_cells``) and pads hold only
 where it is missed, because by default it also resizes cells on paths that
 already meet and pads every end that meets hold narrowly, which changed 2,595
@@ -71,7 +74,7 @@ replacement on a copy of it in a flow variant of its own (``eco_trial``).
 banned twins: the first logic cell by name with an xp33 twin in each of 20
 tiles of the core, one cell in each half of the die whose replacement is wider
 than its twin, packed against its right-hand neighbour as a placer packs an
-xp33 cell, and the first SLVT x2 scan flop in each half, swapped to
+xp33 cell, and the first x2 scan flop in each half, swapped to
 ``SDFHx1_ASAP7_75t_SL``. The trial then runs ``flow/eco.tcl``, the final
 report and the GDS merge with the updated kit as ``make eco`` does, and
 ``tests/eco/check_trial.py`` prints a PASS or FAIL line for each check below.
@@ -94,7 +97,7 @@ banned     ``scripts/cell_mix.py --banned`` finds no banned instance in the
 router     ``eco_drc.rpt`` holds no violation and the log ends detailed
            routing with none
 timing     the worst setup and hold after the repair reach
-           ``ECO_SETUP_TARGET`` and ``HOLD_SLACK_MARGIN``
+           ``ECO_SETUP_TARGET`` and ``ECO_HOLD_TARGET``
 changes    against the frozen DEF, only planted cells and the cells that the
            repair counts changed master, only buffers were removed, and no
            other cell moved
@@ -120,16 +123,17 @@ The project's own checks on the ECO are ``eco_cells`` (no banned instance,
 and the SLVT share), ``eco_cells_fails`` (the same count must fail on
 ``tests/cases/banned_cell.def``, which holds one banned cell),
 ``clock_insertion_eco`` (insertion and skew with the updated kit),
-``eco_trial`` with ``eco_trial_fails`` (above), ``eco_unchanged`` with
-``eco_unchanged_fails`` (below) and ``views_eco``. ``make eco_table`` writes
+``eco_trial`` with ``eco_trial_fails`` (above), ``hold_count_eco`` (the hold
+buffers against the release's bound) and ``views_eco``. ``make eco_table`` writes
 the before and after table below from the two sign-off reports. ``make
 signoff`` runs all of them after the frozen build's sign-off.
 
-When the ECO changes nothing, its final DEF equals the frozen DEF, and
-sign-off's frozen check stops with "frozen.start is the final layout itself"
-and measures no change figures. ``signoff/pending`` then lists that check and
-its two goals on cells added and moved, with a reason that starts with
-``tool:``. ``make eco_unchanged`` stands in for them: it passes only when the
+When the ECO changes nothing, as in release 1.0, its final DEF equals the
+frozen DEF, and sign-off's frozen check stops with "frozen.start is the final
+layout itself" and measures no change figures. ``signoff/pending`` then lists
+that check and its two goals on cells added and moved, with a reason that
+starts with ``tool:``, and ``make eco_unchanged`` stands in for them (``make
+signoff`` ran it in release 1.0 only): it passes only when the
 two DEF files are equal byte for byte, so ports, pins, their order, the
 outline, the logic and the clock tree are all kept, and
 ``eco_unchanged_fails`` shows it failing on a copy with one cell moved by a
@@ -138,20 +142,28 @@ site.
 Results
 -------
 
-The frozen layout holds no banned cell, because layout repair has excluded
-every xp33 cell since the first synthesis and the scan swap gives SLVT flops
-the x2 scan twin. Since the memory clock buffers were sized for their pins
-(``runs/12_clock_tree_drift.rst``), the frozen layout also keeps the ECO's
-own margins on the updated kit: the ECO's extraction gives +35.6 ps of setup
-and +11.8 ps of hold before any repair, so it changes no cell, and sign-off
-on the updated kit gives +41.2 ps of setup at SS and +11.8 ps of hold at FF
-(run 27 in ``runs/``):
+The frozen layout of release 1.1 holds no banned cell: layout repair excludes
+every xp33 cell, the floorplan's repair works without a setup margin since
+it runs before that exclusion, and no SLVT scan flop is left after routing.
+The cells given back to RVT after routing leave many paths near the frozen
+build's 30 ps setup margin, and the updated kit takes the worst of them to
+-8.5 ps in the ECO's own timing, with hold at +13.3 ps. The ECO resizes 43
+cells in place, reroutes 55 nets and reaches +22.5 ps in its own timing.
+Sign-off on the updated kit gives +35.2 ps of setup at SS and +11.8 ps of hold
+at FF, and its frozen check finds no cell added or moved and ports, pins,
+their order, the outline, the logic and the clock tree unchanged (run 47 in
+``runs/``):
 
 .. include:: ../runs/eco_table.rst
 
-The clock tree is unchanged. Its insertion delay at SS grows from 266.9 to
-279.1 ps with the capacitance of M5 to M7, within the design's own target of
-300 ps.
+The clock tree is unchanged. Its insertion delay at SS grows from 279.6 to
+291.6 ps with the capacitance of M5 to M7, within the design's own target of
+300 ps, and the skew from 54.2 to 55.2 ps.
+
+In release 1.0 (run 27) the frozen layout kept the ECO's own margins on the
+updated kit, +35.6 ps of setup and +11.8 ps of hold in the ECO's timing before
+any repair, so the ECO changed no cell, and sign-off on the updated kit gave
++41.2 ps of setup at SS.
 
 The layout of run 13, before that change, did not keep the margin: it lost
 setup from +21.4 to +18.6 ps at SS on the updated kit, and the ECO changed 18

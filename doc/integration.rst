@@ -8,16 +8,16 @@ edge.
 Which build to integrate
 ------------------------
 
-There are two builds of the same RTL. The frozen build was signed off on the
-kit as installed. The ECO is that layout taken to the kit's late update
-(:doc:`eco`). In release 1.0 the ECO changed no cell, because the frozen
-layout keeps every limit and the ECO's own margins on the updated kit, so
-the two builds share the layout, netlist and GDS, and differ in their
-Liberty views and SPEF, which the updated kit's cells and extraction give.
-Integrate the ECO once your top uses the updated kit, and the frozen build
-only while it does not. The two builds have the same outline, ports, pin
-order file and LEF abstract (their files were equal in run 27), so the top's
-floorplan serves both.
+There are two builds of the same RTL. The frozen build is judged on the kit
+as installed. The ECO is that layout taken to the kit's late update
+(:doc:`eco`). In release 1.1 the ECO resizes 43 cells in place, so the two
+builds differ in those cells of the netlist and GDS, and in their Liberty
+views and SPEF, which the updated kit's cells and extraction give. Integrate
+the ECO once your top uses the updated kit, and the frozen build only while
+it does not. The two builds have the same outline, ports, pin order file and
+LEF abstract (their files were equal in run 47), so the top's floorplan serves
+both. Neither build of release 1.1 is signed off, because both miss the power
+goal of the release (``runs/22_release_1_1.rst``).
 
 Views
 -----
@@ -60,7 +60,7 @@ cells. Their port budgets refer to registers inside the tile
 SPEF, and are not meant for timing against the Liberty views.
 
 ``make views_read`` and ``make views_read_eco`` read the views back as your
-top does (run 27, ``runs/17_views_read.rst``). They compare the LEF with the
+top does (run 47, and run 27 in ``runs/17_views_read.rst``). They compare the LEF with the
 pin order file and the netlist, and time each corner's Liberty view under a
 wrapper against the port budgets below. A port that no cell uses (15 of the
 AHB inputs, ``ahb_htrans[0]``, ``ahb_hwdata[7:6]`` and ``ahb_hwdata[31:20]``)
@@ -104,22 +104,24 @@ spine. Deliver it, and every other input, with the slew that a
 memories with these delays behind that driver:
 
 ========= ============================= ============================= ==================
-Corner    Frozen build, run 27          ECO, run 27                   Specification
+Corner    Frozen build, run 47          ECO, run 47                   Specification
 ========= ============================= ============================= ==================
-SS        250.5 to 266.9 ps (16.4)      260.5 to 279.1 ps (18.6)      350 ps (skew 80)
-TT        182.0 to 200.0 ps (18.1)      189.0 to 208.7 ps (19.8)
-FF        143.0 to 163.3 ps (20.3)      148.3 to 170.1 ps (21.8)
+SS        225.4 to 279.6 ps (54.2)      236.4 to 291.6 ps (55.2)      350 ps (skew 80)
+TT        172.7 to 209.9 ps (37.1)      180.3 to 218.3 ps (38.0)
+FF        141.1 to 172.3 ps (31.2)      147.2 to 179.0 ps (31.8)
 ========= ============================= ============================= ==================
 
 The figures are the earliest to the latest arrival at the registers and
 memories, with the skew in parentheses (``make clock_insertion`` and ``make
-clock_insertion_eco``). Each Liberty view also holds the tree as clock tree
-paths, which your tree builder reads. At SS they span 230.4 to 271.5 ps for
-the frozen build and 240.1 to 282.9 ps for the ECO, behind the same driver
-(run 27). Balance the router's and the fabric's registers to the middle of
-those paths, which is 250.9 ps and 261.5 ps for ``core_clk``, and 85.2 ps and
-88.4 ps for ``fab_clk``. That middle lies within 2 ps of the mean arrival
-that sign-off measured (249.2 ps and 259.6 ps, run 27).
+clock_insertion_eco``). The earliest sinks are the memories, which the tile
+clocks ahead of the registers that launch into them (a target of 15 ps at SS),
+so that their 50 ps of hold needs fewer buffers. Each Liberty view also holds the tree
+as clock tree paths, which your tree builder reads. At SS they span 218.7 to
+288.4 ps for the frozen build and 229.2 to 299.5 ps for the ECO, behind the
+same driver (run 47). Balance the router's and the fabric's registers to the
+middle of those paths, which is 253.6 ps and 264.4 ps for ``core_clk``, and
+72.7 ps and 74.4 ps for ``fab_clk``. That middle lies within 6 ps of the mean
+arrival that sign-off measured (259.0 ps and 270.2 ps, run 47).
 
 The budgets at the ports count from the mean arrival of the clock at the
 tile's registers:
@@ -127,24 +129,24 @@ tile's registers:
 ============== ========== ====================== ===================== =====================
 Ports          Clock      Delay outside the tile Worst slack, frozen   Worst slack, ECO
 ============== ========== ====================== ===================== =====================
-fill_*,        core_clk   380 ps input,          +79.8 ps setup (SS),  +66.2 ps setup (SS),
-drain_ready               0 ps hold              +34.7 ps hold (FF)    +36.4 ps hold (FF)
-drain_*,       core_clk   425 ps output,         +113.8 ps setup (SS), +94.9 ps setup (SS),
-fill_ready                0 ps hold              +35.4 ps hold (FF)    +35.0 ps hold (FF)
-ahb_* inputs   fab_clk    1.25 ns input          +590.8 ps setup (SS), +563.7 ps setup (SS),
-                                                 +26.8 ps hold (FF)    +28.5 ps hold (FF)
-ahb_* outputs  fab_clk    1.25 ns output         +573.5 ps setup (SS), +559.0 ps setup (SS),
-                                                 +63.3 ps hold (FF)    +64.7 ps hold (FF)
+fill_*,        core_clk   380 ps input,          +62.1 ps setup (SS),  +41.5 ps setup (SS),
+drain_ready               0 ps hold              +29.5 ps hold (FF)    +30.5 ps hold (FF)
+drain_*,       core_clk   425 ps output,         +35.2 ps setup (SS),  +42.6 ps setup (SS),
+fill_ready                0 ps hold              +33.8 ps hold (FF)    +33.7 ps hold (FF)
+ahb_* inputs   fab_clk    1.25 ns input          +679.3 ps setup (SS), +669.3 ps setup (SS),
+                                                 +19.1 ps hold (FF)    +20.0 ps hold (FF)
+ahb_* outputs  fab_clk    1.25 ns output         +598.3 ps setup (SS), +588.5 ps setup (SS),
+                                                 +62.9 ps hold (FF)    +63.8 ps hold (FF)
 ============== ========== ====================== ===================== =====================
 
 The slacks are those of the Liberty views read as your top reads them, with
 28 ps of setup and 8 ps of hold uncertainty and your registers clocked at the
-middle of the tile's insertion (run 27). On the layouts of run 18, flat
+middle of the tile's insertion (run 47). On the layouts of run 18, flat
 timing of the routed tile with its own constraints differed from the views
 by up to 21 ps, and gave less hold slack at the link inputs than the views
 did, so keep that margin, or time the ports flat with the netlist, SPEF and
 SDC views (``runs/17_views_read.rst``). That comparison was not repeated on
-the layouts of run 27.
+the layouts of runs 27 and 47.
 
 The tile is one flat level, so its sign-off timing is already flat timing of
 the whole tile: every path from a port to a register, and between registers,
@@ -179,9 +181,9 @@ straps drawn over it and is fed at the bumps, 60 points for VDD and 54 for
 VSS on a 43.2 x 34.2 um checkerboard:
 
 ======= ========================= =========================
-Rail    Frozen build, run 27      ECO, run 27
+Rail    Frozen build, run 47      ECO, run 47
 ======= ========================= =========================
-VDD     1.86% (13.0 mV)           1.87% (13.1 mV)
+VDD     1.68% (11.8 mV)           1.69% (11.8 mV)
 VSS     1.48% (10.4 mV)           1.48% (10.4 mV)
 ======= ========================= =========================
 

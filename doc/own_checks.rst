@@ -1,5 +1,5 @@
-Scan and reset checks
-=====================
+Scan, reset and hold buffer checks
+==================================
 
 Two simulations cover what sign-off does not: a shift through every scan chain
 of the stitched netlist, and a four-state run in which no control output may be
@@ -102,7 +102,10 @@ Results
 The checks ran on the synthesized netlist and on the routed netlist
 (``6_final``) of ``N_COL`` = 10, in run 12 of ``runs/``. That netlist has
 12,751 scan flops in 8 chains of 1,593 and 1,594, with one lock-up latch in
-chain 0. Run times are wall-clock times with 4 simulator threads.
+chain 0. Since release 1.1 the chains are ordered by clock gate and hold 22
+lock-up latches, 21 of them between gates' groups. In run 47 every check below
+gave the same result, and each chain compared 1,658 or 1,659 bits with no
+mismatch. Run times are wall-clock times with 4 simulator threads.
 
 =============================== ================================= ========= ======
 Check                           Design                            Result    Time
@@ -137,6 +140,31 @@ synchronizers retimed on both edges, the synthesized netlist lets that flop,
 and the drain link's valid flop, settle to known values while the ports idle,
 so a copy without either reset term passed. The check now removes the reset of
 the ready flop, which holds its own value.
+
+Hold buffers
+------------
+
+``make hold_count`` counts the hold buffers of the routed layout, and
+``make hold_count_eco`` those of the ECO's layout. ``scripts/hold_count.py``
+reads the COMPONENTS section of the DEF, counts the cells whose names are
+``hold`` and a number (the names that hold repair gives its buffers; the port
+buffers are named ``input`` and a number and are not counted), and fails over
+the bound of 1,685, half of release 1.0's count. It also fails on a missing
+file or on a section whose count of components differs from the number it
+declares. ``make hold_count_fails`` writes a copy of the layout in which every
+hold buffer appears as many times as it takes to pass the bound, and passes
+only if the count fails on it.
+
+On the layout of release 1.0 (run 27) the count fails, as it must:
+
+.. code-block:: text
+
+   hold count:   2721 HB1xp67_ASAP7_75t_R
+   hold count:    424 HB2xp67_ASAP7_75t_R
+   hold count:    154 HB3xp67_ASAP7_75t_R
+   hold count:     71 HB4xp67_ASAP7_75t_R
+   FIGURE hold_buffers 3370
+   FAIL hold count: 3370 hold buffers, over the bound of 1685
 
 Not checked
 -----------

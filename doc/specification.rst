@@ -357,9 +357,11 @@ Test
 ----
 
 Full scan with 8 chains, balanced to within 1% in length. Flops are swapped to
-scan flops after the floorplan and stitched by location after global
-placement. A chain that changes clock does so once, through a lock-up latch.
-No chain ends on the first stage of a synchronizer. In shift mode both clocks
+scan flops after the floorplan and stitched after global placement, grouped by
+the clock gate that drives them and by location within each group. A chain
+passes from one clock, or from one gate's flops to another's, through a
+lock-up latch, because the gates' branches of the tree reach their flops up to
+26 ps apart at FF. No chain ends on the first stage of a synchronizer. In shift mode both clocks
 run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
 
 Floorplan
@@ -417,9 +419,12 @@ The pin drives an LVT trunk buffer at the southwest corner, whose net runs on
 M6 and M7 under a rule of minimum width and double spacing to a second trunk
 buffer near the centre of the sinks. Below it the tree builder balances every
 sink, the clock gates' branches included. Each memory clock pin (25 fF) is
-taken off the tree before it is built and gets a buffer of its own on its
-bank's register leaf afterwards, so the memories are clocked with their
-address and data registers. Timing repair after the tree works on the
+taken off the tree before it is built and gets a buffer of its own
+afterwards. The buffer is fed from the tree level, among its bank's register
+leaf and the two above it, whose arrival comes nearest 25 ps ahead of the
+registers that launch into the memory. The memories ask 50 ps of hold at
+every corner, and their input paths have over 450 ps of setup slack, so
+clocking them early saves most of the hold buffers at their inputs. Timing repair after the tree works on the
 functional and the shift mode together, so that hold between the two clocks
 in shift is repaired too.
 
