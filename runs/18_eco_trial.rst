@@ -120,3 +120,18 @@ run 15. Eighteen xp33 functions in each flavour (``AOI32xp33`` and ``OAI33xp33``
 among them, 54 of the 90 banned xp33 cells) have no allowed cell of the same
 function, so the ECO script stops on them (error FLW 951). The frozen layout cannot
 hold them, and the trial does not plant them.
+
+Release 1.1
+-----------
+
+The layout of release 1.1 keeps no SLVT scan flop, since cells go back to RVT after
+routing, and the trial of run 47 stopped at planting::
+
+    [ERROR FLW-0963] Found SLVT x2 scan flops in 0 half of the die, not both.
+
+``tests/eco/plant_banned.tcl`` now takes the first x2 scan flop of any threshold in
+each half of the die. On the layout of run 47 those are two RVT flops
+(``gen_col[0].u_col.sum_first`` and ``gen_col[2].u_col.sum_first``, both
+``SDFHx2_ASAP7_75t_R``), each swapped to ``SDFHx1_ASAP7_75t_SL``. The trial then passed
+all 8 checks, with 24 planted cells replaced and 43 cells resized by the ECO's repair, and
+``make eco_trial_fails`` failed 3 of them, as it must (``runs/22_release_1_1.rst``).
