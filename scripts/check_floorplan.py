@@ -332,6 +332,32 @@ def check_chains(check, design, settings):
                         queue.append((output_net[(owner, "Y")], depth + 1))
         return None
 
+    # Name the clock port behind a flop's clock pin, through clock gates and buffers
+    clock_net = {}
+    driver_of = {}
+    for net, pins in design["nets"].items():
+        for owner, pin in pins:
+            if pin == "CLK" and master.get(owner, "").startswith("SDF"):
+                clock_net[owner] = net
+            if owner != "PIN" and pin in ("GCLK", "Y"):
+                driver_of[net] = owner
+    input_net = {}
+    for net, pins in design["nets"].items():
+        for owner, pin in pins:
+            if owner != "PIN" and pin in ("CLK", "A"):
+                input_net[(owner, pin)] = net
+
+    def clock_port(net):
+        for _ in range(32):
+            ports = port_of_net.get(net, [])
+            if ports:
+                return ports[0]
+            owner = driver_of.get(net)
+            if owner is None:
+                return None
+            net = input_net.get((owner, "CLK")) or input_net.get((owner, "A"))
+        return None
+
     expected = int(settings.get("FLOW_SCAN_CHAINS", "0"))
     lengths = []
     problems = []
@@ -340,19 +366,34 @@ def check_chains(check, design, settings):
             continue
         length = 0
         latches = 0
+        changes = 0
+        unlatched = 0
+        clock = None
+        latched = False
         step = follow(pin["net"])
         while step and step[0] != "port" and length + latches < 100000:
             if step[0] == "flop":
                 length += 1
+                port = clock_port(clock_net.get(step[1], ""))
+                if port is None:
+                    problems.append(f"{name}: the clock of {step[1]} reaches no port")
+                elif clock is not None and port != clock:
+                    changes += 1
+                    unlatched += not latched
+                clock = port
+                latched = False
                 step = follow(output_net.get((step[1], "QN"), ""))
             else:
                 latches += 1
+                latched = True
                 step = follow(output_net.get((step[1], "Q"), ""))
         if not step:
             problems.append(f"{name} reaches no scan output")
             continue
-        if latches > 1:
-            problems.append(f"{name} changes clock {latches} times")
+        if changes > 1:
+            problems.append(f"{name} changes clock {changes} times")
+        if unlatched:
+            problems.append(f"{name} changes clock {unlatched} times without a lock-up latch")
         lengths.append(length)
     scan_flops = sum(1 for item in design["components"].values() if item["master"].startswith("SDF"))
     balanced = bool(lengths) and (max(lengths) - min(lengths)) <= max(1, CHAIN_BALANCE * max(lengths))
