@@ -49,13 +49,35 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 28  10      release run        0 (+42.5)    0        +11.2      1 edge     0        8,100      ``19_release.rst``
 29  10      ECO release run    0 (+41.2)    0        +11.8      1 edge     0        8,100      ``19_release.rst``
 30  10      sign-off, trial    0 (+32.1)    0        +11.4      4 edges    0        7,970      ``16_hold_buffers.rst``
+31  10      detailed route     0 (+12.4)    0        not read   not read   0        not read   ``20_scan_order_and_memory_clocks.rst``
+32  10      detailed route     0 (+48.2)    0        not read   not read   0        not read   ``20_scan_order_and_memory_clocks.rst``
+33  10      sign-off, partial  0 (+61.0)    0        +9.2       not read   0        7,941      ``20_scan_order_and_memory_clocks.rst``
+34  10      sign-off, partial  0 (+59.1)    0        +10.0      not read   0        7,934      ``20_scan_order_and_memory_clocks.rst``
+35  10      detailed route     0 (+42.0)    0        +10.4      not read   0        not read   ``20_scan_order_and_memory_clocks.rst``
+36  10      sign-off, partial  0 (+57.5)    0        +10.2      not read   0        7,940      ``20_scan_order_and_memory_clocks.rst``
+37  10      sign-off, clean    0 (+57.5)    0        +10.2      not read   0        7,940      ``20_scan_order_and_memory_clocks.rst``
+38  10      detailed route     0 (+55.8)    0        +12.1      not read   0        not read   ``20_scan_order_and_memory_clocks.rst``
+39  10      sign-off, partial  0 (+42.9)    0        +9.7       not read   0        7,966      ``21_hold_repair.rst``
+40  10      sign-off, partial  0 (+42.9)    0        +11.6      not read   0        7,968      ``21_hold_repair.rst``
+41  10      sign-off, partial  0 (+57.3)    0        +13.0      not read   0        7,929      ``21_hold_repair.rst``
+42  10      detailed route     not timed    not run  not run    not read   not run  not made   ``20_scan_order_and_memory_clocks.rst``
+43  10      sign-off, partial  0 (+53.1)    0        +11.9      not read   0        7,973      ``20_scan_order_and_memory_clocks.rst``
+44  10      sign-off, partial  0 (+37.1)    0        +12.8      not read   0        7,985      ``20_scan_order_and_memory_clocks.rst``
+45  10      sign-off, partial  0 (+44.9)    0        +11.1      not read   0        7,998      ``20_scan_order_and_memory_clocks.rst``
+46  10      detailed route     not timed    not run  not run    not read   not run  not made   ``20_scan_order_and_memory_clocks.rst``
+47  10      sign-off, clean    0 (+40.6)    0        +11.1      not read   0        7,998      ``22_release_1_1.rst``
+47  10      ECO, clean         0 (+35.2)    0        +11.8      not read   0        7,998      ``22_release_1_1.rst``
+48  10      release run        0 (+40.6)    0        +11.1      not read   0        7,998      ``22_release_1_1.rst``
+49  10      ECO release run    0 (+35.2)    0        +11.8      not read   0        7,998      ``22_release_1_1.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
 global-route edges over capacity. DRC is the count of the router's violations. From run 4
 on, the routed figures are sign-off's, with extracted parasitics, in both modes at every
 corner; the hold of run 4 is that of scan shift, whose repair came in run 5. The first row
-of run 4 is its attempt with the register file pins on an M5 track.
+of run 4 is its attempt with the register file pins on an M5 track. Rows whose stage is
+"detailed route" from run 31 on give the layout flow's own final report, on its own
+extraction.
 
 Runs 11 to 17 are on the RTL of commit 22bcfdf, which retimes both edges of every reset
 (finding R1 of the second review). Runs 14, 15 and 17 time the layout of run 12 with the kit
@@ -70,6 +92,16 @@ changes no cell, so its rows give the frozen layout timed on the updated kit. Ru
 are the release runs of both configurations on the layouts of run 27. Run 30 is a trial of
 the scan chains stitched by clock gate, which release 1.0 does not take.
 
+Runs 31 to 49 lead to release 1.1 on the same RTL. Runs 31 to 38 and 42 to 46 are the
+layouts of ``20_scan_order_and_memory_clocks.rst``, run 37 is ``make signoff`` of commit
+947b894, which was stopped in its ECO, and runs 39 to 41 are the layouts of
+``21_hold_repair.rst`` (39 and 40 on commit 21c2b04 with the routed hold repair at 11 and
+14 ps, 41 on commit 947b894). Runs 42 and 46 stopped in the stage that swaps cells to RVT,
+whose check found the worst setup slack under the margin. Run 47 is ``make signoff`` of
+commit 6740bdf, the layouts of release 1.1, and runs 48 and 49 are the release runs of
+both configurations on them. "Partial" sign-off runs take the placement, slack, power and
+goals checks alone. From run 31 on, the overflow of the routed layouts was not read.
+
 RTL freeze
 ----------
 
@@ -82,7 +114,8 @@ check of run 13 found the raw resets only at the four first-stage flops. The fro
 outline is a die of 205.362 x 136.890 um (28,112 um2) and a core of 203.202 x 134.730 um
 (27,377 um2) at 51.9% starting utilization, and it did not change.
 
-``runs/signoff.csv`` holds the main figures of the whole sign-off runs 13 (``glb_tile``) and
-15 (``glb_tile-eco``). It is written by ``signoff run CONFIG --record``, and each later whole
-run compares its figures with it. ``runs/eco_table.rst`` is written by ``make eco_table``
+``runs/signoff.csv`` holds the main figures of the whole sign-off runs of ``make signoff``
+in run 47, for both configurations. It is written by ``signoff run CONFIG --record``, which
+``make signoff`` calls, and each later whole run compares its figures with it. Release 1.0's
+figures in it were those of run 27. ``runs/eco_table.rst`` is written by ``make eco_table``
 from the two runs' reports.
