@@ -85,6 +85,11 @@ the margin is now 14 ps.
 Results
 -------
 
+In ``runs/README.rst`` the layouts with the fix are runs 39 and 40 (commit 21c2b04, routed
+repair at 11 and 14 ps) and run 41 (commit 947b894). Release 1.1 takes the fix from run 43
+on, and also stops the clock tree stage's repair from padding ends that meet the margin
+(``runs/20_scan_order_and_memory_clocks.rst``).
+
 Both layouts of the first table were built from commit 947b894, which clocks the memories
 ahead of their launching registers and repairs with margins of 12 ps for hold and 30 ps
 for setup. The first has the flow as it stands and the second this change. Hold in the
