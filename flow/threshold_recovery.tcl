@@ -39,10 +39,9 @@ proc cell_slacks {inst} {
 
 # Swap SLVT and LVT cells to RVT where the paths through them keep their margins
 # The repairs took the faster thresholds wherever they gained time, often on paths that the
-# later stages left with slack to spare. On the workload an SLVT x2 scan flop takes 2.3 times
-# the power of an RVT one, and SLVT logic about 1.6 times, for 5 to 10 ps a cell at SS. The
-# scan flops go first, then SLVT logic, then LVT logic. Clock tree cells keep their
-# threshold, since a change there moves the tree.
+# later stages left with slack to spare. On the workload of run 36 an SLVT x2 scan flop took
+# 3.05 uW and an RVT x1 one 1.33 uW. The scan flops go first, then SLVT logic, then LVT
+# logic. Clock tree cells keep their threshold, since a change there moves the tree.
 # A swap also loads the cell's drivers a little differently, which no check of its own paths
 # sees, so each swap keeps 5 ps above the margin.
 set guard $::env(FLOW_THRESHOLD_RECOVERY_GUARD_PS)
