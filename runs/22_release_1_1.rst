@@ -129,6 +129,9 @@ Verdicts
        rebuilt, levels, faults, record. ``glb_tile-eco``: OPEN, 28 passed; open: goals
        (power); not applicable: antenna, rebuilt, levels, faults, record. Own checks:
        ``eco_unchanged``, ``eco_trial`` and ``eco_trial_fails`` failed, the rest passed
+   * - 50
+     - ``make signoff`` on commit bf9e760
+     - The same verdicts and figures as run 47. Every own check passed
    * - 48
      - ``signoff run signoff/glb_tile.toml --release``
      - SIGNOFF FAIL, 28 passed (the record check among them, against the figures of
@@ -163,7 +166,10 @@ commit 88f0b11::
     eco_trial: 8 passed, 0 failed
 
 ``make eco_trial_fails``, whose copy of the ECO script skips the replacement, failed 3 of
-its 8 checks, as it must. ``make signoff`` was not run again on that commit.
+its 8 checks, as it must. ``make signoff`` of commit bf9e760 (run 50) then rebuilt both
+layouts from a clean build with the same figures (``runs/signoff.csv``, the ECO table and
+the picture were unchanged), gave the same two verdicts as run 47, and passed every own
+check, ``eco_trial`` with 8 of 8 and ``eco_trial_fails`` failing 3.
 
 CI on commit 46783ee passed 8 of its 9 steps and failed the floorplan check, which counted
 every lock-up latch on a scan chain as a change of clock. The check now follows each

@@ -69,6 +69,8 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 47  10      ECO, clean         0 (+35.2)    0        +11.8      not read   0        7,998      ``22_release_1_1.rst``
 48  10      release run        0 (+40.6)    0        +11.1      not read   0        7,998      ``22_release_1_1.rst``
 49  10      ECO release run    0 (+35.2)    0        +11.8      not read   0        7,998      ``22_release_1_1.rst``
+50  10      sign-off, clean    0 (+40.6)    0        +11.1      not read   0        7,998      ``22_release_1_1.rst``
+50  10      ECO, clean         0 (+35.2)    0        +11.8      not read   0        7,998      ``22_release_1_1.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
@@ -92,14 +94,15 @@ changes no cell, so its rows give the frozen layout timed on the updated kit. Ru
 are the release runs of both configurations on the layouts of run 27. Run 30 is a trial of
 the scan chains stitched by clock gate, which release 1.0 does not take.
 
-Runs 31 to 49 lead to release 1.1 on the same RTL. Runs 31 to 38 and 42 to 46 are the
+Runs 31 to 50 lead to release 1.1 on the same RTL. Runs 31 to 38 and 42 to 46 are the
 layouts of ``20_scan_order_and_memory_clocks.rst``, run 37 is ``make signoff`` of commit
 947b894, which was stopped in its ECO, and runs 39 to 41 are the layouts of
 ``21_hold_repair.rst`` (39 and 40 on commit 21c2b04 with the routed hold repair at 11 and
 14 ps, 41 on commit 947b894). Runs 42 and 46 stopped in the stage that swaps cells to RVT,
 whose check found the worst setup slack under the margin. Run 47 is ``make signoff`` of
-commit 6740bdf, the layouts of release 1.1, and runs 48 and 49 are the release runs of
-both configurations on them. "Partial" sign-off runs take the placement, slack, power and
+commit 6740bdf, the layouts of release 1.1, runs 48 and 49 are the release runs of both
+configurations on them, and run 50 is ``make signoff`` of commit bf9e760, which rebuilt
+the same layouts with every own check passing. "Partial" sign-off runs take the placement, slack, power and
 goals checks alone. From run 31 on, the overflow of the routed layouts was not read.
 
 RTL freeze
