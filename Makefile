@@ -200,6 +200,8 @@ layout_image: $(RESULTS)/6_final.gds
 # Limits of the specification and the design targets derived from them, in ps
 CLOCK_CORNERS := SS TT FF
 CLOCK_LIMITS := CLOCK_MAX_INSERTION_PS=350 CLOCK_MAX_SKEW_PS=80 CLOCK_TARGET_INSERTION_PS=300 CLOCK_TARGET_SKEW_PS=60
+# Memory clock advance that the clock tree aims at, read from the flow settings
+CLOCK_MEMORY_ADVANCE_PS := $(shell sed -n 's/^export FLOW_MEMORY_CLOCK_ADVANCE_PS *= *//p' flow/config.mk)
 corner_libs_in = $(foreach vt,$(KIT_VTS),$(foreach group,$(KIT_GROUPS),$(firstword $(wildcard $(2)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(MACRO_LIBS)
 corner_libs = $(call corner_libs_in,$(1),$(KIT_LIB_DIR))
 CLOCK_RESULTS ?= $(RESULTS)
@@ -207,7 +209,7 @@ CLOCK_REPORTS ?= $(REPORTS)
 CLOCK_LIB_DIR ?= $(KIT_LIB_DIR)
 clock_run = CLOCK_CORNER=$(1) CLOCK_LIBS="$(call corner_libs_in,$(1),$(CLOCK_LIB_DIR))" CLOCK_LEFS="$(IMAGE_LEFS)" \
 	CLOCK_DEF=$(CLOCK_RESULTS)/6_final.def CLOCK_SPEF=$(CLOCK_RESULTS)/6_final.spef CLOCK_SDC=$(FUNC_SDC) \
-	$(CLOCK_LIMITS) $(2) openroad -exit -no_init scripts/clock_insertion.tcl
+	$(CLOCK_LIMITS) CLOCK_MEMORY_ADVANCE_PS=$(CLOCK_MEMORY_ADVANCE_PS) $(2) openroad -exit -no_init scripts/clock_insertion.tcl
 
 clock_insertion: $(CLOCK_RESULTS)/6_final.gds
 	@mkdir -p $(CLOCK_REPORTS); failed=0; $(foreach corner,$(CLOCK_CORNERS), \

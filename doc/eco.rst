@@ -122,7 +122,8 @@ It includes the same locked limits and the settings that both builds share
 The project's own checks on the ECO are ``eco_cells`` (no banned instance,
 and the SLVT share), ``eco_cells_fails`` (the same count must fail on
 ``tests/cases/banned_cell.def``, which holds one banned cell),
-``clock_insertion_eco`` (insertion and skew with the updated kit),
+``clock_insertion_eco`` (insertion, skew, register skew and memory clock
+advance with the updated kit),
 ``eco_trial`` with ``eco_trial_fails`` (above), ``hold_count_eco`` (the hold
 buffers against the release's bound) and ``views_eco``. ``make eco_table`` writes
 the before and after table below from the two sign-off reports. ``make

@@ -115,7 +115,16 @@ The figures are the earliest to the latest arrival at the registers and
 memories, with the skew in parentheses (``make clock_insertion`` and ``make
 clock_insertion_eco``). The earliest sinks are the memories, which the tile
 clocks ahead of the registers that launch into them (a target of 15 ps at SS),
-so that their 50 ps of hold needs fewer buffers. Each Liberty view also holds the tree
+so that their 50 ps of hold needs fewer buffers. The same check reports the
+skew of the registers and latches alone, and the advance of each memory clock
+pin, which is the mean arrival at the registers that launch into the memory
+less the arrival at the pin. On the layouts of release 1.1 at SS the registers
+span 21.0 ps on the frozen build and 22.8 ps on the ECO, and the memory clock
+pins run from 1.9 ps behind to 47.0 ps ahead of their registers (24.3 ps on
+average) on the frozen build, and from 1.7 ps behind to 48.7 ps ahead (25.4 ps)
+on the ECO.
+
+Each Liberty view also holds the tree
 as clock tree paths, which your tree builder reads. At SS they span 218.7 to
 288.4 ps for the frozen build and 229.2 to 299.5 ps for the ECO, behind the
 same driver (run 47). Balance the router's and the fabric's registers to the
