@@ -13,6 +13,10 @@ export OPENROAD_EXE := $(shell command -v $(LAYOUT))
 # does not need.
 export HOLD_REPAIR_ARGS := -hold_missed_only
 
+# Overflow after global routing, read from the router's messages; detailed routing starts only without
+ROUTE_OVERFLOW_SCRIPT := tools/route_overflow.py
+ROUTE_OVERFLOW := python3 $(ROUTE_OVERFLOW_SCRIPT)
+
 # Hold repair after detailed routing, on extracted wires, with the tool's routed repair
 export POST_DETAIL_ROUTE_TCL := tools/route_hold.tcl
 
