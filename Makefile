@@ -17,6 +17,7 @@ SIGNOFF_ECO := signoff/glb_tile_eco.toml
 SYNTH_DIR := $(BUILD)/synth
 RESULTS := $(BUILD)/results/asap7/$(DESIGN)/base
 REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/base
+LOGS := $(BUILD)/logs/asap7/$(DESIGN)/base
 STAMPS := $(BUILD)/stamps
 
 SHELL := /bin/bash
@@ -24,7 +25,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
 	floorplan_check floorplan_check_fails cell_mix hold_breakdown paths images layout_image clock_insertion \
-	clock_insertion_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean
+	clock_insertion_fails clock_tree route_overflow_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean
 
 .DEFAULT_GOAL := all
 all: place
@@ -88,10 +89,12 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(call run_script,flow/write_def.tcl,4_2_def,FLOW_STAGE=4_cts)
 
 # Global and detailed routing, fill cells
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/modes.tcl flow/global_route_pre.tcl $(POST_DETAIL_ROUTE_TCL) flow/threshold_recovery.tcl flow/power_layers.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/modes.tcl flow/global_route_pre.tcl $(ROUTE_OVERFLOW_SCRIPT) $(POST_DETAIL_ROUTE_TCL) flow/threshold_recovery.tcl flow/power_layers.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	$(ROUTE_OVERFLOW) $(LOGS)/5_1_grt.log | tee $(REPORTS)/route_overflow.txt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@violations=$$(grep -c "violation type" $(REPORTS)/5_route_drc.rpt || true); \
 		echo "Route: $$violations router violations"; test "$$violations" -eq 0
 	$(call run_script,flow/write_def.tcl,5_4_def,FLOW_STAGE=5_route)
@@ -401,6 +404,23 @@ eco_unchanged_fails: $(ECO_RESULTS)/6_final.gds
 		echo "eco_unchanged_fails: a moved cell passed"; exit 1; fi
 	@echo "eco_unchanged_fails: failed as it must"
 
+# Clock tree by level, leaf and clock gate, from the database after the tree
+clock_tree: $(RESULTS)/4_cts.odb
+	TREE_ODB=$< TREE_OUT=$(REPORTS)/clock_tree.txt $(OPENROAD_EXE) -exit -no_init scripts/clock_tree_dump.tcl
+	python3 scripts/clock_tree_stats.py tree=$(REPORTS)/clock_tree.txt | tee $(REPORTS)/clock_tree_stats.txt
+
+# The overflow check must fail on a copy of the global route log whose last update left edges over capacity
+ROUTE_OVERFLOW_BAD := build/checks/route_overflow_fails
+route_overflow_fails: $(RESULTS)/5_route.odb
+	@mkdir -p $(ROUTE_OVERFLOW_BAD)
+	@cp $(LOGS)/5_1_grt.log $(ROUTE_OVERFLOW_BAD)/5_1_grt.log
+	@echo "[INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks." >> $(ROUTE_OVERFLOW_BAD)/5_1_grt.log
+	@if $(ROUTE_OVERFLOW) $(ROUTE_OVERFLOW_BAD)/5_1_grt.log > $(ROUTE_OVERFLOW_BAD)/run.log; then \
+		cat $(ROUTE_OVERFLOW_BAD)/run.log; echo "route_overflow_fails: the check passed a route left over capacity"; exit 1; fi
+	@grep -E "^(FIGURE|FAIL)" $(ROUTE_OVERFLOW_BAD)/run.log
+	@grep -q "^FAIL route overflow: 3 gcell edges over capacity" $(ROUTE_OVERFLOW_BAD)/run.log
+	@echo "route_overflow_fails: failed as it must"
+
 # Hold buffers of the routed layout against the release bound
 HOLD_BUFFER_BOUND := 1685
 HOLD_COUNT_BAD := build/checks/hold_count_fails
@@ -439,7 +459,7 @@ signoff:
 	$(MAKE) final
 	@status=0; \
 	signoff run $(SIGNOFF) --record || status=1; \
-	for step in clock_insertion clock_insertion_fails hold_count hold_count_fails scan_flush scan_flush_fails reset_x reset_x_fails views views_read views_read_fails layout_image; do \
+	for step in route_overflow_fails clock_insertion clock_insertion_fails hold_count hold_count_fails scan_flush scan_flush_fails reset_x reset_x_fails views views_read views_read_fails layout_image; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	echo "signoff: SLVT share of the routed cells"; \
