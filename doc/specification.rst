@@ -418,11 +418,12 @@ Clock tree
 The pin drives an LVT trunk buffer at the southwest corner, whose net runs on
 M6 and M7 under a rule of minimum width and double spacing to a second trunk
 buffer near the centre of the sinks. Below it the tree builder balances every
-sink, the clock gates' branches included. Each memory clock pin (25 fF) is
-taken off the tree before it is built and gets a buffer of its own
-afterwards. The buffer is fed from the tree level, among its bank's register
-leaf and the two above it, whose arrival comes nearest 25 ps ahead of the
-registers that launch into the memory. The memories ask 50 ps of hold at
+sink, the clock gates' branches included. Its leaves hold at most 48 sinks,
+which a BUFx12f drives within the builder's slew aim (``runs/23``). Each
+memory clock pin (25 fF) is taken off the tree before it is built and gets a
+BUFx8 of its own afterwards. The buffer is fed from the tree level, among its
+bank's register leaf and the two above it, whose arrival comes nearest 15 ps
+ahead of the registers that launch into the memory. The memories ask 50 ps of hold at
 every corner, and their input paths have over 450 ps of setup slack, so
 clocking them early saves most of the hold buffers at their inputs. Timing repair after the tree works on the
 functional and the shift mode together, so that hold between the two clocks

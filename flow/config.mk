@@ -73,8 +73,9 @@ export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 export FLOW_SETUP_SLACK_MARGIN = 30
 
-# Global route: repair in both modes, hold only where it misses the margin
+# Global route: repair in both modes, hold only where it misses the margin, 10% reserve on M6
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
+export FLOW_M6_ROUTING_ADJUSTMENT = 0.1
 
 # Detailed route: hold repair on extracted wires for the ends that the estimates missed
 # The margin is sign-off's 10 ps and 4 ps for sign-off's own extraction, which timed the
@@ -89,14 +90,16 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree: LVT buffers, minimum width with double spacing on the root nets, each memory clock pin
-# on a buffer of the full leaf size, fed from the tree level that clocks it ahead of its
-# launching registers
+# on a buffer of its own, fed from the tree level that clocks it ahead of its launching registers
+# Leaves are filled up to 48 sinks, what a BUFx12f drove at the slew aim in release 1.0. Filled
+# up to the default of 64, the leaves over the slew aim were split in two, and the dense
+# flops of each clock gate came out in leaves of 27 on smaller cells (runs/23).
 export PRE_CTS_TCL = flow/clock_tree.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-	-root_buf BUFx16f_ASAP7_75t_L -apply_ndr root_only -max_skew 60
+	-root_buf BUFx16f_ASAP7_75t_L -apply_ndr root_only -max_skew 60 -sink_clustering_size 48
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_repair.tcl
-export FLOW_MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export FLOW_MEMORY_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export FLOW_MEMORY_CLOCK_ADVANCE_PS = 15
 
 # Routed layout: cells back to RVT where the extracted slack allows

@@ -5,9 +5,10 @@ set block [ord::get_db_block]
 # Give each memory clock pin a buffer of its own, fed from the net above its bank's register leaf
 # A memory clock pin loads 25 fF, as much as about 40 register clock pins. Hung on a register
 # leaf, it arrived 15 to 25 ps after that leaf's registers and set both the insertion delay
-# and the skew of the tile. A buffer of the full leaf's size beside each pin keeps it level
-# with them. Copying the nearest leaf buffer instead took a BUFx4 or BUFx6f wherever that leaf
-# was lightly loaded, which made two memories the latest sinks by 20 ps.
+# and the skew of the tile. Copying the nearest leaf buffer instead took a BUFx4 or BUFx6f
+# wherever that leaf was lightly loaded, which made two memories the latest sinks by 20 ps.
+# The buffer's cell is FLOW_MEMORY_CLOCK_BUFFER, sized for the one pin and the wire to it,
+# since the feed below chooses its arrival.
 set memory_buffer [[ord::get_db] findMaster $::env(FLOW_MEMORY_CLOCK_BUFFER)]
 if {$memory_buffer eq "NULL"} {
     utl::error FLW 943 "No clock buffer cell $::env(FLOW_MEMORY_CLOCK_BUFFER)."

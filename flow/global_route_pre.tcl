@@ -16,3 +16,11 @@ proc repair_timing_helper {args} {
     stock_repair_timing_helper {*}$args {*}$hold_args
 }
 puts "Global route: hold repaired only at the ends under $::env(HOLD_SLACK_MARGIN) ps"
+
+# Keep a smaller routing reserve on M6
+# Over the partial sum register files M6 is the only horizontal layer, because their pins
+# and blockages take M1 to M4, and every read and write data bit to the logic east of a
+# register file crosses it there from the pins on its west edge. With the platform's 25%
+# reserve, the router ended with one or two gcell edges over capacity above them. M6 has no
+# cell pins to reach, so it needs less room for detailed routing than the lower layers.
+set_global_routing_layer_adjustment M6 $::env(FLOW_M6_ROUTING_ADJUSTMENT)

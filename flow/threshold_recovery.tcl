@@ -43,11 +43,14 @@ proc cell_slacks {inst} {
 # 3.05 uW and an RVT x1 one 1.33 uW. The scan flops go first, then SLVT logic, then LVT
 # logic. Clock tree cells keep their threshold, since a change there moves the tree.
 # A swap also loads the cell's drivers a little differently, which no check of its own paths
-# sees, so each swap keeps 5 ps above the margin.
+# sees, so each swap keeps 5 ps above the margin and is taken back where the worst slack of
+# the layout falls under its floor.
 set guard $::env(FLOW_THRESHOLD_RECOVERY_GUARD_PS)
 set keep 5
 set setup_margin $::env(FLOW_SETUP_SLACK_MARGIN)
 set hold_margin $::env(FLOW_HOLD_MARGIN)
+set setup_floor [expr {min($setup_before, $setup_margin)}]
+set hold_floor [expr {min($hold_before, $hold_margin)}]
 foreach {label pattern} {
     "scan flops" {^(SDFHx[0-9]+_ASAP7_75t)_(L|SL)$}
     "SLVT logic" {^(.+_ASAP7_75t)_(SL)$}
@@ -71,7 +74,8 @@ foreach {label pattern} {
         }
         $inst swapMaster $rvt
         lassign [cell_slacks $inst] setup_after hold_after
-        if {$setup_after < $setup_margin + $keep || $hold_after < min($hold, $hold_margin)} {
+        if {$setup_after < $setup_margin + $keep || $hold_after < min($hold, $hold_margin)
+            || [worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
             $inst swapMaster [$db findMaster $master]
             incr kept
             continue
@@ -86,6 +90,6 @@ foreach {label pattern} {
 set setup_after [worst_slack -max]
 set hold_after [worst_slack -min]
 puts [format "Threshold recovery: worst setup %.1f ps, worst hold %.1f ps after" $setup_after $hold_after]
-if {$setup_after < min($setup_before, $setup_margin) || $hold_after < min($hold_before, $hold_margin)} {
+if {$setup_after < $setup_floor || $hold_after < $hold_floor} {
     utl::error FLW 964 "The swaps took slack that the layout needs."
 }
