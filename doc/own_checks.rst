@@ -166,6 +166,30 @@ On the layout of release 1.0 (run 27) the count fails, as it must:
    FIGURE hold_buffers 3370
    FAIL hold count: 3370 hold buffers, over the bound of 1685
 
+Global route overflow
+---------------------
+
+The route stage runs global routing, then ``tools/route_overflow.py`` on its log,
+and only then detailed routing. The check reads every global route call of the
+log, prints the overflow of the first routes, of the router's last round and
+of the last update of the routes, and fails when that last update leaves any
+gcell edge over capacity, free tracks or not. It also fails on a log without a
+global route or its congestion table, and on any overflow message that it
+cannot parse. ``make route_overflow_fails`` appends one such message to a copy
+of the log and passes only if the check fails on it.
+
+On the logs of release 1.0 (run 27) and release 1.1 (run 47) the check fails
+with 2 and 5 edges over capacity (``runs/23_clock_tree_power.rst``).
+
+Clock tree
+----------
+
+``make clock_tree`` dumps the tree from the database after the clock tree
+stage and counts its buffers by level and cell, its leaves by sinks and span,
+and each clock gate against the centre of its registers
+(``scripts/clock_tree_dump.tcl`` and ``scripts/clock_tree_stats.py``). It
+reports figures and has no limit. A dump line that it cannot parse stops it.
+
 Not checked
 -----------
 

@@ -71,6 +71,12 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 49  10      ECO release run    0 (+35.2)    0        +11.8      not read   0        7,998      ``22_release_1_1.rst``
 50  10      sign-off, clean    0 (+40.6)    0        +11.1      not read   0        7,998      ``22_release_1_1.rst``
 50  10      ECO, clean         0 (+35.2)    0        +11.8      not read   0        7,998      ``22_release_1_1.rst``
+51  10      clock tree         see record   not run  not run    not run    not run  not made   ``23_clock_tree_power.rst``
+52  10      clock tree         see record   not run  not run    not run    not run  not made   ``23_clock_tree_power.rst``
+53  10      sign-off, partial  0 (+39.6)    0        +10.7      2 edges    0        7,953      ``23_clock_tree_power.rst``
+54  10      sign-off, partial  0 (+34.9)    0        +11.2      1 edge     0        7,914      ``23_clock_tree_power.rst``
+55  10      global route       not timed    not run  not run    see record not run  not made   ``23_clock_tree_power.rst``
+56  10      sign-off, partial  0 (+38.7)    0        +12.1      0 edges    0        7,917      ``23_clock_tree_power.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
@@ -103,7 +109,13 @@ whose check found the worst setup slack under the margin. Run 47 is ``make signo
 commit 6740bdf, the layouts of release 1.1, runs 48 and 49 are the release runs of both
 configurations on them, and run 50 is ``make signoff`` of commit bf9e760, which rebuilt
 the same layouts with every own check passing. "Partial" sign-off runs take the placement, slack, power and
-goals checks alone. From run 31 on, the overflow of the routed layouts was not read.
+goals checks alone. Runs 31 to 50 did not read the overflow of their routed layouts.
+
+Runs 51 to 59 lead to release 1.2 on the same RTL. Runs 51 and 52 are the clock tree trials
+of ``23_clock_tree_power.rst`` on saved placements, runs 53, 54 and 56 its layouts, and run
+55 its global route trials on the routes of run 53. From run 51 on, the overflow is read
+from the router's log after the last update of the routes, the state that detailed routing
+starts from, and from run 57 on the route stage stops there on any overflow.
 
 RTL freeze
 ----------
