@@ -17,6 +17,9 @@ export HOLD_REPAIR_ARGS := -hold_missed_only
 ROUTE_OVERFLOW_SCRIPT := tools/route_overflow.py
 ROUTE_OVERFLOW := python3 $(ROUTE_OVERFLOW_SCRIPT)
 
+# ECO repair on extracted wires, where the repair on global route estimates leaves a miss
+export ECO_ROUTED_REPAIR_TCL := tools/eco_routed_repair.tcl
+
 # Hold repair after detailed routing, on extracted wires, with the tool's routed repair
 export POST_DETAIL_ROUTE_TCL := tools/route_hold.tcl
 
