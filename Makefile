@@ -124,7 +124,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco LIB_DIR=$(KIT_UPDATE)/lib RCX_RULES=$(KIT_UP
 # signoff/glb_tile_eco.toml
 ECO_SETUP_TARGET := 20
 ECO_HOLD_TARGET := 10
-$(eval $(call stamp,eco,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(BANNED_CELLS) flow/eco.tcl flow/config.mk flow/modes.tcl,ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)))
+$(eval $(call stamp,eco,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(BANNED_CELLS) flow/eco.tcl $(ECO_ROUTED_REPAIR_TCL) flow/config.mk flow/modes.tcl,ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)))
 eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)

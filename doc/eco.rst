@@ -48,7 +48,10 @@ extraction rules. The script:
    replacement can be wider than the banned cell,
 #. repairs the paths that miss the ECO's own targets, without touching the
    clock tree, and then legalizes the changed cells with every other cell
-   locked, routes the changed nets incrementally and fills the rows again,
+   locked and routes the changed nets incrementally,
+#. extracts the result and, where a target is still missed, repairs again on
+   the extracted wires, rerouting and extracting after each round
+   (``tools/eco_routed_repair.tcl``), and fills the rows again,
 #. hands the database to the flow's final report and GDS merge, which extract
    it again with the updated rules.
 
@@ -63,7 +66,10 @@ earlier stages, so the ECO keeps a target of its own. The
 repair works on the failing paths alone (``-few_cells``) and pads hold only
 where it is missed, because by default it also resizes cells on paths that
 already meet and pads every end that meets hold narrowly, which changed 2,595
-cells in a first trial.
+cells in a first trial. The first repair times the global routes, which can
+miss a path whose cells drive long wires. On the layout of run 57 it reached
++25.4 ps of setup by its estimates, and the extracted layout -6.9 ps, so the
+second repair works on extracted wires.
 
 Trial on planted banned cells
 -----------------------------

@@ -132,9 +132,32 @@ if {$repair} {
     }
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 0
+    note $report "repair: [llength $changed] cells new or changed, [dict size $nets] nets of replaced cells unrouted"
+
+    # Repair again on the extracted wires where the global routes' estimates left a miss
+    # On the layout of run 57 the repair above reached +25.4 ps of setup by its estimates,
+    # and the extracted layout -6.9 ps, on paths through delay cells that drive long wires.
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    set setup_routed [worst_slack -max]
+    set hold_routed [worst_slack -min]
+    note $report [format "after repair on estimates: worst setup %.1f ps, worst hold %.1f ps" $setup_routed $hold_routed]
+    if {$setup_routed < $setup_target || $hold_routed < $hold_target} {
+        set routed_before [dict create]
+        foreach inst [$block getInsts] {
+            dict set routed_before [$inst getName] [[$inst getMaster] getName]
+        }
+        source $::env(ECO_ROUTED_REPAIR_TCL)
+        set routed_changed 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $routed_before $name] || [dict get $routed_before $name] ne [[$inst getMaster] getName]} {
+                incr routed_changed
+            }
+        }
+        note $report "repair on extracted wires: $routed_changed cells new or changed"
+    }
     filler_placement $::env(FILL_CELLS)
     global_connect
-    note $report "repair: [llength $changed] cells new or changed, [dict size $nets] nets of replaced cells unrouted"
 
     extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
     note $report [format "after repair: worst setup %.1f ps, worst hold %.1f ps" [worst_slack -max] [worst_slack -min]]
