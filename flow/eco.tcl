@@ -156,6 +156,14 @@ if {$repair} {
         }
         note $report "repair on extracted wires: $routed_changed cells new or changed"
     }
+    set total 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            incr total
+        }
+    }
+    note $report "changes: $total cells new or changed in both repairs"
     filler_placement $::env(FILL_CELLS)
     global_connect
 

@@ -206,7 +206,7 @@ def check_changes(checks, frozen, trial, planted, replacement, eco_text):
     unbuffered = [name for name in removed if not BUFFER.match(before[name][0])]
     if unbuffered:
         problems.append(f"{len(unbuffered)} cells other than buffers removed (first {unbuffered[0]})")
-    count = re.search(r"^repair: (\d+) cells new or changed", eco_text or "", re.M)
+    count = re.search(r"^changes: (\d+) cells new or changed in both repairs", eco_text or "", re.M)
     if not count:
         problems.append("no count of repaired cells in the ECO report")
     elif int(count.group(1)) != len(added) + len(resized) + len(retouched):
