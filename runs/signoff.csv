@@ -1,31 +1,31 @@
 name,figure,value
 glb_tile,bench_cycles,19143
 glb_tile,bench_mac_util_pct,96.29
-glb_tile,cell_area_um2,7997.98
+glb_tile,cell_area_um2,7917.23
 glb_tile,core_area_um2,27377.4
 glb_tile,die_area_um2,28112
 glb_tile,excepted_endpoints,152
 glb_tile,exceptions,10
-glb_tile,hold_slack_ns,0.011134
+glb_tile,hold_slack_ns,0.012096
 glb_tile,max_delays_ns,0.943
 glb_tile,period_ns,0.943
-glb_tile,power_mw,101.45
-glb_tile,setup_slack_ns,0.040622
+glb_tile,power_mw,100.76
+glb_tile,setup_slack_ns,0.03869
 glb_tile,synth_cells,44769
 glb_tile,timed_endpoints,53258
-glb_tile,wire_length_um,323476
+glb_tile,wire_length_um,320930
 glb_tile-eco,bench_cycles,19143
 glb_tile-eco,bench_mac_util_pct,96.29
-glb_tile-eco,cell_area_um2,7997.67
+glb_tile-eco,cell_area_um2,7921.53
 glb_tile-eco,core_area_um2,27377.4
 glb_tile-eco,die_area_um2,28112
 glb_tile-eco,excepted_endpoints,152
 glb_tile-eco,exceptions,10
-glb_tile-eco,hold_slack_ns,0.011804
+glb_tile-eco,hold_slack_ns,0.012254
 glb_tile-eco,max_delays_ns,0.943
 glb_tile-eco,period_ns,0.943
-glb_tile-eco,power_mw,101.824
-glb_tile-eco,setup_slack_ns,0.035197
+glb_tile-eco,power_mw,101.132
+glb_tile-eco,setup_slack_ns,0.030952
 glb_tile-eco,synth_cells,44769
 glb_tile-eco,timed_endpoints,53258
-glb_tile-eco,wire_length_um,323484
+glb_tile-eco,wire_length_um,321079
