@@ -149,23 +149,28 @@ site.
 Results
 -------
 
-The frozen layout of release 1.1 holds no banned cell: layout repair excludes
+The frozen layout of release 1.2 holds no banned cell: layout repair excludes
 every xp33 cell, the floorplan's repair works without a setup margin since
 it runs before that exclusion, and no SLVT scan flop is left after routing.
-The cells given back to RVT after routing leave many paths near the frozen
-build's 30 ps setup margin, and the updated kit takes the worst of them to
--8.5 ps in the ECO's own timing, with hold at +13.3 ps. The ECO resizes 43
-cells in place, reroutes 55 nets and reaches +22.5 ps in its own timing.
-Sign-off on the updated kit gives +35.2 ps of setup at SS and +11.8 ps of hold
-at FF, and its frozen check finds no cell added or moved and ports, pins,
-their order, the outline, the logic and the clock tree unchanged (run 47 in
-``runs/``):
+The updated kit takes the worst setup path to -26.5 ps in the ECO's own
+timing, with hold at +8.5 ps. That path runs through delay cells that drive
+long wires, on which the added capacitance weighs most. The repair on the
+global routes' estimates changes 69 cells and reaches -6.8 ps as extracted,
+and the repair on extracted wires adds and resizes 60 more and reaches
++22.7 ps of setup and +10.2 ps of hold. Sign-off on the updated kit gives
++31.0 ps of setup at SS and +12.3 ps of hold at FF, and its frozen check finds
+ports, pins, their order, the outline, the logic and the clock tree unchanged
+(run 61 in ``runs/``):
 
 .. include:: ../runs/eco_table.rst
 
-The clock tree is unchanged. Its insertion delay at SS grows from 279.6 to
-291.6 ps with the capacitance of M5 to M7, within the design's own target of
-300 ps, and the skew from 54.2 to 55.2 ps.
+The clock tree is unchanged. Its insertion delay at SS grows from 269.7 to
+282.1 ps with the capacitance of M5 to M7, within the design's own target of
+300 ps, and the skew from 54.4 to 56.6 ps.
+
+In release 1.1 (run 47) the updated kit took the worst path to -8.5 ps in the
+ECO's own timing, and the ECO resized 43 cells in place and reached +35.2 ps
+of setup at SS in sign-off.
 
 In release 1.0 (run 27) the frozen layout kept the ECO's own margins on the
 updated kit, +35.6 ps of setup and +11.8 ps of hold in the ECO's timing before

@@ -10,14 +10,13 @@ Which build to integrate
 
 There are two builds of the same RTL. The frozen build is judged on the kit
 as installed. The ECO is that layout taken to the kit's late update
-(:doc:`eco`). In release 1.1 the ECO resizes 43 cells in place, so the two
+(:doc:`eco`). In release 1.2 the ECO resizes 64 cells and adds 65, so the two
 builds differ in those cells of the netlist and GDS, and in their Liberty
 views and SPEF, which the updated kit's cells and extraction give. Integrate
 the ECO once your top uses the updated kit, and the frozen build only while
 it does not. The two builds have the same outline, ports, pin order file and
-LEF abstract (their files were equal in run 47), so the top's floorplan serves
-both. Neither build of release 1.1 is signed off, because both miss the power
-goal of the release (``runs/22_release_1_1.rst``).
+LEF abstract, so the top's floorplan serves both. Both builds of release 1.2
+are signed off (run 61, ``runs/24_release_1_2.rst``).
 
 Views
 -----
@@ -104,11 +103,11 @@ spine. Deliver it, and every other input, with the slew that a
 memories with these delays behind that driver:
 
 ========= ============================= ============================= ==================
-Corner    Frozen build, run 47          ECO, run 47                   Specification
+Corner    Frozen build, run 61          ECO, run 61                   Specification
 ========= ============================= ============================= ==================
-SS        225.4 to 279.6 ps (54.2)      236.4 to 291.6 ps (55.2)      350 ps (skew 80)
-TT        172.7 to 209.9 ps (37.1)      180.3 to 218.3 ps (38.0)
-FF        141.1 to 172.3 ps (31.2)      147.2 to 179.0 ps (31.8)
+SS        215.3 to 269.7 ps (54.4)      225.5 to 282.1 ps (56.6)      350 ps (skew 80)
+TT        166.3 to 202.0 ps (35.7)      174.0 to 210.8 ps (36.8)
+FF        138.9 to 165.5 ps (26.5)      145.3 to 172.9 ps (27.6)
 ========= ============================= ============================= ==================
 
 The figures are the earliest to the latest arrival at the registers and
@@ -118,19 +117,19 @@ clocks ahead of the registers that launch into them (a target of 15 ps at SS),
 so that their 50 ps of hold needs fewer buffers. The same check reports the
 skew of the registers and latches alone, and the advance of each memory clock
 pin, which is the mean arrival at the registers that launch into the memory
-less the arrival at the pin. On the layouts of release 1.1 at SS the registers
-span 21.0 ps on the frozen build and 22.8 ps on the ECO, and the memory clock
-pins run from 1.9 ps behind to 47.0 ps ahead of their registers (24.3 ps on
-average) on the frozen build, and from 1.7 ps behind to 48.7 ps ahead (25.4 ps)
-on the ECO.
+less the arrival at the pin. On the layouts of release 1.2 at SS the registers
+span 16.3 ps on the frozen build and 19.0 ps on the ECO, and the memory clock
+pins run from 14.5 to 46.6 ps ahead of their registers (21.3 ps on average) on
+the frozen build, and from 15.8 to 48.6 ps ahead (22.8 ps) on the ECO.
 
 Each Liberty view also holds the tree
-as clock tree paths, which your tree builder reads. At SS they span 218.7 to
-288.4 ps for the frozen build and 229.2 to 299.5 ps for the ECO, behind the
-same driver (run 47). Balance the router's and the fabric's registers to the
-middle of those paths, which is 253.6 ps and 264.4 ps for ``core_clk``, and
-72.7 ps and 74.4 ps for ``fab_clk``. That middle lies within 6 ps of the mean
-arrival that sign-off measured (259.0 ps and 270.2 ps, run 47).
+as clock tree paths, which your tree builder reads. At SS they span 207.1 to
+274.7 ps for the frozen build and 217.2 to 286.1 ps for the ECO, behind the
+same driver (run 61). Balance the router's and the fabric's registers to the
+middle of those paths, which is 240.9 ps and 251.7 ps for ``core_clk``, and
+75.2 ps and 77.3 ps for ``fab_clk``. That middle lies 10.6 ps before the mean
+arrival that sign-off measured at the port registers (251.5 ps and 262.3 ps,
+run 61), because the memories, clocked early, widen the span of the paths.
 
 The budgets at the ports count from the mean arrival of the clock at the
 tile's registers:
@@ -138,24 +137,27 @@ tile's registers:
 ============== ========== ====================== ===================== =====================
 Ports          Clock      Delay outside the tile Worst slack, frozen   Worst slack, ECO
 ============== ========== ====================== ===================== =====================
-fill_*,        core_clk   380 ps input,          +62.1 ps setup (SS),  +41.5 ps setup (SS),
-drain_ready               0 ps hold              +29.5 ps hold (FF)    +30.5 ps hold (FF)
-drain_*,       core_clk   425 ps output,         +35.2 ps setup (SS),  +42.6 ps setup (SS),
-fill_ready                0 ps hold              +33.8 ps hold (FF)    +33.7 ps hold (FF)
-ahb_* inputs   fab_clk    1.25 ns input          +679.3 ps setup (SS), +669.3 ps setup (SS),
-                                                 +19.1 ps hold (FF)    +20.0 ps hold (FF)
-ahb_* outputs  fab_clk    1.25 ns output         +598.3 ps setup (SS), +588.5 ps setup (SS),
-                                                 +62.9 ps hold (FF)    +63.8 ps hold (FF)
+fill_*,        core_clk   380 ps input,          +56.5 ps setup (SS),  +41.6 ps setup (SS),
+drain_ready               0 ps hold              +25.4 ps hold (FF)    +28.5 ps hold (FF)
+drain_*,       core_clk   425 ps output,         +26.2 ps setup (SS),  +8.3 ps setup (SS),
+fill_ready                0 ps hold              +37.5 ps hold (FF)    +36.8 ps hold (FF)
+ahb_* inputs   fab_clk    1.25 ns input          +670.0 ps setup (SS), +659.5 ps setup (SS),
+                                                 +22.2 ps hold (FF)    +23.2 ps hold (FF)
+ahb_* outputs  fab_clk    1.25 ns output         +596.8 ps setup (SS), +586.8 ps setup (SS),
+                                                 +62.5 ps hold (FF)    +63.6 ps hold (FF)
 ============== ========== ====================== ===================== =====================
 
 The slacks are those of the Liberty views read as your top reads them, with
 28 ps of setup and 8 ps of hold uncertainty and your registers clocked at the
-middle of the tile's insertion (run 47). On the layouts of run 18, flat
+middle of the tile's insertion (run 61). The ECO's outputs keep only 8.3 ps
+of setup at SS in that reading, because the views clock your registers at the
+middle of the tile's insertion, which the early memories pull down, so clock
+the link's capturing registers no earlier than that middle. On the layouts of run 18, flat
 timing of the routed tile with its own constraints differed from the views
 by up to 21 ps, and gave less hold slack at the link inputs than the views
 did, so keep that margin, or time the ports flat with the netlist, SPEF and
 SDC views (``runs/17_views_read.rst``). That comparison was not repeated on
-the layouts of runs 27 and 47.
+the layouts of runs 27, 47 and 61.
 
 The tile is one flat level, so its sign-off timing is already flat timing of
 the whole tile: every path from a port to a register, and between registers,
@@ -190,9 +192,9 @@ straps drawn over it and is fed at the bumps, 60 points for VDD and 54 for
 VSS on a 43.2 x 34.2 um checkerboard:
 
 ======= ========================= =========================
-Rail    Frozen build, run 47      ECO, run 47
+Rail    Frozen build, run 61      ECO, run 61
 ======= ========================= =========================
-VDD     1.68% (11.8 mV)           1.69% (11.8 mV)
+VDD     1.68% (11.8 mV)           1.68% (11.8 mV)
 VSS     1.48% (10.4 mV)           1.48% (10.4 mV)
 ======= ========================= =========================
 

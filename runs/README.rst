@@ -77,6 +77,16 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 54  10      sign-off, partial  0 (+34.9)    0        +11.2      1 edge     0        7,914      ``23_clock_tree_power.rst``
 55  10      global route       not timed    not run  not run    see record not run  not made   ``23_clock_tree_power.rst``
 56  10      sign-off, partial  0 (+38.7)    0        +12.1      0 edges    0        7,917      ``23_clock_tree_power.rst``
+57  10      sign-off, clean    0 (+38.7)    0        +12.1      0 edges    0        7,917      ``24_release_1_2.rst``
+57  10      ECO, stopped       not timed    not run  not run    0 edges    0        not read   ``24_release_1_2.rst``
+58  10      stopped            not timed    not run  not run    0 edges    0        not read   ``24_release_1_2.rst``
+59  10      ECO, partial       0 (+31.0)    0        +12.3      0 edges    0        7,922      ``24_release_1_2.rst``
+60  10      sign-off, clean    0 (+38.7)    0        +12.1      0 edges    0        7,917      ``24_release_1_2.rst``
+60  10      ECO, clean         0 (+27.4)    0        +12.3      0 edges    0        7,919      ``24_release_1_2.rst``
+61  10      sign-off, clean    0 (+38.7)    0        +12.1      0 edges    0        7,917      ``24_release_1_2.rst``
+61  10      ECO, clean         0 (+31.0)    0        +12.3      0 edges    0        7,922      ``24_release_1_2.rst``
+62  10      release run        0 (+38.7)    0        +12.1      0 edges    0        7,917      ``24_release_1_2.rst``
+63  10      ECO release run    0 (+31.0)    0        +12.3      0 edges    0        7,922      ``24_release_1_2.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
@@ -111,9 +121,14 @@ configurations on them, and run 50 is ``make signoff`` of commit bf9e760, which 
 the same layouts with every own check passing. "Partial" sign-off runs take the placement, slack, power and
 goals checks alone. Runs 31 to 50 did not read the overflow of their routed layouts.
 
-Runs 51 to 59 lead to release 1.2 on the same RTL. Runs 51 and 52 are the clock tree trials
+Runs 51 to 63 lead to release 1.2 on the same RTL. Runs 51 and 52 are the clock tree trials
 of ``23_clock_tree_power.rst`` on saved placements, runs 53, 54 and 56 its layouts, and run
-55 its global route trials on the routes of run 53. From run 51 on, the overflow is read
+55 its global route trials on the routes of run 53. Run 57 is ``make signoff`` of commit
+e47d6ff, which was stopped in the ECO's sign-off, run 58 that of commit 09d8aef, stopped
+before its sign-off, and run 59 the ECO's repair on extracted wires tried on a copy of run
+57's build, with its partial sign-off. Run 60 is ``make signoff`` of commit fb8ca76, run 61
+that of commit 1578da1, the layouts of release 1.2, and runs 62 and 63 are the release runs
+of both configurations on them (``24_release_1_2.rst``). From run 51 on, the overflow is read
 from the router's log after the last update of the routes, the state that detailed routing
 starts from, and from run 57 on the route stage stops there on any overflow.
 
@@ -130,7 +145,7 @@ outline is a die of 205.362 x 136.890 um (28,112 um2) and a core of 203.202 x 13
 (27,377 um2) at 51.9% starting utilization, and it did not change.
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off runs of ``make signoff``
-in run 47, for both configurations. It is written by ``signoff run CONFIG --record``, which
+in run 61, for both configurations. It is written by ``signoff run CONFIG --record``, which
 ``make signoff`` calls, and each later whole run compares its figures with it. Release 1.0's
-figures in it were those of run 27. ``runs/eco_table.rst`` is written by ``make eco_table``
+figures in it were those of run 27, and release 1.1's those of run 47. ``runs/eco_table.rst`` is written by ``make eco_table``
 from the two runs' reports.
