@@ -1,5 +1,5 @@
 Clock tree power and route overflow
-==================================
+===================================
 
 Release 1.1 (run 47) put 555 clock buffers into the tree where release 1.0 (run 27) had
 345, and its clock tree took 7.36 mW on the sign-off workload against 6.89 mW. That left
@@ -41,12 +41,11 @@ Figure                              Run 27                Run 47
 Main tree leaves, mean sinks        79 of 43.8            97 of 35.7
 Gated leaves, mean sinks            194 of 47.0           353 of 25.9
 Gated leaf span, median             16.8 um               11.2 um
-Gate to the centre of its           20.9 um mean,         25.2 um mean,
-registers, after placement          50.3 um worst         77.0 um worst
+Gate to its registers' centre       20.9 um mean,         25.2 um mean,
+                                    50.3 um worst         77.0 um worst
 Same, after the tree                2.3 um mean           3.4 um mean
 Span of a gate's registers, mean    85.1 um               79.3 um
-Gated registers within 10 um of a   142.0                 151.4
-register of the same gate, mean
+Same gate's registers within 10 um  142.0                 151.4
 Ungated registers, the same         122.7                 119.3
 =================================== ===================== =====================
 
@@ -69,8 +68,7 @@ Run 27                           345     79 x 43.8    194 x 47.0   268.6 - 284.6
 Run 47                           555     97 x 35.7    353 x 25.9   278.4 - 292.7 14.2 955
 Run 47, scan inputs cut          555     97 x 35.7    353 x 25.9   278.4 - 292.7 14.2 n/a
 Run 47, scan enable held at 0    555     97 x 35.7    353 x 25.9   278.4 - 292.7 14.2 955
-Run 47, tree built without       437     112 x 30.9   224 x 40.8   333.1 - 344.9 11.8 1,216
-timing
+Run 47, built without timing     437     112 x 30.9   224 x 40.8   333.1 - 344.9 11.8 1,216
 Run 47, leaves up to 48 sinks    419     113 x 30.6   232 x 39.4   268.6 - 282.3 13.7 873
 Run 47, up to 48 within 20 um    470     125 x 27.7   272 x 33.6   262.9 - 280.3 17.4 1,063
 Run 47, up to 48 within 40 um    422     102 x 33.9   238 x 38.4   285.7 - 304.9 19.2 961
@@ -143,8 +141,8 @@ from ``make hold_count``, insertion and skew at SS from ``make clock_insertion``
 ================================== ============== ============== ============== ==============
 Figure                             Run 47         Run 53         Run 54         Run 56
 ================================== ============== ============== ============== ==============
-Change                             release 1.1    leaves up to   memory clock   10% route
-                                                  48 sinks       buffers BUFx8  reserve on M6
+Change                             release 1.1    leaves to 48   BUFx8 memory   M6 reserve
+                                                                 clock buffers  10%
 Clock buffers                      555            419            419            419
 Clock tree power (mW)              7.36           6.90           6.86           6.86
 Power on the workload (mW)         101.45         100.81         100.73         100.76
@@ -155,10 +153,9 @@ Setup, SS (ps)                     +40.6          +39.6          +34.9          
 Hold, FF (ps)                      +11.1          +10.7          +11.2          +12.1
 Insertion / skew, SS (ps)          279.6 / 54.2   271.3 / 41.8   268.8 / 54.3   269.7 / 54.4
 Register skew, SS (ps)             21.0           18.1           15.6           16.3
-Memory advance, SS, least / mean / -1.9 / 24.3 /  1.0 / 15.1 /   14.2 / 21.5 /  14.5 / 21.3 /
-greatest (ps)                      47.0           35.5           46.6           46.6
-Edges over capacity before         5              2              1              0
-detailed routing
+Memory advance, SS, min/mean/max   -1.9 / 24.3 /  1.0 / 15.1 /   14.2 / 21.5 /  14.5 / 21.3 /
+                                   47.0           35.5           46.6           46.6
+Overflow before detailed routing   5 edges        2 edges        1 edge         0
 ================================== ============== ============== ============== ==============
 
 Run 53 first stopped in the threshold recovery, whose own check found the worst setup slack

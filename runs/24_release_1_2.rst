@@ -86,8 +86,7 @@ Insertion / skew, FF               163.3 / 20.3         172.3 / 31.2         165
 Register skew, SS / TT / FF        16.4 / 18.1 / 20.3   21.0 / 18.9 / 19.9   16.3 / 16.8 / 18.9
 Memory advance, SS                 -5.2 / 0.3 / 3.1     -1.9 / 24.3 / 47.0   14.5 / 21.3 / 46.6
 Memory advance, FF                 -3.8 / 0.6 / 5.8     -1.1 / 10.8 / 23.9   3.6 / 10.4 / 22.3
-Edges over capacity before         2                    5                    0
-detailed routing
+Overflow before detailed routing   2 edges              5 edges              0
 IR drop VDD / VSS (%)              1.86 / 1.48          1.68 / 1.48          1.68 / 1.48
 SLVT share of cells                3.4%                 2.6%                 2.4%
 ================================== ==================== ==================== ====================
@@ -157,12 +156,11 @@ Repair on extracted wires          none           unlocked       locked
 ECO's own setup / hold after (ps)  -6.9 / +8.5    +21.4 / +10.2  +22.7 / +10.2
 Sign-off setup, SS (ps)            +8.0           +27.4          +31.0
 Sign-off hold, FF (ps)             +12.3          +12.3          +12.3
-Cells added / removed / resized /  not read       23 / 0 / 83 /  65 / 23 / 64 /
-moved, sign-off's frozen check                    4              1
+Added, removed, resized, moved     not read       23, 0, 83, 4   65, 23, 64, 1
 Power on the updated kit (mW)      not read       101.13         101.13
 ================================== ============== ============== ==============
 
-Run 57's ECO figures come from its ECO log and a partial sign-off of its layout, which ran
+The cells are counted by sign-off's frozen check. Run 57's ECO figures come from its ECO log and a partial sign-off of its layout, which ran
 on a copy of that build because run 57 was stopped in the ECO's sign-off. Of the 65 cells
 that the ECO of run 61 adds, 25 are hold buffers, 17 buffers and 23 tie cells that the
 routed repair puts beside the partial sum register files' constant pins. Sign-off's frozen
