@@ -1,6 +1,6 @@
 # Scan shift and reset checks
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECKS_CELLS := $(CHECKS)/cells/asap7_cells.v
 CHECKS_MACROS := $(wildcard tb/macros/*.sv)
 CHECKS_SIM = $(SIMULATOR) sim --seed 1 --threads 4
