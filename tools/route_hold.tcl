@@ -26,6 +26,9 @@ foreach name $added {
     puts "Route hold: added $name"
 }
 
+# Mend the router's last violations (flow/route_cleanup.tcl)
+source flow/route_cleanup.tcl
+
 # Check hold in every scene against the flow's margin
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 foreach scene [sta::scenes] {
