@@ -46,6 +46,43 @@ foreach inst [$block getInsts] {
 }
 note $report "banned instances replaced: [llength $touched]"
 
+# Hold every tie net as it is
+# A constant has no timing, but the layout tool's setup repair gives a tie cell that holds
+# several pins or much wire new tie cells of its own (RSZ-9912). On release 1.2's layout
+# its repair on extracted wires so took 23 write mask pins of the partial sum register files
+# off their tie cells, and left those 23 tie cells driving nothing. Nets under dont_touch
+# stay whole.
+proc tie_nets {block} {
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+    return $nets
+}
+proc tie_cells {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+set held_ties [tie_nets $block]
+set ties_before [tie_cells $block]
+foreach name $held_ties {
+    set_dont_touch [get_nets $name]
+}
+note $report "tie nets held: [llength $held_ties] nets of $ties_before tie cells"
+
 # Time the layout as extracted with the updated rules
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set setup_before [worst_slack -max]
@@ -174,5 +211,11 @@ if {$repair} {
 }
 
 # Hand the layout to the final report of the flow
+# Release the tie nets, and count the tie cells as the repairs left them
+foreach name $held_ties {
+    unset_dont_touch [get_nets $name]
+}
+set ties_after [tie_cells $block]
+note $report "tie cells: $ties_before before, $ties_after after, [llength [tie_nets $block]] tie nets"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 close $report
