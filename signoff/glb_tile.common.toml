@@ -1,4 +1,5 @@
-# Settings that the frozen build and the ECO share
+# Settings that every build shares: the frozen build, the ECO and the 1.2 GHz grade
+# Each build names its own modes, since the grade's functional constraints have their own period.
 
 # Power at full clock activity, fed as the accelerator feeds the tile
 # The bumps stand on a 43.2 x 34.2 um checkerboard, rows alternating between the rails, so
@@ -29,15 +30,6 @@ sources.VSS = [
     ["M9", 154.28, 112.20], ["M9", 154.28, 119.70], ["M9", 154.28, 127.20], ["M9", 161.48, 112.20], ["M9", 161.48, 119.70], ["M9", 161.48, 127.20],
     ["M9", 197.48, 112.20], ["M9", 197.48, 119.70], ["M9", 197.48, 127.20],
 ]
-
-# Modes, functional first
-[[mode]]
-name = "func"
-sdc = ["constraints/glb_tile.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/glb_tile.shift.sdc"]
 
 # Memories from the kit, with the testbench's models
 [[macro]]

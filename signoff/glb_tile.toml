@@ -1,6 +1,15 @@
 include = ["signoff/glb_tile.limits.toml", "signoff/glb_tile.common.toml"]
 design = "design.json"
 
+# Modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/glb_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/glb_tile.shift.sdc"]
+
 [files]
 synth = "build/flow/synth/glb_tile.v"
 def = "build/flow/results/asap7/glb_tile/base/6_final.def"
