@@ -5,14 +5,48 @@ include tools/sim.mk
 include flow/kit.mk
 
 DESIGN := glb_tile
-BUILD := build/flow
 NUM_CORES := 8
 N_COL ?=
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/glb_tile.func.sdc
 SHIFT_SDC := constraints/glb_tile.shift.sdc
-SIGNOFF := signoff/glb_tile.toml
 SIGNOFF_ECO := signoff/glb_tile_eco.toml
+
+# Speed grade: empty for glb_tile at 1.06 GHz, 1200 for glb_tile_1200 at 1.2 GHz
+# The 1.2 GHz grade is built from synthesis on the updated kit: its Liberty without the banned
+# cells at every stage, and its wire capacitance in the estimates and in extraction.
+GRADE ?=
+KIT_UPDATE := build/kit_update
+BANNED_CELLS := $(KIT_UPDATE)/banned_cells.txt
+ifeq ($(GRADE),)
+BUILD := build/flow
+FUNC_SDC := constraints/glb_tile.func.sdc
+SIGNOFF := signoff/glb_tile.toml
+CORE_PERIOD_PS := 943
+VIEWS ?= build/views
+GRADE_LIB_DIR := $(KIT_LIB_DIR)
+FLOW_CONFIG := flow/config.mk
+GRADE_INPUTS :=
+GRADE_ORFS :=
+else ifeq ($(GRADE),1200)
+BUILD := build/flow_1200
+FUNC_SDC := constraints/glb_tile_1200.func.sdc
+SIGNOFF := signoff/glb_tile_1200.toml
+CORE_PERIOD_PS := 833
+VIEWS ?= build/views_1200
+CHECKS := build/checks_1200
+LAYOUT_IMAGE := doc/images/glb_tile_1200.png
+GRADE_LIB_DIR := $(KIT_UPDATE)/lib
+FLOW_CONFIG := flow/config.mk flow/grade_1200.mk
+GRADE_INPUTS := $(BANNED_CELLS)
+GRADE_ORFS := GRADE=$(GRADE) SDC_FILE=$(FUNC_SDC) LIB_DIR=$(KIT_UPDATE)/lib RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
+	LAYER_PARASITICS_FILE=$(KIT_UPDATE)/setRC.tcl
+# The updated kit's Liberty at the slow corner, found once the kit update is built
+SLOW_CELL_LIBS = $(foreach vt,$(KIT_VTS),$(foreach group,$(KIT_GROUPS),$(wildcard $(GRADE_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+else
+$(error GRADE is empty for glb_tile or 1200 for glb_tile_1200, not $(GRADE))
+endif
+# Cells barred in layout on the updated kit, besides the xp33 cells that LAYOUT_DONT_USE bars everywhere
+KIT_UPDATE_DONT_USE := SDFHx1_ASAP7_75t_SL
 
 SYNTH_DIR := $(BUILD)/synth
 RESULTS := $(BUILD)/results/asap7/$(DESIGN)/base
@@ -25,14 +59,14 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
 	floorplan_check floorplan_check_fails cell_mix hold_breakdown paths images layout_image clock_insertion \
-	clock_insertion_fails clock_tree route_overflow_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean
+	clock_insertion_fails clock_tree groups layout_groups same_slot same_slot_fails grade_files grade_files_fails grade_cells route_overflow_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean
 
 .DEFAULT_GOAL := all
 all: place
 
 # Stage runner: the layout flow on this design's settings
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE) $(if $(GRADE),$(KIT_UPDATE_DONT_USE))" $(GRADE_ORFS)
 run_script = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 
 # Stamps: a stage reruns when the content of its inputs changes, not their dates
@@ -45,15 +79,15 @@ endef
 
 # Synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-$(eval $(call stamp,synth,design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/kit.mk $(FUNC_SDC),N_COL=$(N_COL)))
+$(eval $(call stamp,synth,design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/kit.mk $(FUNC_SDC) $(GRADE_INPUTS),N_COL=$(N_COL) GRADE=$(GRADE)))
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call synthesis,$(SYNTH_DIR))
-	python3 scripts/cell_mix.py --lib-dir $(KIT_LIB_DIR) $@ | tee $(SYNTH_DIR)/cell_mix.txt
+	python3 scripts/cell_mix.py --lib-dir $(GRADE_LIB_DIR) $(if $(GRADE),--banned $(BANNED_CELLS)) $@ | tee $(SYNTH_DIR)/cell_mix.txt
 
 # Floorplan: outline, constraint check, scan swap, macros, taps, power grid
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk flow/kit.mk flow/outline.tcl \
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_CONFIG) flow/kit.mk flow/outline.tcl \
 	flow/scan_cells.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
 	flow/check_supply.tcl flow/check_constraints.tcl
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
@@ -66,7 +100,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call run_script,flow/write_def.tcl,2_5_def,FLOW_STAGE=2_floorplan)
 
 # Global placement: link registers, pins, scan stitching
-GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/link_flops.tcl flow/link_regions.tcl \
+GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/link_flops.tcl flow/link_regions.tcl \
 	flow/scan_stitch.tcl flow/pins.tcl flow/global_place_post.tcl flow/check_setup.tcl flow/check_supply.tcl
 $(eval $(call stamp,global_place,$(GLOBAL_PLACE_INPUTS)))
 global_place: $(RESULTS)/3_3_place_gp.odb
@@ -75,21 +109,21 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place
 	$(call run_script,flow/write_def.tcl,3_3_def,FLOW_STAGE=3_3_place_gp)
 
 # Detailed placement: design repair and legal placement
-$(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb flow/config.mk))
+$(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG)))
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call run_script,flow/write_def.tcl,3_6_def,FLOW_STAGE=3_place)
 
 # Clock tree
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/config.mk flow/clock_tree.tcl flow/cts_repair.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FLOW_CONFIG) flow/clock_tree.tcl flow/cts_repair.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 	$(call run_script,flow/write_def.tcl,4_2_def,FLOW_STAGE=4_cts)
 
 # Global and detailed routing, fill cells
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/modes.tcl flow/global_route_pre.tcl $(ROUTE_OVERFLOW_SCRIPT) $(POST_DETAIL_ROUTE_TCL) flow/threshold_recovery.tcl flow/power_layers.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/modes.tcl flow/global_route_pre.tcl $(ROUTE_OVERFLOW_SCRIPT) $(POST_DETAIL_ROUTE_TCL) flow/route_cleanup.tcl flow/threshold_recovery.tcl flow/power_layers.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(ORFS) do-5_1_grt
@@ -100,14 +134,12 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(call run_script,flow/write_def.tcl,5_4_def,FLOW_STAGE=5_route)
 
 # Metal fill, final report and GDS
-$(eval $(call stamp,final,$(RESULTS)/5_route.odb flow/config.mk flow/power_layers.tcl))
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb $(FLOW_CONFIG) flow/power_layers.tcl))
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(ORFS) do-finish do-gds
 
 # Kit update: the late release applied to a run-time copy of the kit
-KIT_UPDATE := build/kit_update
-BANNED_CELLS := $(KIT_UPDATE)/banned_cells.txt
 $(eval $(call stamp,kit_update,scripts/kit_update.py flow/kit.mk))
 kit_update: $(BANNED_CELLS)
 $(BANNED_CELLS): $(STAMPS)/kit_update
@@ -149,7 +181,7 @@ early: $(RESULTS)/3_3_place_gp.odb
 
 # Floorplan and scan targets on the placed design
 floorplan_check: $(RESULTS)/3_3_place_gp.odb
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def --lef $(KIT_DIR)/lef --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp.def --lef $(KIT_DIR)/lef $(addprefix --config ,$(FLOW_CONFIG))
 
 # The floorplan check must fail on a known bad layout
 floorplan_check_fails:
@@ -158,7 +190,7 @@ floorplan_check_fails:
 
 # SLVT share of the placed cells
 cell_mix: $(RESULTS)/3_3_place_gp.odb
-	python3 scripts/cell_mix.py --lib-dir $(KIT_LIB_DIR) --def $(RESULTS)/3_3_place_gp.def --max-slvt 35
+	python3 scripts/cell_mix.py --lib-dir $(GRADE_LIB_DIR) $(if $(GRADE),--banned $(BANNED_CELLS)) --def $(RESULTS)/3_3_place_gp.def --max-slvt 35
 
 # Hold buffers of the routed layout by endpoint class, mode and corner, and the stage that added them
 hold_breakdown: $(RESULTS)/6_final.gds
@@ -175,6 +207,25 @@ PATHS_STAGE ?= 3_place
 paths: $(RESULTS)/$(PATHS_STAGE).odb
 	$(call run_script,flow/report_paths.tcl,$(PATHS_STAGE)_paths,FLOW_STAGE=$(PATHS_STAGE))
 
+# Worst setup path of each group of a routed layout at the slow corner, for layouts outside
+# the flow's folders too: GROUPS_DEF, GROUPS_SPEF, GROUPS_LIB_DIR and GROUPS_SDC
+GROUPS_DEF ?= $(RESULTS)/6_final.def
+GROUPS_SPEF ?= $(RESULTS)/6_final.spef
+GROUPS_LIB_DIR ?= $(GRADE_LIB_DIR)
+GROUPS_SDC ?= $(FUNC_SDC)
+GROUPS_LOG ?= $(REPORTS)/path_groups_SS.log
+layout_groups:
+	@mkdir -p $(dir $(GROUPS_LOG))
+	GROUPS_CORNER=SS GROUPS_LIBS="$(call corner_libs_in,SS,$(GROUPS_LIB_DIR))" GROUPS_LEFS="$(IMAGE_LEFS)" \
+		GROUPS_DEF=$(GROUPS_DEF) GROUPS_SPEF=$(GROUPS_SPEF) GROUPS_SDC=$(GROUPS_SDC) \
+		openroad -exit -no_init -threads 4 scripts/path_groups_layout.tcl > $(GROUPS_LOG) 2>&1 || { tail -20 $(GROUPS_LOG); exit 1; }
+	@grep "^GROUP" $(GROUPS_LOG)
+
+# Worst setup path of each group of a saved stage, with its logic depth
+groups: $(RESULTS)/$(PATHS_STAGE).odb
+	$(call run_script,flow/report_groups.tcl,$(PATHS_STAGE)_groups,FLOW_STAGE=$(PATHS_STAGE))
+	@grep "^GROUP" $(LOGS)/$(PATHS_STAGE)_groups.log
+
 # Pictures of the saved stages, drawn by OpenROAD from DEF
 IMAGE_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 images: $(RESULTS)/3_3_place_gp.odb
@@ -188,7 +239,7 @@ images: $(RESULTS)/3_3_place_gp.odb
 # Picture of the floorplan for the README, from the routed layout
 # The layout is drawn at four times the width and then scaled down, because the viewer
 # leaves out every cell that would be smaller than a pixel.
-LAYOUT_IMAGE := doc/images/glb_tile.png
+LAYOUT_IMAGE ?= doc/images/glb_tile.png
 LAYOUT_IMAGE_WIDTH := 460
 layout_image: $(RESULTS)/6_final.gds
 	@mkdir -p $(dir $(LAYOUT_IMAGE))
@@ -204,12 +255,12 @@ layout_image: $(RESULTS)/6_final.gds
 CLOCK_CORNERS := SS TT FF
 CLOCK_LIMITS := CLOCK_MAX_INSERTION_PS=350 CLOCK_MAX_SKEW_PS=80 CLOCK_TARGET_INSERTION_PS=300 CLOCK_TARGET_SKEW_PS=60
 # Memory clock advance that the clock tree aims at, read from the flow settings
-CLOCK_MEMORY_ADVANCE_PS := $(shell sed -n 's/^export FLOW_MEMORY_CLOCK_ADVANCE_PS *= *//p' flow/config.mk)
+CLOCK_MEMORY_ADVANCE_PS := $(shell cat $(FLOW_CONFIG) | sed -n 's/^export FLOW_MEMORY_CLOCK_ADVANCE_PS *= *//p' | tail -n 1)
 corner_libs_in = $(foreach vt,$(KIT_VTS),$(foreach group,$(KIT_GROUPS),$(firstword $(wildcard $(2)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(MACRO_LIBS)
-corner_libs = $(call corner_libs_in,$(1),$(KIT_LIB_DIR))
+corner_libs = $(call corner_libs_in,$(1),$(GRADE_LIB_DIR))
 CLOCK_RESULTS ?= $(RESULTS)
 CLOCK_REPORTS ?= $(REPORTS)
-CLOCK_LIB_DIR ?= $(KIT_LIB_DIR)
+CLOCK_LIB_DIR ?= $(GRADE_LIB_DIR)
 clock_run = CLOCK_CORNER=$(1) CLOCK_LIBS="$(call corner_libs_in,$(1),$(CLOCK_LIB_DIR))" CLOCK_LEFS="$(IMAGE_LEFS)" \
 	CLOCK_DEF=$(CLOCK_RESULTS)/6_final.def CLOCK_SPEF=$(CLOCK_RESULTS)/6_final.spef CLOCK_SDC=$(FUNC_SDC) \
 	$(CLOCK_LIMITS) CLOCK_MEMORY_ADVANCE_PS=$(CLOCK_MEMORY_ADVANCE_PS) $(2) openroad -exit -no_init scripts/clock_insertion.tcl
@@ -241,7 +292,7 @@ clock_insertion_fails: $(RESULTS)/6_final.gds
 # The ECO's views come from its own layout and the updated kit's Liberty.
 VIEWS ?= build/views
 VIEW_RESULTS ?= $(RESULTS)
-VIEW_LIB_DIR ?= $(KIT_LIB_DIR)
+VIEW_LIB_DIR ?= $(GRADE_LIB_DIR)
 VIEW_CORNERS := SS TT FF
 view_run = VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs_in,$(1),$(VIEW_LIB_DIR))" VIEW_ODB=$(VIEW_RESULTS)/6_final.odb \
 	VIEW_SDC=$(VIEWS)/glb_tile.views.sdc VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) $(2) \
@@ -266,7 +317,7 @@ views_eco: $(ECO_RESULTS)/6_final.gds
 # Views read back as the top reads them: the LEF against the pin order file and the netlist,
 # then each corner's timing model in a session of its own, under a wrapper, against the port budgets
 # Port budgets of the specification and the clock uncertainty, in ps
-PORT_BUDGETS := PORT_CORE_PERIOD_PS=943 PORT_FABRIC_PERIOD_PS=2500 PORT_SETUP_UNCERTAINTY_PS=28 \
+PORT_BUDGETS := PORT_CORE_PERIOD_PS=$(CORE_PERIOD_PS) PORT_FABRIC_PERIOD_PS=2500 PORT_SETUP_UNCERTAINTY_PS=28 \
 	PORT_HOLD_UNCERTAINTY_PS=8 PORT_LINK_INPUT_PS=380 PORT_LINK_OUTPUT_PS=425 PORT_AHB_PS=1250
 VIEWS_READ ?= $(VIEWS)_read
 VIEWS_PINS ?= $(VIEWS)/glb_tile.pins
@@ -313,6 +364,31 @@ views_read_fails:
 	@grep -q "^FAIL pin edge: 1 of 370 pins differ: fill_valid on N in the LEF, E in the pin order file" build/views_read_bad/views_read.log || \
 		{ echo "views_read_fails: the check did not name fill_valid's edge"; exit 1; }
 	@echo "views_read_fails: fill_valid on the wrong edge failed the check, as it must"
+
+# Same slot at the top: the 1.2 GHz grade's LEF abstract and pin order against glb_tile's
+# Outline, pin set and order, and each pin's direction, layer and shapes must be equal.
+SLOT_BASE_VIEWS := build/views
+SLOT_GRADE_VIEWS := build/views_1200
+SLOT_BAD := build/checks/same_slot_fails
+same_slot_run = python3 scripts/compare_abstracts.py --lef $(SLOT_BASE_VIEWS)/glb_tile.lef --pins $(SLOT_BASE_VIEWS)/glb_tile.pins \
+	--other-lef $(1)/glb_tile.lef --other-pins $(1)/glb_tile.pins
+same_slot:
+	$(call same_slot_run,$(SLOT_GRADE_VIEWS))
+
+# The comparison must fail on a copy of the grade's views with fill_valid moved by two M5 tracks
+same_slot_fails:
+	@rm -rf $(SLOT_BAD) && mkdir -p $(SLOT_BAD)
+	cp $(SLOT_GRADE_VIEWS)/glb_tile.pins $(SLOT_BAD)/glb_tile.pins
+	awk '/^ *PIN fill_valid$$/ { inside = 1 } inside && /^ *RECT / && !moved { $$2 += 0.288; $$4 += 0.288; moved = 1 } \
+		/^ *END fill_valid$$/ { inside = 0 } { print }' $(SLOT_GRADE_VIEWS)/glb_tile.lef > $(SLOT_BAD)/glb_tile.lef
+	@test "$$(diff $(SLOT_GRADE_VIEWS)/glb_tile.lef $(SLOT_BAD)/glb_tile.lef | grep -c '^>')" -eq 1 || \
+		{ echo "same_slot_fails: fill_valid was not moved"; exit 1; }
+	@if $(call same_slot_run,$(SLOT_BAD)) > $(SLOT_BAD)/run.log; then \
+		cat $(SLOT_BAD)/run.log; echo "same_slot_fails: the check passed a moved pin"; exit 1; fi
+	@grep "^FAIL" $(SLOT_BAD)/run.log
+	@grep -q "^FAIL pin shapes: 1 differences: fill_valid: M7 RECT " $(SLOT_BAD)/run.log || \
+		{ echo "same_slot_fails: the check did not name fill_valid"; exit 1; }
+	@echo "same_slot_fails: the moved fill_valid failed the check, as it must"
 
 # The ECO's own targets: no banned cell, the SLVT share, and the before and after table
 eco_cells: $(ECO_RESULTS)/6_final.gds
@@ -451,11 +527,13 @@ eco_table: $(ECO_RESULTS)/6_final.gds
 		--before-def $(RESULTS)/6_final.def --after-def $(ECO_RESULTS)/6_final.def --banned $(BANNED_CELLS) -o $(ECO_TABLE)
 
 # Whole sign-off from a clean checkout, then the project's own checks on the routed design,
-# and the same for the ECO on the updated kit
+# the same for the ECO on the updated kit, and then for the 1.2 GHz grade
 # Each whole run writes its figures to runs/signoff.csv, which later runs are compared with.
 # The own checks run even when sign-off fails, and the target fails if any of them did.
+GRADE_SIGNOFF := signoff/glb_tile_1200.toml
 signoff:
 	$(MAKE) clean
+	$(MAKE) GRADE=1200 clean
 	$(MAKE) final
 	@status=0; \
 	signoff run $(SIGNOFF) --record || status=1; \
@@ -471,7 +549,37 @@ signoff:
 		views_eco views_read_eco eco_table; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
+	echo "signoff: the 1.2 GHz grade"; \
+	$(MAKE) --no-print-directory GRADE=1200 final || status=1; \
+	signoff run $(GRADE_SIGNOFF) --record || status=1; \
+	for step in grade_files route_overflow_fails clock_insertion hold_count scan_flush reset_x views views_read \
+		same_slot same_slot_fails grade_cells layout_image; do \
+		echo "signoff: $$step of the grade"; $(MAKE) --no-print-directory GRADE=1200 $$step || { echo "signoff: $$step of the grade FAILED"; status=1; }; \
+	done; \
 	exit $$status
+
+# The grade's constraints and design file as scripts/grade_files.py writes them from glb_tile's
+grade_files:
+	python3 scripts/grade_files.py --period-ps 833 --sdc constraints/glb_tile_1200.func.sdc --design designs/glb_tile_1200.json --check
+
+# The comparison must fail on the constraints of another period
+grade_files_fails:
+	@if python3 scripts/grade_files.py --period-ps 834 --sdc constraints/glb_tile_1200.func.sdc --design designs/glb_tile_1200.json \
+		--check > build/grade_files_fails.log; then cat build/grade_files_fails.log; echo "grade_files_fails: 834 ps passed"; exit 1; fi
+	@grep "^FAIL" build/grade_files_fails.log
+	@test "$$(grep -c '^FAIL grade files: ' build/grade_files_fails.log)" -eq 2 || \
+		{ echo "grade_files_fails: the check did not name both files"; exit 1; }
+	@echo "grade_files_fails: the files of 833 ps failed against 834 ps, as they must"
+
+# The grade's routed cells: no banned cell, and the SLVT share
+grade_cells: $(RESULTS)/6_final.gds
+	python3 scripts/cell_mix.py --lib-dir $(GRADE_LIB_DIR) --banned $(BANNED_CELLS) --def $(RESULTS)/6_final.def --max-slvt 35
+
+# The grade's steps in continuous integration, each the same step of the build with GRADE=1200
+GRADE_CI_STEPS := global_place equivalence early floorplan_check cell_mix
+.PHONY: $(addprefix grade_,$(GRADE_CI_STEPS))
+$(addprefix grade_,$(GRADE_CI_STEPS)):
+	$(MAKE) --no-print-directory GRADE=1200 $(patsubst grade_%,%,$@)
 
 # Testbench, coverage and mutants through sign-off
 bench:
@@ -524,17 +632,23 @@ model:
 
 # Continuous integration: each step runs and counts, and the steps on the placed
 # design count as failed without running when global placement fails
-CI_STEPS := bench floorplan_check_fails buffet_rules buffet_rules_fails global_place equivalence early floorplan_check cell_mix
+# The steps on a placed design count as failed without running when their build's global
+# placement fails.
+CI_STEPS := bench floorplan_check_fails buffet_rules buffet_rules_fails global_place equivalence early floorplan_check cell_mix \
+	grade_files grade_files_fails $(addprefix grade_,$(GRADE_CI_STEPS))
 CI_PLACED := equivalence early floorplan_check cell_mix
+CI_GRADE_PLACED := $(addprefix grade_,$(filter-out global_place,$(GRADE_CI_STEPS)))
 ci:
-	@passed=0; failed=0; placed=1; \
+	@passed=0; failed=0; placed=1; grade_placed=1; \
 	for step in $(CI_STEPS); do \
-		if [ $$placed -eq 0 ] && [[ " $(CI_PLACED) " == *" $$step "* ]]; then \
+		if { [ $$placed -eq 0 ] && [[ " $(CI_PLACED) " == *" $$step "* ]]; } || \
+			{ [ $$grade_placed -eq 0 ] && [[ " $(CI_GRADE_PLACED) " == *" $$step "* ]]; }; then \
 			failed=$$((failed + 1)); echo "ci: $$step not run, no placed design"; continue; \
 		fi; \
 		echo "ci: $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
-		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; [ $$step != global_place ] || placed=0; fi; \
+		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; [ $$step != global_place ] || placed=0; \
+			[ $$step != grade_global_place ] || grade_placed=0; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -81,6 +81,8 @@ export FLOW_M6_ROUTING_ADJUSTMENT = 0.1
 # The margin is sign-off's 10 ps and 4 ps for sign-off's own extraction, which timed the
 # worst ends up to 3.2 ps lower than the flow does.
 export FLOW_ROUTE_HOLD_MARGIN = 14
+# Rounds of rerouting the nets of the router's last violations after the routed hold repair
+export FLOW_ROUTE_CLEANUP_ROUNDS = 2
 # The route stage drops HOLD_SLACK_MARGIN, so the flow's margin reaches its check by this name.
 export FLOW_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
@@ -101,6 +103,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_repair.tcl
 export FLOW_MEMORY_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export FLOW_MEMORY_CLOCK_ADVANCE_PS = 15
+export FLOW_MEMORY_CLOCK_LEVELS = 3
 
 # Routed layout: cells back to RVT where the extracted slack allows
 export PRE_FILLCELL_TCL = flow/threshold_recovery.tcl
@@ -109,3 +112,8 @@ export FLOW_THRESHOLD_RECOVERY_GUARD_PS = 50
 # Final report and GDS: resistance for the power layers, memories without a layout
 export PRE_FINAL_REPORT_TCL = flow/power_layers.tcl
 export GDS_ALLOW_EMPTY = fake.*
+
+# Speed grade: the 1.2 GHz grade's own settings
+ifeq ($(GRADE),1200)
+include flow/grade_1200.mk
+endif

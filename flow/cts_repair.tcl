@@ -94,7 +94,7 @@ estimate_parasitics -placement
 # The memories ask 50 ps of hold at every corner, and clocked level with the tree they took
 # about 1,000 hold buffers at their inputs. Their input paths have over 450 ps of setup slack
 # and their outputs 218 ps of clock to output, so each memory buffer is tried on the feed of
-# its bank's register leaf and up to two tree levels higher, and keeps the feed whose
+# its bank's register leaf and up to FLOW_MEMORY_CLOCK_LEVELS - 1 tree levels higher, and keeps the feed whose
 # slow-corner arrival comes nearest FLOW_MEMORY_CLOCK_ADVANCE_PS ahead of the mean arrival at
 # its launching registers. Hung higher, the buffer stands beside the tree buffer that feeds it
 # and drives the long wire to the memory itself. Left beside the memory, that wire loaded the
@@ -133,7 +133,7 @@ proc mean_arrival {pins} {
 }
 
 # Try every feed, then keep the nearest
-set levels 3
+set levels $::env(FLOW_MEMORY_CLOCK_LEVELS)
 foreach {buffer iterm} $memory_buffers {
     set feeds [list [[$buffer findITerm A] getNet]]
     set places [list [$buffer getLocation]]

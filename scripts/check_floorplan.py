@@ -26,12 +26,14 @@ REGFILE_PIN = ("fakeregfile_128x64", "wdata_in[0]")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
-def read_config(path):
+def read_config(paths):
+    """Layout settings of the files in order, a later file's setting over an earlier one's."""
     settings = {}
-    for line in pathlib.Path(path).read_text().splitlines():
-        found = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if found:
-            settings[found.group(1)] = found.group(2)
+    for path in paths:
+        for line in pathlib.Path(path).read_text().splitlines():
+            found = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if found:
+                settings[found.group(1)] = found.group(2)
     return settings
 
 
@@ -449,7 +451,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--lef", required=True, help="folder of the kit's LEF files")
-    parser.add_argument("--config", required=True, help="layout settings (flow/config.mk)")
+    parser.add_argument("--config", required=True, action="append",
+                        help="layout settings (flow/config.mk), then a grade's own (flow/grade_1200.mk)")
     parser.add_argument("--expect-failure", metavar="ITEMS",
                         help="pass only if the layout fails each of these items, given with commas")
     options = parser.parse_args()
