@@ -34,6 +34,8 @@ define synthesis
 endef
 
 # Equivalence of netlist $(2) with the RTL, in folder $(1), scan outputs left out of both
+# The libraries go to the job by their real paths, since it runs in its own folder and
+# refuses a path through a link.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # real folder with its inputs one level below.
 define equivalence
@@ -43,7 +45,7 @@ define equivalence
 	@cp -r $(3) $(1)/in/stages
 	@$(SYNTHESIS) ref --top $(DESIGN) $(if $(N_COL),-G N_COL=$(N_COL)) $(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 		--remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
-	@sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_CELL_LIBS) $(MACRO_LIBS)))|' \
+	@sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(realpath $(SLOW_CELL_LIBS) $(MACRO_LIBS))))|' \
 		-e 's|@THREADS@|$(NUM_CORES)|' tools/equivalence.yaml > $(1)/job.yaml
 	@status=0; cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1 || status=$$?; \
 		tail -5 check.log; if [ $$status -ne 0 ]; then echo "Equivalence: exit $$status, not proved"; exit 1; fi
