@@ -9,6 +9,11 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 
+# Memory clocks that the routed wires put too far ahead of their registers (flow/memory_clock_eco.tcl)
+if {[info exists ::env(FLOW_MEMORY_CLOCK_ECO_ADVANCE_PS)] && $::env(FLOW_MEMORY_CLOCK_ECO_ADVANCE_PS) ne ""} {
+    source flow/memory_clock_eco.tcl
+}
+
 # Pad the ends that miss the margin on extracted wires, and route the new buffers
 # Setup is met at this point, so the repair only adds hold buffers where it must.
 repair_routed_timing -rounds 1 -skip_design -skip_layers -hold_margin $::env(FLOW_ROUTE_HOLD_MARGIN) \
