@@ -123,7 +123,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(call run_script,flow/write_def.tcl,4_2_def,FLOW_STAGE=4_cts)
 
 # Global and detailed routing, fill cells
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/modes.tcl flow/global_route_pre.tcl $(ROUTE_OVERFLOW_SCRIPT) $(POST_DETAIL_ROUTE_TCL) flow/route_cleanup.tcl flow/threshold_recovery.tcl flow/power_layers.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/modes.tcl flow/global_route_pre.tcl $(ROUTE_OVERFLOW_SCRIPT) $(POST_DETAIL_ROUTE_TCL) flow/route_cleanup.tcl flow/memory_clock_eco.tcl flow/threshold_recovery.tcl flow/power_layers.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(ORFS) do-5_1_grt

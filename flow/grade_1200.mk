@@ -7,9 +7,13 @@
 # 3 there, which the hold repair's rerouting happened to clear; with 10 um it routed clean.
 export FLOW_REGFILE_PIN_HALO = 10.0
 
-# Memory clocks: feeds from the register leaf's net and one tree level up, not two
-# On the first layout (run 64) the tree script hung two partial sum read clocks on the
-# highest feed, where the placement estimates put them 36 ps ahead of their registers and
-# the routed layout 56 ps, since the three tree levels that they skip came out 25 to 30 ps
-# shorter once routed. That set the skew of all sinks to 69.1 ps, over the target of 60 ps.
-export FLOW_MEMORY_CLOCK_LEVELS = 2
+# Memory clocks: a memory clock pin more than 40 ps ahead of its launching registers on the
+# routed layout is hung one tree level lower (flow/memory_clock_eco.tcl)
+# The tree script chooses each memory's feed on placement estimates, which put the tree levels
+# that a high feed skips 8 to 10 ps a level later than the routed wires do. On the first
+# layout (run 66) a partial sum read clock chosen 36 ps ahead came out 56 ps ahead and set
+# the skew of all sinks to 69.1 ps, over the target of 60 ps; the latest register there was
+# 13 ps after that memory's launching registers, so 40 ps keeps 7 ps in hand. Hanging every
+# memory at most one level above its leaf instead (runs 67 and 68) left 9 violations at the
+# register file pins that two rounds of rerouting did not clear.
+export FLOW_MEMORY_CLOCK_ECO_ADVANCE_PS = 40
