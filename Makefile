@@ -26,6 +26,7 @@ VIEWS ?= build/views
 GRADE_LIB_DIR := $(KIT_LIB_DIR)
 FLOW_CONFIG := flow/config.mk
 GRADE_INPUTS :=
+GRADE_PLACE_INPUTS :=
 GRADE_ORFS :=
 else ifeq ($(GRADE),1200)
 BUILD := build/flow_1200
@@ -38,6 +39,7 @@ LAYOUT_IMAGE := doc/images/glb_tile_1200.png
 GRADE_LIB_DIR := $(KIT_UPDATE)/lib
 FLOW_CONFIG := flow/config.mk flow/grade_1200.mk
 GRADE_INPUTS := $(BANNED_CELLS)
+GRADE_PLACE_INPUTS := constraints/glb_tile.pins
 GRADE_ORFS := GRADE=$(GRADE) SDC_FILE=$(FUNC_SDC) LIB_DIR=$(KIT_UPDATE)/lib RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
 	LAYER_PARASITICS_FILE=$(KIT_UPDATE)/setRC.tcl
 # The updated kit's Liberty at the slow corner, found once the kit update is built
@@ -101,7 +103,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 # Global placement: link registers, pins, scan stitching
 GLOBAL_PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/link_flops.tcl flow/link_regions.tcl \
-	flow/scan_stitch.tcl flow/pins.tcl flow/global_place_post.tcl flow/check_setup.tcl flow/check_supply.tcl
+	flow/scan_stitch.tcl flow/pins.tcl flow/global_place_post.tcl flow/check_setup.tcl flow/check_supply.tcl $(GRADE_PLACE_INPUTS)
 $(eval $(call stamp,global_place,$(GLOBAL_PLACE_INPUTS)))
 global_place: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place
@@ -531,10 +533,19 @@ eco_table: $(ECO_RESULTS)/6_final.gds
 # Each whole run writes its figures to runs/signoff.csv, which later runs are compared with.
 # The own checks run even when sign-off fails, and the target fails if any of them did.
 GRADE_SIGNOFF := signoff/glb_tile_1200.toml
+# The two layouts are built side by side, each on NUM_CORES threads; the sign-off runs follow
+# one at a time.
 signoff:
 	$(MAKE) clean
 	$(MAKE) GRADE=1200 clean
-	$(MAKE) final
+	$(MAKE) kit_update
+	$(MAKE) GRADE=1200 kit_update
+	@status=0; \
+	$(MAKE) final > build/signoff_flow.log 2>&1 & base=$$!; \
+	$(MAKE) GRADE=1200 final > build/signoff_flow_1200.log 2>&1 & grade=$$!; \
+	wait $$base || status=1; wait $$grade || status=2; \
+	tail -n 5 build/signoff_flow.log build/signoff_flow_1200.log; \
+	if [ $$status -ne 0 ]; then echo "signoff: a layout failed, see build/signoff_flow*.log"; exit 1; fi
 	@status=0; \
 	signoff run $(SIGNOFF) --record || status=1; \
 	for step in route_overflow_fails clock_insertion clock_insertion_fails hold_count hold_count_fails scan_flush scan_flush_fails reset_x reset_x_fails views views_read views_read_fails layout_image; do \
@@ -550,7 +561,6 @@ signoff:
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	echo "signoff: the 1.2 GHz grade"; \
-	$(MAKE) --no-print-directory GRADE=1200 final || status=1; \
 	signoff run $(GRADE_SIGNOFF) --record || status=1; \
 	for step in grade_files route_overflow_fails clock_insertion hold_count scan_flush reset_x views views_read \
 		same_slot same_slot_fails grade_cells layout_image; do \

@@ -17,3 +17,11 @@ export FLOW_REGFILE_PIN_HALO = 10.0
 # memory at most one level above its leaf instead (runs 67 and 68) left 9 violations at the
 # register file pins that two rounds of rerouting did not clear.
 export FLOW_MEMORY_CLOCK_ECO_ADVANCE_PS = 40
+
+# Outline and pins: glb_tile's, so that the top can place either grade in the same slot
+# The outline would otherwise follow the grade's synthesized area (run 71: a die of
+# 205.740 x 137.160 um against 205.362 x 136.890 um), and the pin placer the grade's logic.
+# The pin file gives each pin's size too: placed at the placer's default size, the M6 and M7
+# pins came out 0.070 um long where glb_tile's are 0.069 um (run 72).
+export FLOW_DIE_SIZE = 205.362 136.890
+export FLOW_PIN_FILE = constraints/glb_tile.pins

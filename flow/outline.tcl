@@ -43,6 +43,20 @@ set core_width [expr {round($core_width / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 
+# A build may keep another build's die instead (FLOW_DIE_SIZE, width and height in um), as the
+# 1.2 GHz grade keeps glb_tile's, so that the top can place either in the same slot
+if {[info exists ::env(FLOW_DIE_SIZE)] && $::env(FLOW_DIE_SIZE) ne ""} {
+    lassign $::env(FLOW_DIE_SIZE) die_width die_height
+    set core_width [expr {$die_width - 2.0 * $margin}]
+    set core_height [expr {$die_height - 2.0 * $margin}]
+    set rows [expr {$core_height / $row_height}]
+    set sites [expr {$core_width / $site_width}]
+    if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+        utl::error FLW 907 "The die $::env(FLOW_DIE_SIZE) leaves a core of $rows rows and $sites sites."
+    }
+    puts "Outline: die fixed at $::env(FLOW_DIE_SIZE) um"
+}
+
 # Hand the outline to the floorplan step
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
