@@ -8,22 +8,37 @@ edge.
 Which build to integrate
 ------------------------
 
-There are two builds of the same RTL. The frozen build is judged on the kit
-as installed. The ECO is that layout taken to the kit's late update
-(:doc:`eco`). In release 1.2 the ECO resizes 64 cells and adds 65, so the two
-builds differ in those cells of the netlist and GDS, and in their Liberty
-views and SPEF, which the updated kit's cells and extraction give. Integrate
-the ECO once your top uses the updated kit, and the frozen build only while
-it does not. The two builds have the same outline, ports, pin order file and
-LEF abstract, so the top's floorplan serves both. Both builds of release 1.2
-are signed off (run 61, ``runs/24_release_1_2.rst``).
+There are three builds of the same RTL:
+
+=================== ============ ================================ =====================================
+Build               Core clock   Kit                              For
+=================== ============ ================================ =====================================
+``glb_tile``        1.06 GHz     as installed                     the accelerator at 1.06 GHz on the
+                                                                  kit as installed
+``glb_tile-eco``    1.06 GHz     late update, by ECO on the       the accelerator at 1.06 GHz once the
+                                 frozen layout (:doc:`eco`)       top uses the updated kit
+``glb_tile_1200``   1.2 GHz      late update, from synthesis on   the accelerator's faster part, on the
+                                                                  updated kit
+=================== ============ ================================ =====================================
+
+The frozen build and its ECO differ only in the cells that the ECO resizes and adds, and
+in their Liberty views and SPEF, which the updated kit's cells and extraction give. The
+1.2 GHz grade is a layout of its own, built from synthesis with the updated kit's cells
+and capacitance at every stage. All three have the same outline, ports, pin order file
+and LEF abstract, pin for pin, so the top's floorplan serves each of them, and one part
+places one grade in every tile slot. ``make same_slot`` compares the grade's LEF abstract
+and pin order file with ``glb_tile``'s (:doc:`own_checks`). Inside the outline the grade
+differs: a 10 um halo on the register files' pin edge, and its own placement, clock tree
+and routing. The power grid and the M8 and M9 straps are the same.
 
 Views
 -----
 
-``make views`` writes the frozen build's views to ``build/views/`` and
-``make views_eco`` writes the ECO's to ``build/views_eco/``, under the same
-names:
+``make views`` writes the frozen build's views to ``build/views/``, ``make
+views_eco`` writes the ECO's to ``build/views_eco/`` and ``make GRADE=1200 views``
+the 1.2 GHz grade's to ``build/views_1200/``, under the same names. A top at
+1.06 GHz takes ``build/views/`` or ``build/views_eco/`` as its kit is, and the faster
+part takes ``build/views_1200/``:
 
 =================== ================================== ===============================================
 View                File                               How the top uses it
@@ -41,8 +56,9 @@ SDC, functional     ``glb_tile.sdc``                   the tile's own constraint
 SDC, scan shift     ``glb_tile.shift.sdc``             the same for scan shift at 100 MHz
 =================== ================================== ===============================================
 
-The ECO's Liberty views are characterized with the updated kit's cells and
-extraction, and its SPEF is extracted with the updated rules.
+The ECO's and the grade's Liberty views are characterized with the updated kit's
+cells and extraction, and their SPEF is extracted with the updated rules. The grade's
+SDC views hold its 833 ps clock.
 
 Each Liberty view is written in a session with one corner loaded, from
 constraints without the ports' driving cells, so the fast view keeps the fast
@@ -58,7 +74,8 @@ cells. Their port budgets refer to registers inside the tile
 (``-reference_pin``), so they serve flat timing with the netlist and the
 SPEF, and are not meant for timing against the Liberty views.
 
-``make views_read`` and ``make views_read_eco`` read the views back as your
+``make views_read``, ``make views_read_eco`` and ``make GRADE=1200 views_read``
+read the views back as your
 top does (run 47, and run 27 in ``runs/17_views_read.rst``). They compare the LEF with the
 pin order file and the netlist, and time each corner's Liberty view under a
 wrapper against the port budgets below. A port that no cell uses (15 of the

@@ -1,5 +1,5 @@
-Scan, reset and hold buffer checks
-==================================
+Scan, reset, hold buffer and slot checks
+========================================
 
 Two simulations cover what sign-off does not: a shift through every scan chain
 of the stitched netlist, and a four-state run in which no control output may be
@@ -189,6 +189,36 @@ stage and counts its buffers by level and cell, its leaves by sinks and span,
 and each clock gate against the centre of its registers
 (``scripts/clock_tree_dump.tcl`` and ``scripts/clock_tree_stats.py``). It
 reports figures and has no limit. A dump line that it cannot parse stops it.
+
+The same slot
+-------------
+
+The 1.2 GHz grade must fit the slot of ``glb_tile`` at the top. ``make same_slot``
+compares the grade's LEF abstract and pin order file (``build/views_1200``) with
+``glb_tile``'s (``build/views``) with ``scripts/compare_abstracts.py``: the macro's
+name, class and size, the set of pins, their order in the LEF, each pin's direction,
+use, layers and shapes, and the pin order files line by line. Blockages inside the
+outline may differ. It prints a PASS or FAIL line for each item and fails on any
+difference, a missing file or a LEF without a macro or pins. ``make same_slot_fails``
+moves ``fill_valid`` by two M5 tracks in a copy of the grade's LEF and passes only if
+the check fails on that pin's shape. The check found the grade's first complete
+layout (run 71) in another slot: its outline followed its own synthesized area
+(205.740 x 137.160 um) and 367 pins stood elsewhere.
+
+``make grade_files`` checks that the grade's constraints and design file are what
+``scripts/grade_files.py`` writes from ``glb_tile``'s, and ``make grade_files_fails``
+that the check fails against another period. ``make grade_cells`` counts the grade's
+routed cells against the banned list and the SLVT share of 35%, with the same script
+as ``eco_cells``, whose bad input ``eco_cells_fails`` shows failing.
+
+Worst paths by group
+--------------------
+
+``make groups`` (a saved stage, ``PATHS_STAGE``) and ``make layout_groups`` (a routed
+layout, also outside the flow's folders) report the worst setup path at SS of each
+group, register to register, into and out of the memories, from inputs and to
+outputs, with its slack, its ends and its logic depth (``scripts/path_groups.tcl``).
+They report and have no limit; a group without a path is named as such.
 
 Not checked
 -----------

@@ -3,7 +3,10 @@ Specification
 
 ``glb_tile`` is a global buffer of three buffets in 12 SRAM macros, feeding
 an array of ``N_COL`` multiply-accumulate columns of four INT8 lanes each. It
-runs at 1.06 GHz (943 ps) on ASAP7 and is one flat level. The ports, the data
+runs at 1.06 GHz (943 ps) on ASAP7 and is one flat level. A second speed grade,
+``glb_tile_1200``, is the same RTL at 1.2 GHz (833 ps), implemented on the kit's late
+update in the same outline and with the same pins, so that the accelerator's faster part
+can place it in the same slot (:doc:`integration`). The ports, the data
 formats and the registers are in :doc:`interface`. The buffet semantics (fill
 at the tail, read at an offset from the head, read+update, shrink) follow the
 buffer-management chapter of the reference on efficient processing of deep
@@ -306,7 +309,7 @@ against the specification's 87.5%.
 Clocking and reset
 ------------------
 
-``core_clk`` (943 ps) drives everything but the AHB slave and the fabric side
+``core_clk`` (943 ps, 833 ps in the 1.2 GHz grade) drives everything but the AHB slave and the fabric side
 of the crossing, which run on ``fab_clk`` (2.5 ns). Clock gates
 (``clock_gate``, an ICG cell with its test enable on ``scan_en``) gate the L0
 storage of each column, the pipeline registers of each column while idle, and
@@ -351,7 +354,7 @@ held register. The AHB slave waits for that response before it completes the
 read. The FIFO words and the response data are held stable while their
 qualifying synchronized signal changes, so only the pointers and the flag
 cross through synchronizers. Their paths are bounded by one core period
-(943 ps) in the constraints.
+(943 ps, and 833 ps in the 1.2 GHz grade) in the constraints.
 
 Test
 ----
@@ -425,7 +428,11 @@ BUFx8 of its own afterwards. The buffer is fed from the tree level, among its
 bank's register leaf and the two above it, whose arrival comes nearest 15 ps
 ahead of the registers that launch into the memory. The memories ask 50 ps of hold at
 every corner, and their input paths have over 450 ps of setup slack, so
-clocking them early saves most of the hold buffers at their inputs. Timing repair after the tree works on the
+clocking them early saves most of the hold buffers at their inputs. In the 1.2 GHz grade
+the input paths keep over 270 ps and the output paths over 390 ps, so the 15 ps aim
+stands, and a memory clock that the routed wires put more than 40 ps ahead is hung one
+level lower after detailed routing, which keeps the skew of all sinks within 60 ps
+(``runs/25_speed_grade_1200.rst``). Timing repair after the tree works on the
 functional and the shift mode together, so that hold between the two clocks
 in shift is repaired too.
 
