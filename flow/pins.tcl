@@ -31,8 +31,16 @@ if {[info exists ::env(FLOW_PIN_FILE)] && $::env(FLOW_PIN_FILE) ne ""} {
         if {[$block findBTerm $name] eq "NULL"} {
             utl::error FLW 909 "Pin $name of $::env(FLOW_PIN_FILE) is not a port."
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size [list $pin_width $pin_height] \
-            -force_to_die_boundary
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        # The placer rounds a pin's length up to its own step (0.070 um on M6 and M7, where the
+        # other build's pins are 0.069 um), so the shape is drawn again as the file gives it
+        set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+        foreach box [$bpin getBoxes] {
+            odb::dbBox_destroy $box
+        }
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+            [expr {round(($x - $pin_width / 2.0) * $dbu)}] [expr {round(($y - $pin_height / 2.0) * $dbu)}] \
+            [expr {round(($x + $pin_width / 2.0) * $dbu)}] [expr {round(($y + $pin_height / 2.0) * $dbu)}]
         incr placed
     }
     close $file

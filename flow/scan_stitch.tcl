@@ -168,6 +168,47 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set start [expr {$end + 1}]
 }
 
+# Nor may a synchronizer's first stage feed a lockup latch: where one is the last of its clock
+# and clock gate within a chain, it swaps places with the nearest flop before it of the same
+# clock and gate. Stitched by location, the 1.2 GHz grade's first layout with glb_tile's pins
+# put both reset synchronizers' first stages of the crossing before a latch (run 73), which
+# sign-off's crossings check fails.
+proc first_stage {flop clock_of} {
+    set source [data_source $flop]
+    set foreign [expr {$source ne "" && [dict get $clock_of $source] ne [dict get $clock_of $flop]}]
+    return [expr {$foreign || [string match $::env(FLOW_SYNC_FIRST_STAGES) [$flop getName]]}]
+}
+set swapped 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set list [lindex $members $chain]
+    set count [llength $list]
+    for {set index 0} {$index < $count - 1} {incr index} {
+        set flop [lindex $list $index]
+        set next [lindex $list [expr {$index + 1}]]
+        set group [list [dict get $clock_of $flop] [dict get $gate_of $flop]]
+        if {$group eq [list [dict get $clock_of $next] [dict get $gate_of $next]] || ![first_stage $flop $clock_of]} {
+            continue
+        }
+        for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+            set candidate [lindex $list $other]
+            if {$group ne [list [dict get $clock_of $candidate] [dict get $gate_of $candidate]]} {
+                set other -1
+                break
+            }
+            if {![first_stage $candidate $clock_of]} {
+                break
+            }
+        }
+        if {$other < 0} {
+            utl::error FLW 934 "Chain $chain has no flop of the clock and gate of [$flop getName] to take its place before a lockup latch."
+        }
+        set list [lreplace [lreplace $list $index $index $candidate] $other $other $flop]
+        incr swapped
+    }
+    lset members $chain $list
+}
+puts "Scan: $swapped synchronizer first stages moved off a lockup latch"
+
 # Stitch each chain from its scan input to its scan output
 # A lockup latch, open while the launching clock is low, follows the last flop of each clock
 # and of each gate's group. Which gates' subtrees arrive too far apart for the hold margin is

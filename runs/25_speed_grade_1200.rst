@@ -82,9 +82,38 @@ Run Change                    Result
     routed layout (bound      routed clean; skew of all sinks 41.1 ps, insertion 297.0 ps;
     40 ps), run 66's tree     ``make same_slot`` failed: the die was 205.740 x 137.160 um
                               and 367 pins stood elsewhere
-72  outline and pins of       see below
-    ``glb_tile``
+72  outline and pins of       routed clean with no memory clock hung lower; setup +30.6 ps,
+    ``glb_tile`` from a pin   hold +13.8 ps (flow); skew of all sinks 42.3 ps; ``make
+    placement file            same_slot``: outline, pin set and order equal, but 141 M6 and M7
+                              pins 0.070 um long against 0.069 um
+73  run 72 with each pin's    the placer rounded the lengths up again; sign-off's crossings
+    size given to the placer  check failed: the scan chains ran from both reset synchronizers'
+                              first stages of the crossing into lockup latches
+74  pin shapes drawn as the   see ``runs/26_release_1_3.rst``
+    file gives them; first
+    stages kept off lockup
+    latches
 === ========================= ==================================================================
+
+The same slot
+-------------
+
+The grade's die followed its own synthesized area (7,549.5 um2 of cells as scan flops
+against 7,471.2 um2 at 943 ps), so ``make same_slot`` failed run 71 on the outline
+(205.740 x 137.160 um against 205.362 x 136.890 um) and on 367 pins, which the pin placer
+had put where the grade's logic drew them. ``flow/outline.tcl`` now takes a fixed die
+(``FLOW_DIE_SIZE``), and ``flow/pins.tcl`` places every pin from
+``constraints/glb_tile.pins``, which ``scripts/pin_file.py`` writes from release 1.2's LEF
+abstract and pin order file with each pin's layer, centre and size. The placer rounds a
+pin's length to its own step (0.070 um where glb_tile's M6 and M7 pins are 0.069 um, runs
+72 and 73), so the script draws each pin's shape again as the file gives it.
+
+With glb_tile's pins, the stitch by location put the first stage of both reset
+synchronizers of the crossing last in its group of one clock and gate, before a lockup
+latch (run 73). Sign-off's crossings check wants a first stage to feed one flop of its own
+clock and nothing else; ``flow/scan_stitch.tcl`` already kept first stages off the end of
+a chain, and now also swaps one that stands before a lockup latch with the nearest flop
+before it of the same clock and gate (2 moved in run 74, none in ``glb_tile``).
 
 The register file pin edge
 --------------------------
