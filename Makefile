@@ -40,6 +40,8 @@ GRADE_LIB_DIR := $(KIT_UPDATE)/lib
 FLOW_CONFIG := flow/config.mk flow/grade_1200.mk
 GRADE_INPUTS := $(BANNED_CELLS)
 GRADE_PLACE_INPUTS := constraints/glb_tile.pins
+# The grade's own settings, for the cells that its layout repairs must not pick
+include flow/grade_1200.mk
 GRADE_ORFS := GRADE=$(GRADE) SDC_FILE=$(FUNC_SDC) LIB_DIR=$(KIT_UPDATE)/lib RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
 	LAYER_PARASITICS_FILE=$(KIT_UPDATE)/setRC.tcl
 # The updated kit's Liberty at the slow corner, found once the kit update is built
@@ -68,7 +70,7 @@ all: place
 
 # Stage runner: the layout flow on this design's settings
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE) $(if $(GRADE),$(KIT_UPDATE_DONT_USE))" $(GRADE_ORFS)
+	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(LAYOUT_DONT_USE) $(if $(GRADE),$(KIT_UPDATE_DONT_USE) $(FLOW_EXTRA_DONT_USE))" $(GRADE_ORFS)
 run_script = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 
 # Stamps: a stage reruns when the content of its inputs changes, not their dates

@@ -25,3 +25,10 @@ export FLOW_MEMORY_CLOCK_ECO_ADVANCE_PS = 40
 # pins came out 0.070 um long where glb_tile's are 0.069 um (run 72).
 export FLOW_DIE_SIZE = 205.362 136.890
 export FLOW_PIN_FILE = constraints/glb_tile.pins
+
+# Weak inverters kept off the repairs' long wires
+# In run 74 the setup repair after the tree drove a 90 um net of a constant (in sign-off's
+# functional mode) from an INVxp67: 552 ps of slew at SS against the limit of 320 ps. The
+# layout tool times no slew on a net that no path through it is timed, so neither its design
+# repair nor its routed repair saw it; sign-off does. The repairs take INVx1 and up instead.
+export FLOW_EXTRA_DONT_USE = INVxp67_ASAP7_75t_*
