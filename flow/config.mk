@@ -106,6 +106,8 @@ export FLOW_MEMORY_CLOCK_ADVANCE_PS = 15
 export FLOW_MEMORY_CLOCK_LEVELS = 3
 # Bound on a memory's clock advance on the routed layout, empty for none (flow/memory_clock_eco.tcl)
 export FLOW_MEMORY_CLOCK_ECO_ADVANCE_PS =
+# Longest unbuffered wire after the tree's repair, in um, empty for no limit (flow/cts_repair.tcl)
+export FLOW_MAX_WIRE_LENGTH =
 
 # Routed layout: cells back to RVT where the extracted slack allows
 export PRE_FILLCELL_TCL = flow/threshold_recovery.tcl

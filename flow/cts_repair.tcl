@@ -187,5 +187,13 @@ foreach {buffer iterm} $memory_buffers {
 
 # Repair setup and hold against them, padding hold only where it misses the margin
 repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+
+# Buffer wires over FLOW_MAX_WIRE_LENGTH um, where a build sets it
+# The layout tool computes no slew on a net that carries no timed path, such as the test
+# mode's select, which is a constant in every mode; its repairs then leave such a net on a
+# small driver however long it runs. Sign-off still limits its slew.
+if {[info exists ::env(FLOW_MAX_WIRE_LENGTH)] && $::env(FLOW_MAX_WIRE_LENGTH) ne ""} {
+    repair_design -max_wire_length $::env(FLOW_MAX_WIRE_LENGTH)
+}
 detailed_placement
 check_placement -verbose

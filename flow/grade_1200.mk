@@ -26,9 +26,12 @@ export FLOW_MEMORY_CLOCK_ECO_ADVANCE_PS = 40
 export FLOW_DIE_SIZE = 205.362 136.890
 export FLOW_PIN_FILE = constraints/glb_tile.pins
 
-# Weak inverters kept off the repairs' long wires
-# In run 74 the setup repair after the tree drove a 90 um net of a constant (in sign-off's
-# functional mode) from an INVxp67: 552 ps of slew at SS against the limit of 320 ps. The
-# layout tool times no slew on a net that no path through it is timed, so neither its design
-# repair nor its routed repair saw it; sign-off does. The repairs take INVx1 and up instead.
+# Weak drivers kept off long wires
+# In run 74 the setup repair after the tree drove a 90 um net of the test mode's select, a
+# constant in every mode, from an INVxp67: 552 ps of slew at SS against the limit of 320 ps.
+# The layout tool computes no slew on a net that carries no timed path, so neither its design
+# repair nor its routed repair saw it; sign-off does. With INVxp67 barred from the repairs
+# (run 75) the net took an INVx1 and 322.6 ps, so wires over 60 um are buffered after the
+# tree's repair as well (flow/cts_repair.tcl).
 export FLOW_EXTRA_DONT_USE = INVxp67_ASAP7_75t_*
+export FLOW_MAX_WIRE_LENGTH = 60
