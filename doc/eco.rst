@@ -146,8 +146,30 @@ outline, the logic and the clock tree are all kept, and
 ``eco_unchanged_fails`` shows it failing on a copy with one cell moved by a
 site.
 
+Tie nets
+--------
+
+The layout tool's setup repair also gives a tie cell that holds several pins or much wire
+new tie cells of its own (``RSZ-9912``). In release 1.2 the repair on extracted wires did
+that to 23 write mask pins of the partial sum register files (bank 0: 7, bank 1: 9, bank
+2: 4, bank 3: 3): 23 new tie cells drove them, and the 23 old ones were left driving
+nothing, which sign-off's frozen check counted as 23 cells removed. Its one moved cell was
+``rebuffer4577``, resized from ``BUFx6f`` to ``BUFx8`` and shifted 0.108 um by the
+legalizer (``runs/25_speed_grade_1200.rst``). A constant has no timing, so no timing repair
+has a reason to touch a tie net: ``flow/eco.tcl`` holds every tie net under
+``dont_touch`` from before its first repair to the end, and writes the tie cells before and
+after into ``eco.txt``. From release 1.3 the ECO keeps all 264 tie cells and their nets.
+
 Results
 -------
+
+Release 1.3 (run 77) repairs the same frozen layout with the tie nets held:
+64 cells resized, 42 added, 0 removed and
+1 moved by sign-off's frozen check, setup +31.0 ps
+at SS and hold +12.3 ps at FF, and 101.13 mW on the
+workload. The table is that of run 77 (``make eco_table``):
+
+.. include:: ../runs/eco_table.rst
 
 The frozen layout of release 1.2 holds no banned cell: layout repair excludes
 every xp33 cell, the floorplan's repair works without a setup margin since
@@ -160,9 +182,7 @@ and the repair on extracted wires adds and resizes 60 more and reaches
 +22.7 ps of setup and +10.2 ps of hold. Sign-off on the updated kit gives
 +31.0 ps of setup at SS and +12.3 ps of hold at FF, and its frozen check finds
 ports, pins, their order, the outline, the logic and the clock tree unchanged
-(run 61 in ``runs/``):
-
-.. include:: ../runs/eco_table.rst
+(run 61 in ``runs/``).
 
 The clock tree is unchanged. Its insertion delay at SS grows from 269.7 to
 282.1 ps with the capacitance of M5 to M7, within the design's own target of

@@ -119,54 +119,97 @@ spine. Deliver it, and every other input, with the slew that a
 ``BUFx2_ASAP7_75t_R`` gives. The tile's tree reaches its registers and
 memories with these delays behind that driver:
 
-========= ============================= ============================= ==================
-Corner    Frozen build, run 61          ECO, run 61                   Specification
-========= ============================= ============================= ==================
-SS        215.3 to 269.7 ps (54.4)      225.5 to 282.1 ps (56.6)      350 ps (skew 80)
-TT        166.3 to 202.0 ps (35.7)      174.0 to 210.8 ps (36.8)
-FF        138.9 to 165.5 ps (26.5)      145.3 to 172.9 ps (27.6)
-========= ============================= ============================= ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 24 24 18
+
+   * - Corner
+     - ``glb_tile``, run 77
+     - ``glb_tile-eco``, run 77
+     - ``glb_tile_1200``, run 77
+     - Specification
+   * - SS
+     - 215.3 to 269.7 ps (54.4)
+     - 225.5 to 282.1 ps (56.6)
+     - 236.8 to 285.0 ps (48.2)
+     - 350 ps (skew 80)
+   * - TT
+     - 166.3 to 202.0 ps (35.7)
+     - 174.0 to 210.8 ps (36.8)
+     - 182.1 to 212.8 ps (30.7)
+     - 
+   * - FF
+     - 138.9 to 165.5 ps (26.5)
+     - 145.3 to 172.9 ps (27.6)
+     - 151.5 to 172.6 ps (21.1)
+     - 
 
 The figures are the earliest to the latest arrival at the registers and
-memories, with the skew in parentheses (``make clock_insertion`` and ``make
-clock_insertion_eco``). The earliest sinks are the memories, which the tile
+memories, with the skew in parentheses (``make clock_insertion``, ``make
+clock_insertion_eco`` and ``make GRADE=1200 clock_insertion``). The earliest sinks are the memories, which the tile
 clocks ahead of the registers that launch into them (a target of 15 ps at SS),
 so that their 50 ps of hold needs fewer buffers. The same check reports the
 skew of the registers and latches alone, and the advance of each memory clock
 pin, which is the mean arrival at the registers that launch into the memory
-less the arrival at the pin. On the layouts of release 1.2 at SS the registers
-span 16.3 ps on the frozen build and 19.0 ps on the ECO, and the memory clock
-pins run from 14.5 to 46.6 ps ahead of their registers (21.3 ps on average) on
-the frozen build, and from 15.8 to 48.6 ps ahead (22.8 ps) on the ECO.
+less the arrival at the pin. On the layouts of run 77 at SS the registers span 16.3 ps on the frozen
+build, 19.0 ps on the ECO and 18.6 ps on the 1.2 GHz grade, and the memory
+clock pins run from 14.5 to 46.6 ps ahead of their registers (21.3 ps on
+average) on the frozen build, from 15.8 to 48.6 ps (22.8 ps) on the ECO, and
+from 3.9 to 35.3 ps (15.1 ps) on the grade, where a memory clock more than
+40 ps ahead on the routed layout is hung one tree level lower.
 
 Each Liberty view also holds the tree
 as clock tree paths, which your tree builder reads. At SS they span 207.1 to
-274.7 ps for the frozen build and 217.2 to 286.1 ps for the ECO, behind the
-same driver (run 61). Balance the router's and the fabric's registers to the
-middle of those paths, which is 240.9 ps and 251.7 ps for ``core_clk``, and
-75.2 ps and 77.3 ps for ``fab_clk``. That middle lies 10.6 ps before the mean
-arrival that sign-off measured at the port registers (251.5 ps and 262.3 ps,
-run 61), because the memories, clocked early, widen the span of the paths.
+274.7 ps for the frozen build, 217.2 to 286.1 ps for the ECO and 232.6 to 293.8 ps for
+the grade, behind the same driver (run 77). Balance the router's and the fabric's
+registers to the middle of those paths, which is 240.9, 251.7 and 263.2 ps for
+``core_clk``, and 75.2, 77.3 and 73.5 ps for ``fab_clk``. The mean arrival that
+sign-off measured at the tile's registers at SS is 251.5, 262.3 and 267.4 ps
+(run 77); the middle of the paths lies before it because the memories, clocked early,
+widen the span of the paths.
 
 The budgets at the ports count from the mean arrival of the clock at the
 tile's registers:
 
-============== ========== ====================== ===================== =====================
-Ports          Clock      Delay outside the tile Worst slack, frozen   Worst slack, ECO
-============== ========== ====================== ===================== =====================
-fill_*,        core_clk   380 ps input,          +56.5 ps setup (SS),  +41.6 ps setup (SS),
-drain_ready               0 ps hold              +25.4 ps hold (FF)    +28.5 ps hold (FF)
-drain_*,       core_clk   425 ps output,         +26.2 ps setup (SS),  +8.3 ps setup (SS),
-fill_ready                0 ps hold              +37.5 ps hold (FF)    +36.8 ps hold (FF)
-ahb_* inputs   fab_clk    1.25 ns input          +670.0 ps setup (SS), +659.5 ps setup (SS),
-                                                 +22.2 ps hold (FF)    +23.2 ps hold (FF)
-ahb_* outputs  fab_clk    1.25 ns output         +596.8 ps setup (SS), +586.8 ps setup (SS),
-                                                 +62.5 ps hold (FF)    +63.6 ps hold (FF)
-============== ========== ====================== ===================== =====================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Ports
+     - Clock
+     - Delay outside the tile
+     - Worst slack, frozen
+     - Worst slack, ECO
+     - Worst slack, 1.2 GHz grade
+   * - ``fill_*``, ``drain_ready``
+     - core_clk
+     - 380 ps input, 0 ps hold
+     - +56.5 ps setup (SS), +25.4 ps hold (FF)
+     - +41.7 ps setup (SS), +28.5 ps hold (FF)
+     - +48.9 ps setup (SS), +25.1 ps hold (FF)
+   * - ``drain_*``, ``fill_ready``
+     - core_clk
+     - 425 ps output, 0 ps hold
+     - +26.2 ps setup (SS), +37.5 ps hold (FF)
+     - +8.3 ps setup (SS), +36.8 ps hold (FF)
+     - +32.1 ps setup (SS), +32.8 ps hold (FF)
+   * - ``ahb_*`` inputs
+     - fab_clk
+     - 1.25 ns input
+     - +670.0 ps setup (SS), +22.2 ps hold (FF)
+     - +659.5 ps setup (SS), +23.2 ps hold (FF)
+     - +721.3 ps setup (SS), +23.1 ps hold (FF)
+   * - ``ahb_*`` outputs
+     - fab_clk
+     - 1.25 ns output
+     - +596.8 ps setup (SS), +62.5 ps hold (FF)
+     - +586.8 ps setup (SS), +63.6 ps hold (FF)
+     - +630.1 ps setup (SS), +66.0 ps hold (FF)
 
 The slacks are those of the Liberty views read as your top reads them, with
 28 ps of setup and 8 ps of hold uncertainty and your registers clocked at the
-middle of the tile's insertion (run 61). The ECO's outputs keep only 8.3 ps
+middle of the tile's insertion (run 77), at each build's own period: 943 ps for the two
+1.06 GHz builds and 833 ps for the grade. The ECO's outputs keep only 8.3 ps
 of setup at SS in that reading, because the views clock your registers at the
 middle of the tile's insertion, which the early memories pull down, so clock
 the link's capturing registers no earlier than that middle. On the layouts of run 18, flat
@@ -174,7 +217,7 @@ timing of the routed tile with its own constraints differed from the views
 by up to 21 ps, and gave less hold slack at the link inputs than the views
 did, so keep that margin, or time the ports flat with the netlist, SPEF and
 SDC views (``runs/17_views_read.rst``). That comparison was not repeated on
-the layouts of runs 27, 47 and 61.
+the layouts of runs 27, 47, 61 and 77.
 
 The tile is one flat level, so its sign-off timing is already flat timing of
 the whole tile: every path from a port to a register, and between registers,
@@ -206,14 +249,26 @@ The static IR drop limit of 3% is shared between the tile and the top,
 because their drops add. The tile takes 2.5% and leaves 0.5% to the
 accelerator's grid above the bumps. The tile's analysis holds the M8 and M9
 straps drawn over it and is fed at the bumps, 60 points for VDD and 54 for
-VSS on a 43.2 x 34.2 um checkerboard:
+VSS on a 43.2 x 34.2 um checkerboard. The 1.2 GHz grade's analysis takes the
+macros' full-load power scaled by 1200/1060 (2.27 mW for each RAM and 1.82 mW
+for each register file):
 
-======= ========================= =========================
-Rail    Frozen build, run 61      ECO, run 61
-======= ========================= =========================
-VDD     1.68% (11.8 mV)           1.68% (11.8 mV)
-VSS     1.48% (10.4 mV)           1.48% (10.4 mV)
-======= ========================= =========================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Rail
+     - Frozen build, run 77
+     - ECO, run 77
+     - 1.2 GHz grade, run 77
+   * - VDD
+     - 1.68% (11.7 mV)
+     - 1.68% (11.8 mV)
+     - 1.87% (13.1 mV)
+   * - VSS
+     - 1.48% (10.3 mV)
+     - 1.48% (10.4 mV)
+     - 1.78% (12.4 mV)
 
 The drop of the accelerator's grid from its supply to the bumps must stay
 within the 0.5% that is left.

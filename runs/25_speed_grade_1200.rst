@@ -5,7 +5,7 @@ Release 1.3 adds ``glb_tile_1200``, a grade of the same RTL with the core clock 
 (833 ps), built from synthesis on the kit's late update and signed off by
 ``signoff/glb_tile_1200.toml`` against the locked limits of the grade. It keeps the outline
 and the pins of ``glb_tile`` so that the top can place either grade in the same slot. This
-record covers runs 64 to 72: what the first layouts showed, what was changed and why, and
+record covers runs 64 to 77: what the first layouts showed, what was changed and why, and
 the figures before and after. The release itself is ``runs/26_release_1_3.rst``.
 
 How the grade is built
@@ -89,11 +89,35 @@ Run Change                    Result
 73  run 72 with each pin's    the placer rounded the lengths up again; sign-off's crossings
     size given to the placer  check failed: the scan chains ran from both reset synchronizers'
                               first stages of the crossing into lockup latches
-74  pin shapes drawn as the   see ``runs/26_release_1_3.rst``
-    file gives them; first
-    stages kept off lockup
+74  pin shapes drawn as the   ``make same_slot`` passed, and sign-off's crossings check; the
+    file gives them; first    electrical check failed on 8 pins of one net over the slew
+    stages kept off lockup    limit at SS and TT (552 ps against 320 ps)
     latches
+75  INVxp67 barred from the   the same net on an INVx1: 322.6 ps at SS
+    layout repairs
+76  wires over 60 um          no pin over its slew limit; partial sign-off (placement, size,
+    buffered after the        grid, structure, crossings, parasitics, electrical, slack,
+    tree's repair             corners, power, IR drop, goals) passed
+77  ``make signoff`` of       see ``runs/26_release_1_3.rst``
+    commit 1b3a79d, in a
+    clean clone
 === ========================= ==================================================================
+
+The slew of an untimed net
+--------------------------
+
+Sign-off's electrical check failed run 74 on one net: ``rebuffer623``, an ``INVxp67`` that
+the setup repair after the tree had inserted, drove 7 loads from x = 7 um to x = 97 um, 20
+fF of wire, with 552 ps of slew at SS and 346 ps at TT against the limit of 320 ps. The net
+carries ``scan_mode`` to reset bypass multiplexers, through one inverter: a constant in
+both modes, 0 in the functional and 1 in the shift constraints. The layout tool computes no
+slew on a net that no timed path crosses (it gave 55 ps for that pin), so neither its
+design repair at global route nor its routed repair listed the pin, while sign-off, and
+OpenROAD on the same DEF and SPEF, find it. Barring ``INVxp67`` from the layout repairs of
+the grade (run 75) left the net on an ``INVx1`` with 322.6 ps. The grade now also buffers
+every wire over 60 um after the tree's repair (``FLOW_MAX_WIRE_LENGTH``, run 76), which
+took 574 buffers in 539 nets and left no pin over its limit. ``glb_tile`` sets neither,
+and its layout is unchanged.
 
 The same slot
 -------------

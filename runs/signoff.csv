@@ -16,7 +16,7 @@ glb_tile,timed_endpoints,53258
 glb_tile,wire_length_um,320930
 glb_tile-eco,bench_cycles,19143
 glb_tile-eco,bench_mac_util_pct,96.29
-glb_tile-eco,cell_area_um2,7921.53
+glb_tile-eco,cell_area_um2,7920.53
 glb_tile-eco,core_area_um2,27377.4
 glb_tile-eco,die_area_um2,28112
 glb_tile-eco,excepted_endpoints,152
@@ -28,4 +28,19 @@ glb_tile-eco,power_mw,101.132
 glb_tile-eco,setup_slack_ns,0.030952
 glb_tile-eco,synth_cells,44769
 glb_tile-eco,timed_endpoints,53258
-glb_tile-eco,wire_length_um,321079
+glb_tile-eco,wire_length_um,321060
+glb_tile_1200,bench_cycles,19143
+glb_tile_1200,bench_mac_util_pct,96.29
+glb_tile_1200,cell_area_um2,8140.68
+glb_tile_1200,core_area_um2,27377.4
+glb_tile_1200,die_area_um2,28112
+glb_tile_1200,excepted_endpoints,152
+glb_tile_1200,exceptions,10
+glb_tile_1200,hold_slack_ns,0.010129
+glb_tile_1200,max_delays_ns,0.833
+glb_tile_1200,period_ns,0.833
+glb_tile_1200,power_mw,115.351
+glb_tile_1200,setup_slack_ns,0.024836
+glb_tile_1200,synth_cells,45666
+glb_tile_1200,timed_endpoints,53258
+glb_tile_1200,wire_length_um,338303
