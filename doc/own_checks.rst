@@ -205,6 +205,12 @@ the check fails on that pin's shape. The check found the grade's first complete
 layout (run 71) in another slot: its outline followed its own synthesized area
 (205.740 x 137.160 um) and 367 pins stood elsewhere.
 
+The floorplan check (``make GRADE=1200 floorplan_check``) holds the grade to
+``glb_tile``'s rules, and fails it on one: the core reset synchronizer's second
+stage is a last flop of both ``fill_ready`` and ``drain_valid``, whose pins the
+grade keeps 25.7 um apart (``runs/26_release_1_3.rst``). It stays out of CI until
+it passes.
+
 ``make grade_files`` checks that the grade's constraints and design file are what
 ``scripts/grade_files.py`` writes from ``glb_tile``'s, and ``make grade_files_fails``
 that the check fails against another period. ``make grade_cells`` counts the grade's
