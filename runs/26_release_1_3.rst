@@ -29,18 +29,20 @@ Verdicts
      - Own checks
    * - ``glb_tile``
      - SIGNOFF PASS (27 passed)
-     - @R:glb_tile@ (run 78)
+     - SIGNOFF PASS (28 passed) (run 78)
      - all passed
    * - ``glb_tile-eco``
      - SIGNOFF PASS (28 passed)
-     - @R:glb_tile-eco@ (run 79)
+     - SIGNOFF PASS (29 passed) (run 79)
      - all passed
    * - ``glb_tile_1200``
      - SIGNOFF PASS (27 passed)
-     - @R:glb_tile_1200@ (run 80)
+     - SIGNOFF PASS (28 passed) (run 80)
      - all passed
 
-``signoff/pending`` is empty and ``signoff lock`` passes. The own checks of run 77 are, for
+``signoff/pending`` is empty and ``signoff lock`` passes in the project's checkout. The
+clean clone has no locked copy beside it, so sign-off marked its lock check not applicable
+in runs 77 to 80. The own checks of run 77 are, for
 ``glb_tile``: route overflow and its bad input, clock insertion and its bad input, hold count
 and its bad input, scan flush and its bad input, the reset check and its bad input, the
 views, the views read back and their bad input, and the layout picture; for the ECO: clock
