@@ -189,8 +189,13 @@ floorplan_check: $(RESULTS)/3_3_place_gp.odb
 
 # The floorplan check must fail on a known bad layout
 floorplan_check_fails:
+	@mkdir -p build
 	python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --lef $(KIT_DIR)/lef --config flow/config.mk \
 		--expect-failure "outline,macro orientation,register file tracks,register file straps,pin sides,clock pin,routing layers,scan chains"
+	python3 scripts/check_floorplan.py --def tests/cases/shared_link_flop.def --lef $(KIT_DIR)/lef --config flow/config.mk \
+		--expect-failure "link registers" | tee build/shared_link_flop.log
+	@grep -q "FAIL link registers: .*drain_valid to u_core_reset.second_stage 25.8 um" build/shared_link_flop.log || \
+		{ echo "floorplan_check_fails: the shared synchronizer flop was not judged at drain_valid"; exit 1; }
 
 # SLVT share of the placed cells
 cell_mix: $(RESULTS)/3_3_place_gp.odb
@@ -550,7 +555,7 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "signoff: a layout failed, see build/signoff_flow*.log"; exit 1; fi
 	@status=0; \
 	signoff run $(SIGNOFF) --record || status=1; \
-	for step in route_overflow_fails clock_insertion clock_insertion_fails hold_count hold_count_fails scan_flush scan_flush_fails reset_x reset_x_fails views views_read views_read_fails layout_image; do \
+	for step in floorplan_check route_overflow_fails clock_insertion clock_insertion_fails hold_count hold_count_fails scan_flush scan_flush_fails reset_x reset_x_fails views views_read views_read_fails layout_image; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	echo "signoff: SLVT share of the routed cells"; \
@@ -564,7 +569,7 @@ signoff:
 	done; \
 	echo "signoff: the 1.2 GHz grade"; \
 	signoff run $(GRADE_SIGNOFF) --record || status=1; \
-	for step in grade_files route_overflow_fails clock_insertion hold_count scan_flush reset_x views views_read \
+	for step in grade_files floorplan_check route_overflow_fails clock_insertion hold_count scan_flush reset_x views views_read \
 		same_slot same_slot_fails grade_cells layout_image; do \
 		echo "signoff: $$step of the grade"; $(MAKE) --no-print-directory GRADE=1200 $$step || { echo "signoff: $$step of the grade FAILED"; status=1; }; \
 	done; \
@@ -588,11 +593,7 @@ grade_cells: $(RESULTS)/6_final.gds
 	python3 scripts/cell_mix.py --lib-dir $(GRADE_LIB_DIR) --banned $(BANNED_CELLS) --def $(RESULTS)/6_final.def --max-slvt 35
 
 # The grade's steps in continuous integration, each the same step of the build with GRADE=1200
-# The grade's floorplan check fails one rule and stays out of CI until it passes: in the
-# grade's netlist the core reset synchronizer's second stage is a last flop of both fill_ready
-# and drain_valid, whose pins glb_tile's layout puts 25.7 um apart, so it cannot lie within
-# 10 um of both (runs/26_release_1_3.rst). make GRADE=1200 floorplan_check shows it.
-GRADE_CI_STEPS := global_place equivalence early cell_mix
+GRADE_CI_STEPS := global_place equivalence early floorplan_check cell_mix
 .PHONY: $(addprefix grade_,$(GRADE_CI_STEPS))
 $(addprefix grade_,$(GRADE_CI_STEPS)):
 	$(MAKE) --no-print-directory GRADE=1200 $(patsubst grade_%,%,$@)

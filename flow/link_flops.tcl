@@ -29,14 +29,37 @@ proc link_flops {net forward depth} {
 }
 
 # Name the link registers of each fill_* and drain_* port
+# A flop that serves ports of both links (the core reset's synchronizer, which gates fill_ready
+# and drain_valid) can't sit at both pins. It is kept at the ports that the plan's rule names:
+# the fill_* inputs and the drain_* outputs.
 proc link_registers {block} {
     set found {}
+    set links {}
     foreach bterm [$block getBTerms] {
-        if {![regexp {^(fill|drain)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        set name [$bterm getName]
+        if {![regexp {^(fill|drain)_} $name link] || [$bterm getNet] eq "NULL"} {
             continue
         }
         set forward [expr {[$bterm getIoType] eq "INPUT"}]
-        dict set found $bterm [lsort -unique [link_flops [$bterm getNet] $forward 3]]
+        set insts [lsort -unique [link_flops [$bterm getNet] $forward 3]]
+        dict set found $bterm $insts
+        foreach inst $insts {
+            dict lappend links [$inst getName] $link
+        }
+    }
+    dict for {bterm insts} $found {
+        set name [$bterm getName]
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        if {([string match fill_* $name] && $forward) || ([string match drain_* $name] && !$forward)} {
+            continue
+        }
+        set kept {}
+        foreach inst $insts {
+            if {[llength [lsort -unique [dict get $links [$inst getName]]]] == 1} {
+                lappend kept $inst
+            }
+        }
+        dict set found $bterm $kept
     }
     return $found
 }

@@ -429,22 +429,43 @@ def check_links(check, design, sizes, outputs):
                         found |= flops(next_net, forward, depth - 1)
         return found
 
-    far = []
-    count = 0
+    # The plan's rule names the first flop of each fill_* input and the last flop of each drain_*
+    # output; the ready ports of both links are held to it as well. A flop that serves ports of
+    # both links (the core reset's synchronizer, which gates fill_ready and drain_valid) can't be
+    # within reach of both pins, so it is judged at the ports that the plan names.
+    found = {}
     for name, pin in design["pins"].items():
         if not re.match(r"(fill|drain)_", name) or pin["placed"] is None:
             continue
         forward = name in ("fill_valid", "drain_ready") or name.startswith(("fill_tag", "fill_data"))
-        for flop in flops(pin["net"], forward, 3):
+        found[name] = (forward, flops(pin["net"], forward, 3))
+    links = collections.defaultdict(set)
+    for name, (forward, group) in found.items():
+        for flop in group:
+            links[flop].add(name.split("_")[0])
+
+    def named(name, forward):
+        return (name.startswith("fill_") and forward) or (name.startswith("drain_") and not forward)
+
+    far = []
+    apart = []
+    count = 0
+    for name, (forward, group) in sorted(found.items()):
+        pin = design["pins"][name]
+        for flop in sorted(group):
             width, height = sizes[master[flop]]
             x, y = design["components"][flop]["placed"]
             distance = math.hypot(x + width / 2 - pin["placed"][0], y + height / 2 - pin["placed"][1])
+            if len(links[flop]) > 1 and not named(name, forward):
+                apart.append(f"{name} to {flop} {distance:.1f} um")
+                continue
             count += 1
             if distance > LINK_REACH_UM:
                 far.append(f"{name} to {flop} {distance:.1f} um")
     check.item("link registers", count > 0 and not far,
                f"{count} first and last flops of the router links within {LINK_REACH_UM} um of their pins"
-               + (f"; {len(far)} farther, such as {'; '.join(far[:3])}" if far else ""))
+               + (f"; {len(far)} farther, such as {'; '.join(far[:3])}" if far else "")
+               + (f"; not judged, as the flop serves both links: {'; '.join(apart)}" if apart else ""))
 
 
 def main():
