@@ -163,11 +163,11 @@ after into ``eco.txt``. From release 1.3 the ECO keeps all 264 tie cells and the
 Results
 -------
 
-Release 1.3 (run 77) repairs the same frozen layout with the tie nets held:
+Release 1.3 (runs 77 and 82, the same layout) repairs the same frozen layout with the tie nets held:
 64 cells resized, 42 added, 0 removed and
 1 moved by sign-off's frozen check, setup +31.0 ps
 at SS and hold +12.3 ps at FF, and 101.13 mW on the
-workload. The table is that of run 77 (``make eco_table``):
+workload. The table is that of run 82 (``make eco_table``), equal to run 77's:
 
 .. include:: ../runs/eco_table.rst
 

@@ -124,24 +124,24 @@ memories with these delays behind that driver:
    :widths: 10 24 24 24 18
 
    * - Corner
-     - ``glb_tile``, run 77
-     - ``glb_tile-eco``, run 77
-     - ``glb_tile_1200``, run 77
+     - ``glb_tile``, run 82
+     - ``glb_tile-eco``, run 82
+     - ``glb_tile_1200``, run 82
      - Specification
    * - SS
      - 215.3 to 269.7 ps (54.4)
      - 225.5 to 282.1 ps (56.6)
-     - 236.8 to 285.0 ps (48.2)
+     - 248.1 to 280.1 ps (31.9)
      - 350 ps (skew 80)
    * - TT
      - 166.3 to 202.0 ps (35.7)
      - 174.0 to 210.8 ps (36.8)
-     - 182.1 to 212.8 ps (30.7)
+     - 183.9 to 207.1 ps (23.2)
      - 
    * - FF
      - 138.9 to 165.5 ps (26.5)
      - 145.3 to 172.9 ps (27.6)
-     - 151.5 to 172.6 ps (21.1)
+     - 148.1 to 167.7 ps (19.6)
      - 
 
 The figures are the earliest to the latest arrival at the registers and
@@ -151,21 +151,21 @@ clocks ahead of the registers that launch into them (a target of 15 ps at SS),
 so that their 50 ps of hold needs fewer buffers. The same check reports the
 skew of the registers and latches alone, and the advance of each memory clock
 pin, which is the mean arrival at the registers that launch into the memory
-less the arrival at the pin. On the layouts of run 77 at SS the registers span 16.3 ps on the frozen
-build, 19.0 ps on the ECO and 18.6 ps on the 1.2 GHz grade, and the memory
+less the arrival at the pin. On the layouts of run 82 at SS the registers span 16.3 ps on the frozen
+build, 19.0 ps on the ECO and 19.7 ps on the 1.2 GHz grade, and the memory
 clock pins run from 14.5 to 46.6 ps ahead of their registers (21.3 ps on
 average) on the frozen build, from 15.8 to 48.6 ps (22.8 ps) on the ECO, and
-from 3.9 to 35.3 ps (15.1 ps) on the grade, where a memory clock more than
+from 8.7 to 23.7 ps (16.5 ps) on the grade, where a memory clock more than
 40 ps ahead on the routed layout is hung one tree level lower.
 
 Each Liberty view also holds the tree
 as clock tree paths, which your tree builder reads. At SS they span 207.1 to
-274.7 ps for the frozen build, 217.2 to 286.1 ps for the ECO and 232.6 to 293.8 ps for
-the grade, behind the same driver (run 77). Balance the router's and the fabric's
+274.7 ps for the frozen build, 217.2 to 286.1 ps for the ECO and 242.4 to 284.1 ps for
+the grade, behind the same driver (run 82). Balance the router's and the fabric's
 registers to the middle of those paths, which is 240.9, 251.7 and 263.2 ps for
-``core_clk``, and 75.2, 77.3 and 73.5 ps for ``fab_clk``. The mean arrival that
-sign-off measured at the tile's registers at SS is 251.5, 262.3 and 267.4 ps
-(run 77); the middle of the paths lies before it because the memories, clocked early,
+``core_clk``, and 75.2, 77.3 and 73.1 ps for ``fab_clk``. The mean arrival that
+sign-off measured at the tile's registers at SS is 251.5, 262.3 and 262.4 ps
+(run 82); the middle of the paths lies before it because the memories, clocked early,
 widen the span of the paths.
 
 The budgets at the ports count from the mean arrival of the clock at the
@@ -186,29 +186,29 @@ tile's registers:
      - 380 ps input, 0 ps hold
      - +56.5 ps setup (SS), +25.4 ps hold (FF)
      - +41.7 ps setup (SS), +28.5 ps hold (FF)
-     - +48.9 ps setup (SS), +25.1 ps hold (FF)
+     - +40.0 ps setup (SS), +22.8 ps hold (FF)
    * - ``drain_*``, ``fill_ready``
      - core_clk
      - 425 ps output, 0 ps hold
      - +26.2 ps setup (SS), +37.5 ps hold (FF)
      - +8.3 ps setup (SS), +36.8 ps hold (FF)
-     - +32.1 ps setup (SS), +32.8 ps hold (FF)
+     - +46.1 ps setup (SS), +34.3 ps hold (FF)
    * - ``ahb_*`` inputs
      - fab_clk
      - 1.25 ns input
      - +670.0 ps setup (SS), +22.2 ps hold (FF)
      - +659.5 ps setup (SS), +23.2 ps hold (FF)
-     - +721.3 ps setup (SS), +23.1 ps hold (FF)
+     - +711.3 ps setup (SS), +21.7 ps hold (FF)
    * - ``ahb_*`` outputs
      - fab_clk
      - 1.25 ns output
      - +596.8 ps setup (SS), +62.5 ps hold (FF)
      - +586.8 ps setup (SS), +63.6 ps hold (FF)
-     - +630.1 ps setup (SS), +66.0 ps hold (FF)
+     - +614.0 ps setup (SS), +65.4 ps hold (FF)
 
 The slacks are those of the Liberty views read as your top reads them, with
 28 ps of setup and 8 ps of hold uncertainty and your registers clocked at the
-middle of the tile's insertion (run 77), at each build's own period: 943 ps for the two
+middle of the tile's insertion (run 82), at each build's own period: 943 ps for the two
 1.06 GHz builds and 833 ps for the grade. The ECO's outputs keep only 8.3 ps
 of setup at SS in that reading, because the views clock your registers at the
 middle of the tile's insertion, which the early memories pull down, so clock
@@ -217,7 +217,7 @@ timing of the routed tile with its own constraints differed from the views
 by up to 21 ps, and gave less hold slack at the link inputs than the views
 did, so keep that margin, or time the ports flat with the netlist, SPEF and
 SDC views (``runs/17_views_read.rst``). That comparison was not repeated on
-the layouts of runs 27, 47, 61 and 77.
+the layouts of runs 27, 47, 61, 77 and 82.
 
 The tile is one flat level, so its sign-off timing is already flat timing of
 the whole tile: every path from a port to a register, and between registers,
@@ -258,9 +258,9 @@ for each register file):
    :widths: 10 30 30 30
 
    * - Rail
-     - Frozen build, run 77
-     - ECO, run 77
-     - 1.2 GHz grade, run 77
+     - Frozen build, run 82
+     - ECO, run 82
+     - 1.2 GHz grade, run 82
    * - VDD
      - 1.68% (11.7 mV)
      - 1.68% (11.8 mV)
@@ -268,7 +268,7 @@ for each register file):
    * - VSS
      - 1.48% (10.3 mV)
      - 1.48% (10.4 mV)
-     - 1.78% (12.4 mV)
+     - 1.67% (11.7 mV)
 
 The drop of the accelerator's grid from its supply to the bumps must stay
 within the 0.5% that is left.

@@ -206,10 +206,15 @@ layout (run 71) in another slot: its outline followed its own synthesized area
 (205.740 x 137.160 um) and 367 pins stood elsewhere.
 
 The floorplan check (``make GRADE=1200 floorplan_check``) holds the grade to
-``glb_tile``'s rules, and fails it on one: the core reset synchronizer's second
-stage is a last flop of both ``fill_ready`` and ``drain_valid``, whose pins the
-grade keeps 25.7 um apart (``runs/26_release_1_3.rst``). It stays out of CI until
-it passes.
+``glb_tile``'s rules, and is part of CI and of ``make signoff`` for both builds. Its
+link register item takes the scan flops within three gates of each link pin. The
+core reset synchronizer's second stage gates both ``fill_ready`` and
+``drain_valid``, whose pins stand 25.7 um apart, so a flop that serves both links
+is judged at the port that the plan's rule names (the ``fill_*`` inputs and the
+``drain_*`` outputs), here ``drain_valid``, and its distance to the other port is
+printed as not judged. ``make floorplan_check_fails`` also runs the check on
+``tests/cases/shared_link_flop.def``, with that flop under ``fill_ready``, and
+passes only if the item fails at ``drain_valid`` (``runs/27_link_register_rule.rst``).
 
 ``make grade_files`` checks that the grade's constraints and design file are what
 ``scripts/grade_files.py`` writes from ``glb_tile``'s, and ``make grade_files_fails``

@@ -2,8 +2,8 @@ Release 1.3
 ===========
 
 Release 1.3 adds ``glb_tile_1200``, the 1.2 GHz speed grade of ``glb_tile``, and keeps the
-two builds of release 1.2. All three come from one ``make signoff`` of commit 1b3a79d in a
-clean clone with an empty build folder (run 77):
+two builds of release 1.2. All three come from one ``make signoff`` of commit 6627bd5 in a
+clean clone with an empty build folder (run 82):
 
 * ``glb_tile``, the frozen build at 1.06 GHz on the kit as installed,
   ``build/flow/results/asap7/glb_tile/base``, judged by ``signoff/glb_tile.toml``;
@@ -14,7 +14,7 @@ clean clone with an empty build folder (run 77):
 
 ``make signoff`` builds the two layouts side by side, then runs the three whole sign-off
 runs one after another, each followed by the project's own checks. The runs that led to the
-grade's flow are in ``runs/25_speed_grade_1200.rst``.
+grade's flow are in ``runs/25_speed_grade_1200.rst`` and ``runs/27_link_register_rule.rst``.
 
 Verdicts
 --------
@@ -24,36 +24,44 @@ Verdicts
    :widths: 20 30 30 20
 
    * - Build
-     - ``make signoff`` (run 77)
+     - ``make signoff`` (run 82)
      - Release run
      - Own checks
    * - ``glb_tile``
      - SIGNOFF PASS (27 passed)
-     - SIGNOFF PASS (28 passed) (run 78)
+     - SIGNOFF PASS (28 passed) (run 83)
      - all passed
    * - ``glb_tile-eco``
      - SIGNOFF PASS (28 passed)
-     - SIGNOFF PASS (29 passed) (run 79)
+     - SIGNOFF PASS (29 passed) (run 84)
      - all passed
    * - ``glb_tile_1200``
      - SIGNOFF PASS (27 passed)
-     - SIGNOFF PASS (28 passed) (run 80)
+     - SIGNOFF PASS (28 passed) (run 85)
      - all passed
 
 ``signoff/pending`` is empty and ``signoff lock`` passes in the project's checkout. The
 clean clone has no locked copy beside it, so sign-off marked its lock check not applicable
-in runs 77 to 80. The own checks of run 77 are, for
-``glb_tile``: route overflow and its bad input, clock insertion and its bad input, hold count
+in runs 82 to 85. The own checks of run 82 are, for
+``glb_tile``: the floorplan check, route overflow and its bad input, clock insertion and its bad input, hold count
 and its bad input, scan flush and its bad input, the reset check and its bad input, the
 views, the views read back and their bad input, and the layout picture; for the ECO: clock
 insertion, hold count, ``eco_cells`` and its bad input, the ECO trial and its bad input,
-the views, the views read back and the ECO table; for the grade: the grade's files, route
-overflow, clock insertion, hold count, scan flush, the reset check, the views, the views
+the views, the views read back and the ECO table; for the grade: the grade's files, the
+floorplan check, route overflow, clock insertion, hold count, scan flush, the reset check, the views, the views
 read back at 833 ps, ``same_slot`` and its bad input, ``grade_cells`` and the layout
 picture.
 
 The frozen build's layout is release 1.2's byte for byte, so its figures are those of run
-61. The grade's layout is that of run 76 byte for byte.
+61. The grade's layout is that of run 81 byte for byte.
+
+The first ``make signoff`` of the release, of commit 1b3a79d (run 77, with release runs 78
+to 80), signed off all three builds, but the project's floorplan check failed the grade on
+its link register rule, and that check was then left out of CI. Commit 6627bd5 judges and
+places the core reset synchronizer's flop, which serves both links, at the port that the
+plan's rule names, and the grade was built again from global placement
+(``runs/27_link_register_rule.rst``, run 81). ``glb_tile``'s layout and the ECO's did not
+change.
 
 Changes
 -------
@@ -73,6 +81,8 @@ Script                              Change
 ``flow/cts_repair.tcl``             the number of feeds tried for a memory clock, and wires over a
                                     length buffered after the repair, where a build sets them
 ``flow/scan_stitch.tcl``            no synchronizer's first stage before a lockup latch
+``flow/link_flops.tcl``,            a flop that serves both links (the core reset's synchronizer)
+``scripts/check_floorplan.py``      placed and judged at the port that the plan's rule names
 ``flow/route_cleanup.tcl``          the nets of the router's last violations routed again
 ``flow/eco.tcl``                    every tie net held under ``dont_touch`` while the ECO repairs
 ``signoff/``                        the grade's configuration and locked limits; the updated kit's
@@ -89,7 +99,7 @@ Before and after
 
 Release 1.2's frozen build is run 61; its ECO is release 1.2's ECO rebuilt from commit
 48f8390 on the same frozen layout (run 70), whose sign-off figures are run 61's. The grade is
-run 77. Timing is sign-off's; cells by class and threshold come from ``scripts/cell_mix.py``
+run 82. Timing is sign-off's; cells by class and threshold come from ``scripts/cell_mix.py``
 on each routed DEF, hold buffers from ``scripts/hold_count.py``, the worst path of each
 group from ``make layout_groups`` at SS, and insertion, skew and memory advance from ``make
 clock_insertion``. Release 1.2's columns are timed at 943 ps, the grade's at 833 ps.
@@ -100,10 +110,10 @@ Worst paths of the grade, before and after
 ------------------------------------------
 
 Before: run 64 at placement, ideal clocks and placement estimates (``make GRADE=1200
-groups``). After: run 77's routed layout at SS with its extracted wires and propagated
+groups``). After: run 82's routed layout at SS with its extracted wires and propagated
 clocks (``make GRADE=1200 layout_groups``). Depth counts the cells between the launching
 and the capturing pin. These are the project's own timing of the flow's extraction;
-sign-off's own extraction puts the grade's worst setup at +24.8 ps.
+sign-off's own extraction puts the grade's worst setup at +22.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -111,52 +121,48 @@ sign-off's own extraction puts the grade's worst setup at +24.8 ps.
 
    * - Group
      - Before (run 64, placement)
-     - After (run 77, routed)
+     - After (run 82, routed)
      - What closed it
    * - Register to register
      - -2.6 ps, 15 cells, ``gen_col[9].u_col.sum_first`` to ``accumulator[11]``
-     - +30.9 ps, 13 cells, ``gen_col[3].u_col.products[0][3]`` to ``sum[12]``
+     - +30.7 ps, 13 cells, ``gen_col[8].u_col.products[0][0]`` to ``sum[12]``
      - the flow's repair after the tree, to its 30 ps margin, with the cells of the
        updated kit; no setting was changed for it
    * - Into memories
      - +413.0 ps, 2 cells, weight bank 0 address
-     - +282.5 ps, 2 cells, partial sum bank 1 read address
+     - +307.9 ps, 3 cells, partial sum bank 3 write address
      - nothing needed; the memories' clock advance takes part of it
    * - Out of memories
      - +398.5 ps, 2 cells, weight bank 3 read data
-     - +344.1 ps, 3 cells, weight bank 3 read data
+     - +364.5 ps, 3 cells, weight bank 3 read data
      - nothing needed
    * - From inputs
      - +77.8 ps, 8 cells, ``drain_ready`` to ``u_drain.drain_data[62]``
-     - +40.6 ps, 6 cells, ``drain_ready`` to ``u_drain.drain_data[103]``
+     - +35.9 ps, 7 cells, ``drain_ready`` to ``u_drain.drain_data[104]``
      - nothing needed; the budget counts from the mean clock arrival
    * - To outputs
      - +88.3 ps, 6 cells, ``u_core_reset.second_stage`` to ``drain_valid``
-     - +67.7 ps, 2 cells, ``u_drain.drain_data[125]`` to ``drain_data[125]``
+     - +75.6 ps, 3 cells, ``u_core_reset.second_stage`` to ``drain_valid``
      - nothing needed
 
 Release 1.2's records had put the grade near -71 ps of setup, the link inputs near -33 ps
 and the outputs near +2 ps, by taking 110 ps off release 1.2's slacks. Synthesis at 833 ps
 on the updated kit and the flow's repairs to the shorter period took those paths back, so
 no RTL change and no threshold or sizing route beyond the flow's own was needed. The SLVT
-share stayed at 2.6%.
+share is 3.4% (2.6% in run 77).
 
 The floorplan check on the grade
 --------------------------------
 
-``make GRADE=1200 floorplan_check`` holds the grade to ``glb_tile``'s floorplan rules.
-On the grade it passes 12 of 13 items and fails one: link registers within 10 um of their
-pins. The rule takes the flops within three gates of each link pin. In the grade's netlist
-the core reset synchronizer's second stage, which gates ``fill_ready`` and ``drain_valid``
-after their last flops, is such a flop for both ports, and ``glb_tile``'s pins, which the
-grade must keep, put them 25.7 um apart (x = 80.65 and 106.38 um). At global placement the
-placer left it by ``fill_ready``, 25.8 um from ``drain_valid``; detailed placement moved it
-into the drain link's region, 22.8 um from ``fill_ready``. In ``glb_tile``'s netlist the
-reset reaches ``fill_ready`` through more gates, so the rule pairs it with ``drain_valid``
-alone, and the pin placer put that pin beside it. Both ports meet their budgets in sign-off
-and in the views read back (``fill_ready`` and ``drain_*`` +32.1 ps of setup at SS). The
-check was found failing after run 77, in the CI run of the release; it is left out of CI
-until it passes and stands as an open item.
+``make GRADE=1200 floorplan_check`` holds the grade to ``glb_tile``'s floorplan rules, and
+passes all 13 items on run 82's global placement. On run 77's it failed one, link registers
+within 10 um of their pins: the core reset synchronizer's second stage, which gates both
+``fill_ready`` and ``drain_valid``, stood under ``fill_ready``, 25.8 um from
+``drain_valid``. The two pins, which the grade takes from ``glb_tile``, are 25.7 um apart,
+so no place serves both. The check and the flow now judge and place a flop that serves both
+links at the port that the plan's rule names, ``drain_valid``; the flop stands 1.4 um from
+it at global placement and 2.8 um once routed (``runs/27_link_register_rule.rst``). The
+check is back in CI, and ``make signoff`` runs it on both builds.
 
 Targets of the grade
 --------------------
@@ -171,11 +177,11 @@ Targets of the grade
      - Result
    * - Setup at SS, every mode
      - 0
-     - +24.8 ps
+     - +22.8 ps
      - met
    * - Hold at FF, both modes
      - +10 ps
-     - +10.1 ps
+     - +11.4 ps
      - met
    * - Port budgets, in sign-off and in the views read back at every corner
      - met
@@ -183,23 +189,23 @@ Targets of the grade
      - met
    * - Power on the workload
      - 118.0 mW
-     - 115.35 mW
+     - 115.29 mW
      - met
    * - SLVT share of cells; banned cells
      - 35%; none
-     - 2.6%; 0
+     - 3.4%; 0
      - met
    * - Cell area
      - 8,700 um2
-     - 8,140.7 um2
+     - 8,077.5 um2
      - met
    * - Placed cells
      - 55,000
-     - 52,551
+     - 52,014
      - met
    * - Hold buffers (``make hold_count``)
      - 1,685
-     - 1,388
+     - 1,062
      - met
    * - Static IR drop, worst rail
      - 3%
@@ -215,11 +221,11 @@ Targets of the grade
      - met
    * - Clock insertion at SS, all sinks
      - 300 ps
-     - 285.0 ps
+     - 280.1 ps
      - met
    * - Clock skew at SS, all sinks
      - 60 ps
-     - 48.2 ps
+     - 31.9 ps
      - met
    * - Outline, and each pin's place, layer, size and order
      - ``glb_tile``'s

@@ -106,6 +106,13 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 78  10      release run        0 (+38.7)    0        +12.1      0 edges    0        7,917      ``26_release_1_3.rst``
 79  10      ECO release run    0 (+31.0)    0        +12.3      0 edges    0        7,921      ``26_release_1_3.rst``
 80  10      grade release run  0 (+24.8)    0        +10.1      0 edges    0        8,141      ``26_release_1_3.rst``
+81  10      grade, sign-off    0 (+22.8)    0        +11.4      0 edges    0        8,077      ``27_link_register_rule.rst``
+82  10      sign-off, clean    0 (+38.7)    0        +12.1      0 edges    0        7,917      ``26_release_1_3.rst``
+82  10      ECO, clean         0 (+31.0)    0        +12.3      0 edges    0        7,921      ``26_release_1_3.rst``
+82  10      grade, clean       0 (+22.8)    0        +11.4      0 edges    0        8,077      ``26_release_1_3.rst``
+83  10      release run        0 (+38.7)    0        +12.1      0 edges    0        7,917      ``26_release_1_3.rst``
+84  10      ECO release run    0 (+31.0)    0        +12.3      0 edges    0        7,921      ``26_release_1_3.rst``
+85  10      grade release run  0 (+22.8)    0        +11.4      0 edges    0        8,077      ``26_release_1_3.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
@@ -151,7 +158,7 @@ of both configurations on them (``24_release_1_2.rst``). From run 51 on, the ove
 from the router's log after the last update of the routes, the state that detailed routing
 starts from, and from run 57 on the route stage stops there on any overflow.
 
-Runs 64 to 80 lead to release 1.3 on the same RTL. Rows marked "grade" are of the 1.2 GHz
+Runs 64 to 85 lead to release 1.3 on the same RTL. Rows marked "grade" are of the 1.2 GHz
 grade ``glb_tile_1200``, timed against its 833 ps period on the updated kit; where no
 sign-off ran, their figures are the flow's own timing of the routed layout. Run 64 stopped
 in detailed routing (24 violations at a register file's pins), runs 67 and 68 likewise, and
@@ -160,8 +167,12 @@ runs 73 and 74 were whole sign-off runs of the grade stopped after the check tha
 frozen layout, and run 70 release 1.2's own ECO rebuilt from commit 48f8390 for its worst
 paths by group. Run 76 is a partial sign-off of the grade (``--only`` placement to goals,
 without the bench, so its goals check could not read the throughput). Run 77 is ``make
-signoff`` of commit 1b3a79d in a clean clone, the layouts of release 1.3, and runs 78 to 80
-are the release runs of the three configurations on them (``26_release_1_3.rst``).
+signoff`` of commit 1b3a79d in a clean clone, and runs 78 to 80 are the release runs of the
+three configurations on its layouts. Its grade failed the project's floorplan check, and run
+81 rebuilt the grade from global placement on commit 6627bd5, with a whole sign-off in the
+project's build (``27_link_register_rule.rst``). Run 82 is ``make signoff`` of commit 6627bd5
+in a clean clone, the layouts of release 1.3, and runs 83 to 85 are the release runs of the
+three configurations on them (``26_release_1_3.rst``).
 
 RTL freeze
 ----------
@@ -176,8 +187,8 @@ outline is a die of 205.362 x 136.890 um (28,112 um2) and a core of 203.202 x 13
 (27,377 um2) at 51.9% starting utilization, and it did not change.
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off runs of ``make signoff``
-in run 77, for all three configurations. It is written by ``signoff run CONFIG --record``, which
+in run 82, for all three configurations. It is written by ``signoff run CONFIG --record``, which
 ``make signoff`` calls, and each later whole run compares its figures with it. Release 1.0's
-figures in it were those of run 27, release 1.1's those of run 47 and release 1.2's those of
-run 61. ``runs/eco_table.rst`` is written by ``make eco_table``
+figures in it were those of run 27, release 1.1's those of run 47, release 1.2's those of
+run 61, and release 1.3's first those of run 77. ``runs/eco_table.rst`` is written by ``make eco_table``
 from the two runs' reports.

@@ -31,16 +31,16 @@ glb_tile-eco,timed_endpoints,53258
 glb_tile-eco,wire_length_um,321060
 glb_tile_1200,bench_cycles,19143
 glb_tile_1200,bench_mac_util_pct,96.29
-glb_tile_1200,cell_area_um2,8140.68
+glb_tile_1200,cell_area_um2,8077.48
 glb_tile_1200,core_area_um2,27377.4
 glb_tile_1200,die_area_um2,28112
 glb_tile_1200,excepted_endpoints,152
 glb_tile_1200,exceptions,10
-glb_tile_1200,hold_slack_ns,0.010129
+glb_tile_1200,hold_slack_ns,0.011397
 glb_tile_1200,max_delays_ns,0.833
 glb_tile_1200,period_ns,0.833
-glb_tile_1200,power_mw,115.351
-glb_tile_1200,setup_slack_ns,0.024836
+glb_tile_1200,power_mw,115.287
+glb_tile_1200,setup_slack_ns,0.02284
 glb_tile_1200,synth_cells,45666
 glb_tile_1200,timed_endpoints,53258
-glb_tile_1200,wire_length_um,338303
+glb_tile_1200,wire_length_um,335043
