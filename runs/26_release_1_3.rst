@@ -63,6 +63,48 @@ plan's rule names, and the grade was built again from global placement
 (``runs/27_link_register_rule.rst``, run 81). ``glb_tile``'s layout and the ECO's did not
 change.
 
+Excerpts of the sign-off output
+-------------------------------
+
+The last lines of each whole run, as the sign-off command printed them (the figures lines
+wrapped here). ``make signoff``
+(run 82), with ``--record``::
+
+    figures: bench_mac_util_pct=96.29 bench_cycles=19143 synth_cells=44769
+      die_area_um2=28112 core_area_um2=27377 cell_area_um2=7917.2 wire_length_um=3.2093e+05
+      power_mw=100.76 period_ns=0.943 setup_slack_ns=0.03869 hold_slack_ns=0.012096
+      timed_endpoints=53258 exceptions=10 excepted_endpoints=152 max_delays_ns=0.943
+    SIGNOFF PASS glb_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_mac_util_pct=96.29 bench_cycles=19143 synth_cells=44769
+      die_area_um2=28112 core_area_um2=27377 cell_area_um2=7920.5 wire_length_um=3.2106e+05
+      power_mw=101.13 period_ns=0.943 setup_slack_ns=0.030952 hold_slack_ns=0.012254
+      timed_endpoints=53258 exceptions=10 excepted_endpoints=152 max_delays_ns=0.943
+    SIGNOFF PASS glb_tile-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    figures: bench_mac_util_pct=96.29 bench_cycles=19143 synth_cells=45666
+      die_area_um2=28112 core_area_um2=27377 cell_area_um2=8077.5 wire_length_um=3.3504e+05
+      power_mw=115.29 period_ns=0.833 setup_slack_ns=0.02284 hold_slack_ns=0.011397
+      timed_endpoints=53258 exceptions=10 excepted_endpoints=152 max_delays_ns=0.833
+    SIGNOFF PASS glb_tile_1200: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The release runs (runs 83 to 85), ``signoff run signoff/NAME.toml --release`` in the same
+clone on the same layouts::
+
+    figures: bench_mac_util_pct=96.29 bench_cycles=19143 synth_cells=44769
+      die_area_um2=28112 core_area_um2=27377 cell_area_um2=7917.2 wire_length_um=3.2093e+05
+      power_mw=100.76 period_ns=0.943 setup_slack_ns=0.03869 hold_slack_ns=0.012096
+      timed_endpoints=53258 exceptions=10 excepted_endpoints=152 max_delays_ns=0.943
+    SIGNOFF PASS glb_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    figures: bench_mac_util_pct=96.29 bench_cycles=19143 synth_cells=44769
+      die_area_um2=28112 core_area_um2=27377 cell_area_um2=7920.5 wire_length_um=3.2106e+05
+      power_mw=101.13 period_ns=0.943 setup_slack_ns=0.030952 hold_slack_ns=0.012254
+      timed_endpoints=53258 exceptions=10 excepted_endpoints=152 max_delays_ns=0.943
+    SIGNOFF PASS glb_tile-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    figures: bench_mac_util_pct=96.29 bench_cycles=19143 synth_cells=45666
+      die_area_um2=28112 core_area_um2=27377 cell_area_um2=8077.5 wire_length_um=3.3504e+05
+      power_mw=115.29 period_ns=0.833 setup_slack_ns=0.02284 hold_slack_ns=0.011397
+      timed_endpoints=53258 exceptions=10 excepted_endpoints=152 max_delays_ns=0.833
+    SIGNOFF PASS glb_tile_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Changes
 -------
 
