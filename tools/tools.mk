@@ -23,10 +23,10 @@ export ECO_ROUTED_REPAIR_TCL := tools/eco_routed_repair.tcl
 # Hold repair after detailed routing, on extracted wires, with the tool's routed repair
 export POST_DETAIL_ROUTE_TCL := tools/route_hold.tcl
 
-# Synthesis into folder $(1), with the run record beside the netlist
+# Synthesis of RTL files $(2), or the design's, into folder $(1), with the run record beside the netlist
 define synthesis
 	@echo "Synthesis of $(DESIGN) into $(1)"
-	@SYNTH_OUT=$(1) SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	@SYNTH_OUT=$(1) SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(or $(2),$(RTL_FILES))" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	N_COL=$(N_COL) NUM_CORES=$(NUM_CORES) \
 	$(SYNTHESIS) --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
