@@ -39,7 +39,7 @@ LAYOUT_IMAGE := doc/images/glb_tile_1200.png
 GRADE_LIB_DIR := $(KIT_UPDATE)/lib
 FLOW_CONFIG := flow/config.mk flow/grade_1200.mk
 GRADE_INPUTS := $(BANNED_CELLS)
-GRADE_PLACE_INPUTS := constraints/glb_tile.pins
+GRADE_PLACE_INPUTS := constraints/glb_tile.pins flow/spare_cells.tcl
 # The grade's own settings, for the cells that its layout repairs must not pick
 include flow/grade_1200.mk
 GRADE_ORFS := GRADE=$(GRADE) SDC_FILE=$(FUNC_SDC) LIB_DIR=$(KIT_UPDATE)/lib RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
@@ -63,7 +63,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
 	floorplan_check floorplan_check_fails cell_mix hold_breakdown paths images layout_image clock_insertion \
-	clock_insertion_fails clock_tree groups layout_groups same_slot same_slot_fails grade_files grade_files_fails grade_cells route_overflow_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean
+	clock_insertion_fails clock_tree groups layout_groups same_slot same_slot_fails grade_files grade_files_fails grade_cells route_overflow_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean meco_synth meco spare_check spare_check_fails
 
 .DEFAULT_GOAL := all
 all: place
@@ -120,14 +120,14 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(call run_script,flow/write_def.tcl,3_6_def,FLOW_STAGE=3_place)
 
 # Clock tree
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FLOW_CONFIG) flow/clock_tree.tcl flow/cts_repair.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FLOW_CONFIG) flow/clock_tree.tcl flow/cts_repair.tcl flow/static_selects.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 	$(call run_script,flow/write_def.tcl,4_2_def,FLOW_STAGE=4_cts)
 
 # Global and detailed routing, fill cells
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/modes.tcl flow/global_route_pre.tcl $(ROUTE_OVERFLOW_SCRIPT) $(POST_DETAIL_ROUTE_TCL) flow/route_cleanup.tcl flow/memory_clock_eco.tcl flow/threshold_recovery.tcl flow/power_layers.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/modes.tcl flow/global_route_pre.tcl flow/static_selects.tcl $(ROUTE_OVERFLOW_SCRIPT) $(POST_DETAIL_ROUTE_TCL) flow/route_cleanup.tcl flow/memory_clock_eco.tcl flow/threshold_recovery.tcl flow/power_layers.tcl $(FUNC_SDC) $(SHIFT_SDC),HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)))
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(ORFS) do-5_1_grt
@@ -592,11 +592,71 @@ grade_files_fails:
 grade_cells: $(RESULTS)/6_final.gds
 	python3 scripts/cell_mix.py --lib-dir $(GRADE_LIB_DIR) --banned $(BANNED_CELLS) --def $(RESULTS)/6_final.def --max-slvt 35
 
+# Spare cells of the grade: islands of every spare function within 20 um of every row point,
+# 1% to 2% of the placed cells, on a placed or a routed layout
+SPARE_STAGE ?= 3_3_place_gp
+SPARE_BAD := build/checks_1200/spare_check_fails
+spare_check: $(RESULTS)/3_3_place_gp.odb
+	python3 scripts/check_spares.py --def $(RESULTS)/$(SPARE_STAGE).def --lef $(KIT_DIR)/lef --reach $(FLOW_SPARE_REACH)
+
+# The check must fail on a copy of the layout without the island that alone reaches the most points
+spare_check_fails: $(RESULTS)/3_3_place_gp.odb
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	python3 scripts/check_spares.py --def $(RESULTS)/$(SPARE_STAGE).def --lef $(KIT_DIR)/lef --reach $(FLOW_SPARE_REACH) > $(SPARE_BAD)/good.log
+	@island=$$(sed -n 's/^NOTE island \([0-9]*\) alone reaches.*/\1/p' $(SPARE_BAD)/good.log); \
+	[ -n "$$island" ] || { echo "spare_check_fails: no island named"; exit 1; }; \
+	echo "spare_check_fails: island $$island removed"; \
+	grep -v -E "^ *- spare_$${island}_[a-z0-9_]+ [A-Z]" $(RESULTS)/$(SPARE_STAGE).def > $(SPARE_BAD)/removed.def
+	@test "$$(diff $(RESULTS)/$(SPARE_STAGE).def $(SPARE_BAD)/removed.def | grep -c '^<')" -eq 15 || \
+		{ echo "spare_check_fails: the island's 15 cells were not all removed"; exit 1; }
+	@if python3 scripts/check_spares.py --def $(SPARE_BAD)/removed.def --lef $(KIT_DIR)/lef --reach $(FLOW_SPARE_REACH) \
+		> $(SPARE_BAD)/run.log; then cat $(SPARE_BAD)/run.log; echo "spare_check_fails: the check passed a missing island"; exit 1; fi
+	@grep "^FAIL" $(SPARE_BAD)/run.log
+	@grep -q "^FAIL coverage: [1-9][0-9]* of [0-9]* row points farther than" $(SPARE_BAD)/run.log || \
+		{ echo "spare_check_fails: the coverage did not fail"; exit 1; }
+	@echo "spare_check_fails: the layout without the island failed the coverage, as it must"
+
 # The grade's steps in continuous integration, each the same step of the build with GRADE=1200
-GRADE_CI_STEPS := global_place equivalence early floorplan_check cell_mix
+GRADE_CI_STEPS := global_place equivalence early floorplan_check cell_mix spare_check spare_check_fails
 .PHONY: $(addprefix grade_,$(GRADE_CI_STEPS))
 $(addprefix grade_,$(GRADE_CI_STEPS)):
 	$(MAKE) --no-print-directory GRADE=1200 $(patsubst grade_%,%,$@)
+
+# Revision 2 of the grade, glb_tile_1200-meco: the patched RTL, and a metal-only ECO of the
+# grade's routed layout onto its spare cells, with the masks of M6 to M9 and V5 to V8 held
+include eco/eco.mk
+MECO_RTL := $(addprefix $(MECO_SRC)/,$(RTL_FILES))
+MECO_SYNTH_DIR := $(BUILD)/meco/synth
+MECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/meco
+MECO_REPORTS := $(BUILD)/reports/asap7/$(DESIGN)/meco
+MECO_LOGS := $(BUILD)/logs/asap7/$(DESIGN)/meco
+MECO_ORFS = $(ORFS) FLOW_VARIANT=meco MECO_PATCH=eco/rev2_gates.tcl MECO_HELD_LAYERS="M6 M7 M8 M9 V5 V6 V7 V8" \
+	MECO_TOP_LAYER=M5 MECO_ROUTED_LAYERS="M1 M2 M3 M4 M5 V0 V1 V2 V3 V4"
+
+# Synthesis of the patched RTL, the reference that the ECO's layout is proved against
+$(eval $(call stamp,meco_synth,$(MECO_APPLIED) tools/synth.tcl tools/tools.mk flow/kit.mk $(FUNC_SDC) $(GRADE_INPUTS),N_COL=$(N_COL) GRADE=$(GRADE)))
+meco_synth: $(MECO_SYNTH_DIR)/$(DESIGN).v
+$(MECO_SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/meco_synth
+	rm -rf $(MECO_SYNTH_DIR) && mkdir -p $(MECO_SYNTH_DIR)
+	$(call synthesis,$(MECO_SYNTH_DIR),$(MECO_RTL))
+
+# The ECO: spares chosen and connected, the changed nets routed below the held layers in a
+# session of their own, their wiring put back into the layout, then the final report and GDS
+$(eval $(call stamp,meco,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc eco/rev2_gates.tcl flow/meco.tcl flow/meco_route.tcl \
+	flow/meco_load.tcl scripts/splice_def.py $(FLOW_CONFIG),GRADE=$(GRADE)))
+meco: $(MECO_RESULTS)/6_final.gds
+$(MECO_RESULTS)/6_final.gds: $(STAMPS)/meco $(MECO_SYNTH_DIR)/$(DESIGN).v
+	@test "$(GRADE)" = 1200 || { echo "meco: the metal-only ECO is of the 1.2 GHz grade, run it with GRADE=1200"; exit 1; }
+	rm -rf $(MECO_RESULTS) $(MECO_REPORTS) $(MECO_LOGS) && mkdir -p $(MECO_RESULTS) $(MECO_REPORTS)
+	cp $(RESULTS)/6_final.odb $(MECO_RESULTS)/6_0_base.odb
+	cp $(RESULTS)/6_final.sdc $(MECO_RESULTS)/6_0_base.sdc
+	cp $(RESULTS)/6_final.sdc $(MECO_RESULTS)/6_1_fill.sdc
+	$(MECO_ORFS) run RUN_SCRIPT=flow/meco.tcl RUN_LOG_NAME_STEM=6_0_meco
+	$(MECO_ORFS) run RUN_SCRIPT=flow/meco_route.tcl RUN_LOG_NAME_STEM=6_0_meco_route
+	python3 scripts/splice_def.py --into $(MECO_RESULTS)/6_0_patched.def --routed $(MECO_RESULTS)/6_0_routed.def \
+		--nets $(MECO_RESULTS)/meco_nets.txt -o $(MECO_RESULTS)/6_0_spliced.def
+	$(MECO_ORFS) run RUN_SCRIPT=flow/meco_load.tcl RUN_LOG_NAME_STEM=6_0_meco_load
+	$(MECO_ORFS) do-6_report do-gds
 
 # Testbench, coverage and mutants through sign-off
 bench:

@@ -195,5 +195,12 @@ repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 if {[info exists ::env(FLOW_MAX_WIRE_LENGTH)] && $::env(FLOW_MAX_WIRE_LENGTH) ne ""} {
     repair_design -max_wire_length $::env(FLOW_MAX_WIRE_LENGTH)
 }
+
+# Repair the test mode's static selects, where a build names them (flow/static_selects.tcl)
+if {[info exists ::env(FLOW_STATIC_SELECTS)] && $::env(FLOW_STATIC_SELECTS) ne ""} {
+    source flow/static_selects.tcl
+    repair_static_selects
+}
+
 detailed_placement
 check_placement -verbose

@@ -14,6 +14,10 @@ if {[info commands stock_repair_timing_helper] eq ""} {
 proc repair_timing_helper {args} {
     set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
     stock_repair_timing_helper {*}$args {*}$hold_args
+    if {[info exists ::env(FLOW_STATIC_SELECTS)] && $::env(FLOW_STATIC_SELECTS) ne ""} {
+        source flow/static_selects.tcl
+        repair_static_selects
+    }
 }
 puts "Global route: hold repaired only at the ends under $::env(HOLD_SLACK_MARGIN) ps"
 

@@ -30,8 +30,16 @@ export FLOW_PIN_FILE = constraints/glb_tile.pins
 # In run 74 the setup repair after the tree drove a 90 um net of the test mode's select, a
 # constant in every mode, from an INVxp67: 552 ps of slew at SS against the limit of 320 ps.
 # The layout tool computes no slew on a net that carries no timed path, so neither its design
-# repair nor its routed repair saw it; sign-off does. With INVxp67 barred from the repairs
-# (run 75) the net took an INVx1 and 322.6 ps, so wires over 60 um are buffered after the
-# tree's repair as well (flow/cts_repair.tcl).
+# repair nor its routed repair saw it; sign-off does. INVxp67 stays barred from the repairs
+# (run 75). Release 1.3 buffered every wire over 60 um after the tree's repair (544 buffers);
+# now only the select's nets are repaired, as timed nets, after each setup repair
+# (flow/static_selects.tcl).
 export FLOW_EXTRA_DONT_USE = INVxp67_ASAP7_75t_*
-export FLOW_MAX_WIRE_LENGTH = 60
+export FLOW_STATIC_SELECTS = scan_mode
+
+# Spare cells: islands of 15 cells, one on each grid point 26 um apart, beside the control
+# logic and along the link registers, and where a row is still out of reach
+# Every point of the rows lies within 20 um of an island (flow/spare_cells.tcl).
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/spare_cells.tcl
+export FLOW_SPARE_PITCH = 26
+export FLOW_SPARE_REACH = 20
