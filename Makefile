@@ -63,7 +63,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
 	floorplan_check floorplan_check_fails cell_mix hold_breakdown paths images layout_image clock_insertion \
-	clock_insertion_fails clock_tree groups layout_groups same_slot same_slot_fails grade_files grade_files_fails grade_cells route_overflow_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean meco_synth meco spare_check spare_check_fails
+	clock_insertion_fails clock_tree groups layout_groups same_slot same_slot_fails grade_files grade_files_fails grade_cells route_overflow_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean meco_synth meco spare_check spare_check_fails views_meco views_read_meco same_slot_meco clock_insertion_meco hold_count_meco
 
 .DEFAULT_GOAL := all
 all: place
@@ -536,7 +536,8 @@ eco_table: $(ECO_RESULTS)/6_final.gds
 		--before-def $(RESULTS)/6_final.def --after-def $(ECO_RESULTS)/6_final.def --banned $(BANNED_CELLS) -o $(ECO_TABLE)
 
 # Whole sign-off from a clean checkout, then the project's own checks on the routed design,
-# the same for the ECO on the updated kit, and then for the 1.2 GHz grade
+# the same for the ECO on the updated kit, then for the 1.2 GHz grade, and last for the
+# grade's metal-only ECO
 # Each whole run writes its figures to runs/signoff.csv, which later runs are compared with.
 # The own checks run even when sign-off fails, and the target fails if any of them did.
 GRADE_SIGNOFF := signoff/glb_tile_1200.toml
@@ -570,8 +571,14 @@ signoff:
 	echo "signoff: the 1.2 GHz grade"; \
 	signoff run $(GRADE_SIGNOFF) --record || status=1; \
 	for step in grade_files floorplan_check route_overflow_fails clock_insertion hold_count scan_flush reset_x views views_read \
-		same_slot same_slot_fails grade_cells layout_image; do \
+		same_slot same_slot_fails grade_cells layout_image "spare_check SPARE_STAGE=6_final" "spare_check_fails SPARE_STAGE=6_final"; do \
 		echo "signoff: $$step of the grade"; $(MAKE) --no-print-directory GRADE=1200 $$step || { echo "signoff: $$step of the grade FAILED"; status=1; }; \
+	done; \
+	echo "signoff: the metal-only ECO of the grade"; \
+	$(MAKE) --no-print-directory GRADE=1200 meco > build/signoff_flow_meco.log 2>&1 || { tail -n 20 build/signoff_flow_meco.log; status=1; }; \
+	signoff run $(MECO_SIGNOFF) --record || status=1; \
+	for step in views_meco views_read_meco same_slot_meco clock_insertion_meco hold_count_meco; do \
+		echo "signoff: $$step"; $(MAKE) --no-print-directory GRADE=1200 $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -657,6 +664,25 @@ $(MECO_RESULTS)/6_final.gds: $(STAMPS)/meco $(MECO_SYNTH_DIR)/$(DESIGN).v
 		--nets $(MECO_RESULTS)/meco_nets.txt -o $(MECO_RESULTS)/6_0_spliced.def
 	$(MECO_ORFS) run RUN_SCRIPT=flow/meco_load.tcl RUN_LOG_NAME_STEM=6_0_meco_load
 	$(MECO_ORFS) do-6_report do-gds
+
+# The metal-only ECO's own checks: its views read back at 833 ps, the same slot as glb_tile,
+# its clock tree and its hold buffers
+MECO_SIGNOFF := signoff/glb_tile_1200_meco.toml
+MECO_VIEWS := build/views_1200_meco
+views_meco: $(MECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views VIEWS=$(MECO_VIEWS) VIEW_RESULTS=$(MECO_RESULTS)
+
+views_read_meco:
+	$(MAKE) --no-print-directory views_read VIEWS=$(MECO_VIEWS)
+
+same_slot_meco:
+	$(call same_slot_run,$(MECO_VIEWS))
+
+clock_insertion_meco: $(MECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory clock_insertion CLOCK_RESULTS=$(MECO_RESULTS) CLOCK_REPORTS=$(MECO_REPORTS)
+
+hold_count_meco: $(MECO_RESULTS)/6_final.gds
+	python3 scripts/hold_count.py --def $(MECO_RESULTS)/6_final.def --max $(HOLD_BUFFER_BOUND)
 
 # Testbench, coverage and mutants through sign-off
 bench:

@@ -194,10 +194,12 @@ it are ignored.
 ======= ============ ====== ==================================================
 Offset  Name         Access Content
 ======= ============ ====== ==================================================
-0x000   ID           RO     ``0x474C01nn``, where ``nn`` is ``N_COL`` in binary
+0x000   ID           RO     ``0x474Crrnn``, where ``rr`` is the revision and
+                            ``nn`` is ``N_COL`` in binary
 0x004   CTRL         WO     bit 0 START. Reads return 0.
 0x008   STATUS       RO/W1C bit 0 BUSY (RO), bit 1 DONE, bit 2 TAG_ERROR,
-                            bit 3 SHAPE_ERROR
+                            bit 3 SHAPE_ERROR, bit 4 DRAIN_STALL (revision 2
+                            only)
 0x00C   SHAPE        RW     bits 5:0 ``W`` (1 to ``32/L``), bits 15:8 ``H``
                             (1 to 255), bits 19:16 ``G`` (1 to 8)
 0x010   CYCLES       RO     core cycles for which BUSY was set in the last job
@@ -217,6 +219,33 @@ freed every line it used in the three buffets.
 
 DONE, TAG_ERROR and SHAPE_ERROR are cleared by writing 1 to them. All core
 registers reset to 0.
+
+DRAIN_STALL records that the router held a drain beat back. It is set by every
+rising edge of ``core_clk`` at which ``drain_valid`` is high and ``drain_ready``
+is low, and a beat that is taken at the edge where it is first offered never
+sets it. It is set within 2 ``core_clk`` cycles of that edge, so a STATUS read
+that the core executes 2 or more cycles later returns it set. Writing 1 to it
+clears it, and the core reset clears it as well. A fabric reset leaves it
+unchanged.
+
+Revisions
+---------
+
+Bits 15:8 of ``ID`` give the part's revision. Revision 2 adds
+``STATUS.DRAIN_STALL`` and changes nothing else at the ports.
+
+========================= ============== ========= ==================================
+Part                      ``ID``         Revision  ``STATUS`` bits
+========================= ============== ========= ==================================
+``glb_tile``              ``0x474C01nn`` 1         3:0
+``glb_tile``, kit update  ``0x474C01nn`` 1         3:0
+``glb_tile_1200``         ``0x474C01nn`` 1         3:0
+``glb_tile_1200`` rev. 2  ``0x474C02nn`` 2         4:0, bit 4 DRAIN_STALL
+========================= ============== ========= ==================================
+
+Revision 2 of the 1.2 GHz grade is made from revision 1's base layers by a
+metal-only change (:doc:`eco`). Software that needs DRAIN_STALL must read
+``ID`` first, because in revision 1 bit 4 of STATUS always reads 0.
 
 AHB-Lite port
 -------------
