@@ -63,7 +63,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
 	floorplan_check floorplan_check_fails cell_mix hold_breakdown paths images layout_image clock_insertion \
-	clock_insertion_fails clock_tree groups layout_groups same_slot same_slot_fails grade_files grade_files_fails grade_cells route_overflow_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean meco_synth meco spare_check spare_check_fails views_meco views_read_meco same_slot_meco clock_insertion_meco hold_count_meco
+	clock_insertion_fails clock_tree groups layout_groups same_slot same_slot_fails grade_files grade_files_fails grade_cells route_overflow_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean meco_synth meco spare_check spare_check_fails views_meco views_read_meco same_slot_meco clock_insertion_meco hold_count_meco scan_flush_meco reset_x_meco
 
 .DEFAULT_GOAL := all
 all: place
@@ -577,7 +577,7 @@ signoff:
 	echo "signoff: the metal-only ECO of the grade"; \
 	$(MAKE) --no-print-directory GRADE=1200 meco > build/signoff_flow_meco.log 2>&1 || { tail -n 20 build/signoff_flow_meco.log; status=1; }; \
 	signoff run $(MECO_SIGNOFF) --record || status=1; \
-	for step in views_meco views_read_meco same_slot_meco clock_insertion_meco hold_count_meco; do \
+	for step in views_meco views_read_meco same_slot_meco clock_insertion_meco hold_count_meco scan_flush_meco reset_x_meco; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory GRADE=1200 $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -648,9 +648,10 @@ $(MECO_SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/meco_synth
 	$(call synthesis,$(MECO_SYNTH_DIR),$(MECO_RTL))
 
 # The ECO: spares chosen and connected, the changed nets routed below the held layers in a
-# session of their own, their wiring put back into the layout, then the final report and GDS
+# session of their own, their wiring put back into the patched database, then the final
+# report and GDS
 $(eval $(call stamp,meco,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc eco/rev2_gates.tcl flow/meco.tcl flow/meco_route.tcl \
-	flow/meco_load.tcl scripts/splice_def.py $(FLOW_CONFIG),GRADE=$(GRADE)))
+	flow/meco_load.tcl $(FLOW_CONFIG),GRADE=$(GRADE)))
 meco: $(MECO_RESULTS)/6_final.gds
 $(MECO_RESULTS)/6_final.gds: $(STAMPS)/meco $(MECO_SYNTH_DIR)/$(DESIGN).v
 	@test "$(GRADE)" = 1200 || { echo "meco: the metal-only ECO is of the 1.2 GHz grade, run it with GRADE=1200"; exit 1; }
@@ -660,8 +661,6 @@ $(MECO_RESULTS)/6_final.gds: $(STAMPS)/meco $(MECO_SYNTH_DIR)/$(DESIGN).v
 	cp $(RESULTS)/6_final.sdc $(MECO_RESULTS)/6_1_fill.sdc
 	$(MECO_ORFS) run RUN_SCRIPT=flow/meco.tcl RUN_LOG_NAME_STEM=6_0_meco
 	$(MECO_ORFS) run RUN_SCRIPT=flow/meco_route.tcl RUN_LOG_NAME_STEM=6_0_meco_route
-	python3 scripts/splice_def.py --into $(MECO_RESULTS)/6_0_patched.def --routed $(MECO_RESULTS)/6_0_routed.def \
-		--nets $(MECO_RESULTS)/meco_nets.txt -o $(MECO_RESULTS)/6_0_spliced.def
 	$(MECO_ORFS) run RUN_SCRIPT=flow/meco_load.tcl RUN_LOG_NAME_STEM=6_0_meco_load
 	$(MECO_ORFS) do-6_report do-gds
 
@@ -683,6 +682,16 @@ clock_insertion_meco: $(MECO_RESULTS)/6_final.gds
 
 hold_count_meco: $(MECO_RESULTS)/6_final.gds
 	python3 scripts/hold_count.py --def $(MECO_RESULTS)/6_final.def --max $(HOLD_BUFFER_BOUND)
+
+# Scan shift through the ECO's netlist, and the reset check on the patched RTL, its netlist
+# and the ECO's layout
+MECO_CHECKS := build/checks_1200_meco
+scan_flush_meco: $(MECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory scan_flush RESULTS=$(MECO_RESULTS) CHECKS=$(MECO_CHECKS)
+
+reset_x_meco: $(MECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory reset_x RESULTS=$(MECO_RESULTS) CHECKS=$(MECO_CHECKS) RTL_FILES="$(MECO_RTL)" \
+		SYNTH_NETLIST=$(MECO_SYNTH_DIR)/$(DESIGN).v
 
 # Testbench, coverage and mutants through sign-off
 bench:

@@ -185,3 +185,74 @@ gives the outcome.
      - ``workload`` (``G`` = 8, every slice), ``random`` (``G`` from 1 to
        8), and the L0 assertion against a write into a full buffet in every
        run
+
+Revision 2
+----------
+
+Revision 2 of the 1.2 GHz grade (``STATUS.DRAIN_STALL`` and ``ID`` ``0x474C02nn``) was
+reviewed from the specification and the change alone, that is the RTL patch and the
+list of spare gates (``eco/rev2_rtl.patch``, ``eco/rev2_gates.tcl``). The review found
+one moderate and five minor points, none serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The patch edits the shared RTL with no parameter, so a ``glb_tile`` built from it
+       would read ``0x474C020A`` and set bit 4 of STATUS, against the Revisions table.
+     - moderate
+     - Already in the design. The patch is applied only to a copy of the sources
+       (``make meco_sources``), which only ``glb_tile_1200-meco`` is built from. The
+       Revisions section now says so.
+     - sign-off's ``rtl`` and ``equiv`` checks of each level against its own design
+       file, and the ``ahb`` run, which reads ``0x474C01nn`` on revision 1
+   * - M2
+     - The two ``ID`` gates give an ``ID`` read priority over a read response. A response
+       taken in the cycle of an ``ID`` read with bit 8 set would load 0 where an RTL that
+       merges the two by OR loads 1.
+     - minor
+     - None needed. A response is taken only in ``READ_WAIT``, where ``complete`` is
+       low, and an ``ID`` read loads only when ``complete`` is high, so the two never
+       meet. Synthesis of revision 1 already drops the ``ID`` term from bit 9 for this
+       reason. The proposed directed test of a SHAPE read followed by an ``ID`` read in
+       the next address phase was not added.
+     - sign-off's ``equiv`` and ``rtl`` checks of ``glb_tile_1200-meco``, which compare
+       the next state of ``read_data`` for every input, and ``drain_stall`` (``ID``)
+   * - M3
+     - The comment's next-state formula of the stall flop lacks the reset on the set
+       term. With the reset high, ``drain_valid`` high and ``drain_ready`` low the
+       formula gives 1 and the RTL 0.
+     - minor
+     - The comment now says that the ``drain_valid`` port already carries the reset,
+       so the case cannot arise.
+     - sign-off's ``equiv`` check, and ``stall_core_reset`` (a core reset while a beat
+       is held)
+   * - M4
+     - Three gates name a pin that the same list then takes over. Resolved after the
+       takeover, each would close a loop.
+     - minor
+     - Already in the design: ``flow/meco.tcl`` finds every input before any pin moves.
+       The gate list now says so.
+     - sign-off's ``equiv`` and ``structure`` checks (no loop)
+   * - M5
+     - The specification left open that a clearing write can intervene before a read,
+       that START leaves the bit, and that a clear cannot take effect while a beat is
+       still held.
+     - minor
+     - Three sentences added to :doc:`interface`.
+     - ``drain_stall`` (a beat held through a clearing write), and the reference model
+       in every run, which keeps the bit across jobs
+   * - M6
+     - Revision 1 scan patterns capture 0 in the spare flop, which now captures the
+       stall logic, so they fail on revision 2.
+     - minor
+     - Not done here: the project writes no test patterns. The chains are unchanged
+       and flush through the spare flop.
+     - ``scan_flush`` on the grade's netlist; patterns from revision 2's netlist are
+       left to the test flow

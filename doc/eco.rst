@@ -1,5 +1,13 @@
+ECOs
+====
+
+The layouts take two kinds of ECO. The kit update ECO repairs the frozen build's routed
+layout for the foundry's late release of the kit, with any cell it needs. The metal-only
+ECO of the 1.2 GHz grade makes a functional change, revision 2, on the spare cells of the
+grade's base layers and changes the masks of M1 to M5 and their vias alone.
+
 Kit update ECO
-==============
+--------------
 
 The foundry's late release of the kit came after sign-off of the frozen build.
 It bans every xp33 cell in all three threshold flavours and the SLVT x1 scan
@@ -10,7 +18,7 @@ RTL, scripts and database, so that ``make`` rebuilds it as signed off, and the
 ECO is a stage of its own on that routed database.
 
 Updated kit
------------
+~~~~~~~~~~~
 
 ``make kit_update`` runs ``scripts/kit_update.py`` on the installed ASAP7
 platform and writes the updated kit to ``build/kit_update/``. Nothing of the
@@ -32,7 +40,7 @@ File                          Change
 Resistance, vias, M8 and M9 are left as they are.
 
 ECO stage
----------
+~~~~~~~~~
 
 ``make eco`` copies the frozen build's final database into a flow variant of
 its own (``build/flow/results/asap7/glb_tile/eco``) and runs
@@ -72,7 +80,7 @@ miss a path whose cells drive long wires. On the layout of run 57 it reached
 second repair works on extracted wires.
 
 Trial on planted banned cells
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The frozen layout holds no banned cell, so ``make eco_trial`` exercises the
 replacement on a copy of it in a flow variant of its own (``eco_trial``).
@@ -112,7 +120,7 @@ overlaps   no two standard cells overlap in a row
 ========== ================================================================
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff/glb_tile_eco.toml`` signs the ECO off at the frozen build's limits.
 It includes the same locked limits and the settings that both builds share
@@ -147,7 +155,7 @@ outline, the logic and the clock tree are all kept, and
 site.
 
 Tie nets
---------
+~~~~~~~~
 
 The layout tool's setup repair also gives a tie cell that holds several pins or much wire
 new tie cells of its own (``RSZ-9912``). In release 1.2 the repair on extracted wires did
@@ -161,7 +169,7 @@ has a reason to touch a tie net: ``flow/eco.tcl`` holds every tie net under
 after into ``eco.txt``. From release 1.3 the ECO keeps all 264 tie cells and their nets.
 
 Results
--------
+~~~~~~~
 
 Release 1.3 (runs 77 and 82, the same layout) repairs the same frozen layout with the tie nets held:
 64 cells resized, 42 added, 0 removed and

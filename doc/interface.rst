@@ -224,9 +224,12 @@ DRAIN_STALL records that the router held a drain beat back. It is set by every
 rising edge of ``core_clk`` at which ``drain_valid`` is high and ``drain_ready``
 is low, and a beat that is taken at the edge where it is first offered never
 sets it. It is set within 2 ``core_clk`` cycles of that edge, so a STATUS read
-that the core executes 2 or more cycles later returns it set. Writing 1 to it
-clears it, and the core reset clears it as well. A fabric reset leaves it
-unchanged.
+that the core executes 2 or more cycles later returns it set, unless a write of
+1 has cleared it since. Writing 1 to it clears it, and the core reset clears it
+as well. A fabric reset and a START leave it unchanged, so it gathers the stalls
+of every job since it was last cleared. While the router keeps ``drain_ready``
+low under a waiting beat, every edge sets the bit again, so a clearing write
+takes effect only once the beat has been taken.
 
 Revisions
 ---------
@@ -244,7 +247,8 @@ Part                      ``ID``         Revision  ``STATUS`` bits
 ========================= ============== ========= ==================================
 
 Revision 2 of the 1.2 GHz grade is made from revision 1's base layers by a
-metal-only change (:doc:`eco`). Software that needs DRAIN_STALL must read
+metal-only change (:doc:`eco`). Its RTL is a patch to a copy of the sources, and
+every other part is built from the unchanged sources. Software that needs DRAIN_STALL must read
 ``ID`` first, because in revision 1 bit 4 of STATUS always reads 0.
 
 AHB-Lite port

@@ -415,6 +415,63 @@ tracks and at least 1.5 um east of the nearest M5 strap pair. With an M5
 track over the pins the router drops a via on every pin and the stubs collide
 on that track (run 4 in ``runs/``).
 
+Spare cells
+-----------
+
+The 1.2 GHz grade carries spare cells in its base layers, so that a later change of
+its logic needs new masks for the metal layers only. They stand in islands of 15
+cells on two rows, each island 2.5 um wide, which fits the 4 um pin channels between
+the memories. The islands are placed after the first global placement, fixed, and
+the rest of the logic is placed around them.
+
+============ ==================== ===== =================================================
+Function     Cell                 Count Use in a metal fix
+============ ==================== ===== =================================================
+inverter     INVx1                2     polarity, and AND or OR from NAND or NOR
+buffer       BUFx2                1     drive of a new long net
+NAND2        NAND2xp5             2     AND and OR terms
+NOR2         NOR2xp67             2     AND and OR terms
+AOI21        AOI21xp5             1     a product and a sum in one stage
+OAI21        OAI21xp5             1     a sum and a product in one stage
+XOR2         XOR2xp5              1     compare and parity
+multiplexer  AO22x1               1     a 2:1 multiplexer, with the inverter for the select
+scan flop    SDFHx1               1     a new state bit, clocked and on a scan chain
+delay        HB1xp67              1     hold on a path from a port
+tie cells    TIELOx1, TIEHIx1     2     constants, and the low level of the spare inputs
+============ ==================== ===== =================================================
+
+Every spare is RVT, as most of the layout is, because a metal change cannot alter a
+cell's threshold. None of them is among the cells that the kit update bans. The
+gate inputs are tied to the island's own TIELO and the outputs are left open, and
+the gates are ``dont_touch``. The flop is clocked from the core clock pin before the
+tree is built, so that the tree builder takes it as a sink, has its D input tied low
+and ``scan_en`` on its SE input, and is stitched into the scan chains with the other
+core flops. A flop that a fix later uses is tested by the chains like any other.
+
+Every point of the rows must lie within 20 um of a whole island, so that a fix
+needs at most a few tens of microns of new wire. On a square grid of pitch ``p``
+the farthest point from the grid points is ``p / sqrt(2)`` away, which gives
+``p`` of at most 28.3 um. The grid is set at 26 um, because islands that fall on a
+memory are moved to the nearest row with room. The core then takes 8 by 5 grid
+islands. Five more stand at the centre of the sequencer, of the register block (the
+AHB slave and the crossing) and of each of the three scoreboards, and more along
+the fill and drain link registers, 2 um below the north band at half the grid's
+pitch over the span of their flops, because a fix at a router link has only the link's budget to work in.
+Where a row is still out of reach, an island is added at its first uncovered
+point.
+
+================================================ ======
+Quantity                                         Value
+================================================ ======
+grid islands (8 x 5 at 26 um)                    40
+islands at the control logic                     5
+islands at the link registers (3 fill, 7 drain)  10
+islands in gaps (run 86)                         1
+islands                                          56
+spare cells                                      840
+share of the placed cells (run 86)               1.6%
+================================================ ======
+
 Clock tree
 ----------
 

@@ -392,6 +392,131 @@ Run ``make buffet_rules``. It prints each step and ends with ``UNIT PASS``.
 ``glb_scoreboard.sv`` whose shrink check ignores the occupancy, and passes
 only when case 1 fails. Both run in CI.
 
+Revision 2
+----------
+
+Revision 2 of the 1.2 GHz grade adds ``STATUS.DRAIN_STALL`` and reads
+``0x474C02nn`` from ``ID`` (:doc:`interface`). Its testbench is the one above
+with ``eco/rev2_tb.patch`` applied. ``make meco_sources`` copies ``rtl/`` and
+``tb/`` to ``build/meco/src`` and applies that patch together with the RTL
+patch, and ``designs/glb_tile_1200_meco.json`` runs the bench from there. The
+patch changes the reference model for every run and adds three runs. The
+other runs drive the same traffic as in revision 1.
+
+The bench checks the revision byte of ``ID`` apart from ``N_COL``. A part
+that reads revision 1 fails the check in every run, and the run goes on with
+the ``N_COL`` that it read, so its ``DRAIN_STALL`` checks report as well.
+
+Every check of ``STATUS`` also checks bit 4. The bench records each
+``core_clk`` edge at which ``drain_valid`` is high and ``drain_ready`` low (a
+held edge), and each clear of the bit: a write of 1, from its address phase,
+and a core reset, at its release. The core executes a read between its
+address phase and its answer, and a clear before any read issued after it.
+For a read, the last clear issued before it decides:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Condition
+     - Bit 4 expected
+   * - A held edge lies at least 2 core cycles before the read's address
+       phase, and after the answer of a read that followed the clear (or
+       after the release, for a reset)
+     - set
+   * - A beat was held at every edge from 2 cycles before the clear's
+       address phase to the read's answer, so the edge at which the clear
+       executes also sets the bit
+     - set
+   * - No edge from 2 cycles before the clear's address phase to the read's
+       answer was held
+     - clear
+   * - Any other case, where the set may fall before or after the read or
+       the clear
+     - either
+
+The second row assumes that the bit is set the same number of cycles after
+every held edge.
+
+The plusargs entries of revision 2 are those of revision 1 and these three::
+
+    +test=drain_stall +seed=10
+    +test=stall_core_reset +seed=11
+    +test=stall_fab_reset +seed=12
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - What it drives
+     - What it shows
+   * - ``drain_stall``
+     - An ``ID`` read, then a job with ``drain_ready`` low at random only
+       while ``drain_valid`` is low. A job with one beat held for one edge.
+       A write of 1 to DONE, TAG_ERROR and SHAPE_ERROR, then a write of 1 to
+       DRAIN_STALL with a STATUS read in its data phase. One more held edge
+       after the clear. A beat held from 8 cycles before a clearing write
+       until after the read that follows it.
+     - ``ID`` reads ``0x474C02nn``. A beat taken at the edge where it is
+       first offered never sets the bit, also right after ``drain_ready``
+       rises. One held edge sets it, writes of 0 to it leave it, and a write
+       of 1 clears it. A set in the cycle of the clearing write leaves it
+       set, both in the read right after the write and once the beat is
+       taken.
+   * - ``stall_core_reset``
+     - Two core resets in mid-job with the bit set, the next job's lines
+       queued and offered through the reset. The first lands with
+       ``drain_ready`` low at random, the second while a beat is held, so
+       that edges 1 and 2 of the reset are held edges. A STATUS read at the
+       first fabric edge after the release and again until one is answered
+       OKAY, then a job with every beat taken at once, and a last job with
+       one held edge.
+     - The core reset clears the bit. The first STATUS read answered after
+       the release shows it clear, and an ERROR is allowed only within 4
+       fabric cycles of the release. It stays clear through a job without a
+       held beat and is set again by one held edge.
+   * - ``stall_fab_reset``
+     - Three fabric resets, each with a write of 1 to DRAIN_STALL and a
+       STATUS read while it is asserted, and on its release a write of 1 to
+       DRAIN_STALL and STATUS reads at the first four fabric edges. The first
+       falls in mid-job with the bit set and every later beat taken at once,
+       the second while idle with the bit clear, and the third while a beat
+       is held.
+     - The fabric reset leaves the bit as it was. The writes in reset and in
+       the first two fabric cycles after it are ignored, the read at the
+       third edge is ignored or answered, and the first read that is
+       answered shows the bit unchanged. A beat held while the fabric side
+       is in reset sets it.
+
+The three runs read STATUS only where the bench knows bit 4, and fail if a
+read that they place does not decide it. Each prints the STATUS value and the
+count of held edges at every such read.
+
+With the revision 1 RTL every run fails at the ``ID`` check, and the three
+runs above also fail at their first read that expects the bit set, for
+example::
+
+    919.087 ns BENCH ERROR STATUS after one held edge: register 008 reads 00000001, expected 00000011 (mask ffffffff)
+
+Limits of the revision 2 checks:
+
+* A clear that wins over a set in its own cycle can't be seen at the ports
+  when the set takes 1 or 2 cycles. The beat that is still held sets the bit
+  again at the next edge, and the bench can't place a single held edge at the
+  cycle in which the core executes the clear. The bench checks only that a
+  beat held through every cycle in which the clear can execute leaves the bit
+  set.
+* The 2-cycle bound is checked only as far as the crossing allows. The bench
+  knows the cycle of a read only to within its time in the crossing, so a
+  set that takes a few cycles longer but reaches STATUS before the read
+  executes passes.
+* Sign-off's mutant draw of the revision 2 sources holds no mutant in the
+  ``DRAIN_STALL`` logic or in ``ID``. It catches 26 of 30, and its survivors are the
+  four listed under "Changes that no port-level test can show". Coverage of the
+  revision 2 sources is 781 of 783 lines and 386 of 387 branches, the misses being
+  those of revision 1.
+
 What is not checked
 -------------------
 

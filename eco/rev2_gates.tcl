@@ -6,10 +6,16 @@
 # port's buffer) or gate:NAME (a patch gate's output, the flop's QN). The nets are those of
 # synthesis, which places and repairs keep at their drivers.
 #
+# Every input is found before any pin moves, so a signal named by a pin that a gate takes
+# over is the net that the pin had in revision 1.
+#
 # DRAIN_STALL, held in a spare flop as in the RTL (D = drain_valid & ~drain_ready |
-# rst_n & drain_stall & ~(write_status & wdata[4])). _013548_ is the sequencer's reset, high
-# in reset, and _047787_ is write_status. drain_ready passes a delay cell for hold, since its
-# port has no minimum input delay.
+# rst_n & drain_stall & ~(write_status & wdata[4]), where the drain_valid port already
+# carries rst_n). _013548_ is the sequencer's reset, high in reset, and _047787_ is
+# write_status. drain_ready has no minimum input delay and passes two delay cells, since
+# with one the flop kept 3.9 ps of hold at FF (run 87). The clear is formed beside the
+# sequencer and buffered to the drain link, because write_status and the write data drawn
+# across the tile had 0.47 ns of slew and missed setup into DONE (run 87).
 # STATUS bit 4 is folded into the read mux ahead of u_cdc.response_hold[4], where _014836_ is
 # high unless the word is STATUS and _049636_/A1 takes the inverse of bit 4 of the read data.
 # ID bits 9:8 of read_data keep their synthesized gates, whose outputs are masked and merged
@@ -19,12 +25,14 @@
 # Routed this way, the response flops' pins keep their wires.
 set meco_gates {
     stall_ready_late delay before:drain_valid {A after:drain_ready} {}
+    stall_ready_later delay before:drain_valid {A gate:stall_ready_late} {}
     stall_valid_n inv before:drain_valid {A before:drain_valid} {}
-    stall_wdata inv before:drain_valid {A pin:u_cdc.register_wdata[4]$_DFFE_PP_/QN} {}
-    stall_clear_n nand before:drain_valid {A net:_047787_ B gate:stall_wdata} {}
+    stall_wdata inv net:_047787_ {A pin:u_cdc.register_wdata[4]$_DFFE_PP_/QN} {}
+    stall_clear_n nand net:_047787_ {A net:_047787_ B gate:stall_wdata} {}
+    stall_clear_late buf net:_047787_ {A gate:stall_clear_n} {}
     stall_kept nor before:drain_valid {A net:_013548_ B gate:stall} {}
-    stall_kept_n nand before:drain_valid {A gate:stall_kept B gate:stall_clear_n} {}
-    stall_next oai before:drain_valid {A1 gate:stall_valid_n A2 gate:stall_ready_late B gate:stall_kept_n} {}
+    stall_kept_n nand before:drain_valid {A gate:stall_kept B gate:stall_clear_late} {}
+    stall_next oai before:drain_valid {A1 gate:stall_valid_n A2 gate:stall_ready_later B gate:stall_kept_n} {}
     stall flop before:drain_valid {D gate:stall_next} {}
     status_bit_n oai pin:_049636_/A1 {A1 net:_014836_ A2 gate:stall B pin:_049636_/A1} {}
     status_bit inv pin:_049636_/A1 {A gate:status_bit_n} {_049636_/A1}

@@ -300,3 +300,4 @@ close $list
 note "nets to route: [dict size $changed]"
 close $report
 write_def $::env(RESULTS_DIR)/6_0_patched.def
+write_db $::env(RESULTS_DIR)/6_0_patched.odb
