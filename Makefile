@@ -63,7 +63,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
 	floorplan_check floorplan_check_fails cell_mix hold_breakdown paths images layout_image clock_insertion \
-	clock_insertion_fails clock_tree groups layout_groups same_slot same_slot_fails grade_files grade_files_fails grade_cells route_overflow_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean meco_synth meco spare_check spare_check_fails views_meco views_read_meco same_slot_meco clock_insertion_meco hold_count_meco scan_flush_meco reset_x_meco
+	clock_insertion_fails clock_tree groups layout_groups same_slot same_slot_fails grade_files grade_files_fails grade_cells route_overflow_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean meco_synth meco spare_check spare_check_fails views_meco views_read_meco same_slot_meco clock_insertion_meco hold_count_meco scan_flush_meco reset_x_meco meco_table
 
 .DEFAULT_GOAL := all
 all: place
@@ -577,7 +577,7 @@ signoff:
 	echo "signoff: the metal-only ECO of the grade"; \
 	$(MAKE) --no-print-directory GRADE=1200 meco > build/signoff_flow_meco.log 2>&1 || { tail -n 20 build/signoff_flow_meco.log; status=1; }; \
 	signoff run $(MECO_SIGNOFF) --record || status=1; \
-	for step in views_meco views_read_meco same_slot_meco clock_insertion_meco hold_count_meco scan_flush_meco reset_x_meco; do \
+	for step in views_meco views_read_meco same_slot_meco clock_insertion_meco hold_count_meco scan_flush_meco reset_x_meco meco_table; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory GRADE=1200 $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -683,15 +683,30 @@ clock_insertion_meco: $(MECO_RESULTS)/6_final.gds
 hold_count_meco: $(MECO_RESULTS)/6_final.gds
 	python3 scripts/hold_count.py --def $(MECO_RESULTS)/6_final.def --max $(HOLD_BUFFER_BOUND)
 
+# The metal-only ECO's table of spares, rerouted nets, masks and timing, from the two sign-off runs
+MECO_TABLE := runs/meco_table.rst
+meco_table: $(MECO_RESULTS)/6_final.gds
+	python3 scripts/meco_table.py --eco-report $(MECO_REPORTS)/meco.txt --nets $(MECO_RESULTS)/meco_nets.txt \
+		--before build/signoff/glb_tile_1200/report.json --after build/signoff/glb_tile_1200-meco/report.json \
+		--before-def $(RESULTS)/6_final.def --after-def $(MECO_RESULTS)/6_final.def -o $(MECO_TABLE)
+
 # Scan shift through the ECO's netlist, and the reset check on the patched RTL, its netlist
 # and the ECO's layout
 MECO_CHECKS := build/checks_1200_meco
-scan_flush_meco: $(MECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory scan_flush RESULTS=$(MECO_RESULTS) CHECKS=$(MECO_CHECKS)
+$(MECO_CHECKS)/scan/6_final.v: $(MECO_RESULTS)/6_final.gds tests/scan/write_scan_netlist.tcl
+	@mkdir -p $(@D)
+	$(call run_script,tests/scan/write_scan_netlist.tcl,checks_meco_netlist,CHECKS_ODB=$(abspath $(MECO_RESULTS)/6_final.odb) CHECKS_NETLIST=$(abspath $@))
 
-reset_x_meco: $(MECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory reset_x RESULTS=$(MECO_RESULTS) CHECKS=$(MECO_CHECKS) RTL_FILES="$(MECO_RTL)" \
-		SYNTH_NETLIST=$(MECO_SYNTH_DIR)/$(DESIGN).v
+scan_flush_meco: $(MECO_CHECKS)/scan/6_final.v $(SCAN_REPORT) $(CHECKS_CELLS)
+	@$(call scan_flush_run,$(MECO_CHECKS)/scan/6_final.v,$(MECO_CHECKS)/scan/6_final)
+
+reset_x_meco: $(MECO_SYNTH_DIR)/$(DESIGN).v $(MECO_CHECKS)/scan/6_final.v $(CHECKS_CELLS)
+	@mkdir -p $(MECO_CHECKS)/reset_x
+	@failed=0; \
+	echo "reset x: patched RTL"; ( $(call reset_x_run,$(MECO_RTL),$(CHECKS_MACROS) tb/cells/*.sv,$(MECO_CHECKS)/reset_x/rtl) ) || failed=1; \
+	echo "reset x: patched netlist"; ( $(call reset_x_run,$(MECO_SYNTH_DIR)/$(DESIGN).v,-nospecify $(CHECKS_CELLS) $(CHECKS_MACROS),$(MECO_CHECKS)/reset_x/synth) ) || failed=1; \
+	echo "reset x: the ECO's layout"; ( $(call reset_x_run,$(MECO_CHECKS)/scan/6_final.v,-nospecify $(CHECKS_CELLS) $(CHECKS_MACROS),$(MECO_CHECKS)/reset_x/6_final) ) || failed=1; \
+	test $$failed -eq 0
 
 # Testbench, coverage and mutants through sign-off
 bench:
@@ -770,3 +785,6 @@ clean:
 
 # Own checks on the netlists: scan flush and the four-state reset check
 include tools/checks.mk
+
+# Analysis of routed layouts: hold correlation with sign-off, and the test mode's select nets
+include scripts/analysis.mk

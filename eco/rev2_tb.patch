@@ -280,7 +280,7 @@
        end
        check_registers("after a long burst");
      endtask
-@@ -2302,6 +2437,332 @@
+@@ -2302,6 +2437,334 @@
        run_job(new_job(2, 3, 6, 1), 0, 0);
      endtask
  
@@ -336,6 +336,7 @@
 +      ahb_txn write;
 +      ahb_txn read;
 +      int start_count;
++      int start_held;
 +      watchdog_ns = 60000.0;
 +      quiet_links();
 +      read_check(REG_ID, "ID of revision 2");
@@ -346,15 +347,16 @@
 +      drain_idle_low_pct = 60;
 +      fill_gap_pct = 30;
 +      start_count = ready_low_edges;
++      start_held = stall_edges;
 +      j = new_job(2, 3, 6, 0);
 +      job_expect(j);
 +      job_start(j);
 +      job_fill(j, 0, 0);
 +      job_finish(j, 1'b1, 1'b0);
 +      note($sformatf("drain_ready low at %0d edges without a beat", ready_low_edges - start_count));
-+      if (ready_low_edges == start_count || stall_edges != 0)
++      if (ready_low_edges == start_count || stall_edges != start_held)
 +        fail($sformatf("%0d edges with drain_ready low and %0d held beats, expected some and none", ready_low_edges - start_count,
-+                       stall_edges));
++                       stall_edges - start_held));
 +      stall_check(1'b0, "STATUS after a job with no held beat");
 +
 +      // One beat held for one edge
@@ -613,7 +615,7 @@
      // Start one scenario's job. A job whose lines the scenario before has queued comes with queued set.
      task run_scenario(scenario_t s, glb_job j, bit queued, int hold, output longint start_edge);
        if (!queued) begin
-@@ -2444,6 +2905,9 @@
+@@ -2444,6 +2907,9 @@
        "fab_reset": steps.test_fab_reset();
        "idle_reset": steps.test_idle_reset();
        "scoreboard": steps.test_scoreboard();

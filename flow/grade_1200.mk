@@ -43,3 +43,11 @@ export FLOW_STATIC_SELECTS = scan_mode
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/spare_cells.tcl
 export FLOW_SPARE_PITCH = 26
 export FLOW_SPARE_REACH = 20
+
+# Routed hold repair: aim at sign-off's 10 ps plus the largest difference between the layout
+# tool's extraction and sign-off's on the worst hold ends, plus what threshold recovery takes
+# On run 82's layout the 100 worst ends at FF (50 in each mode) timed 0.1 to 3.2 ps lower
+# with sign-off's parasitics than with the flow's, 1.7 ps on average (make hold_correlation),
+# and threshold recovery after the repair took the worst end from 14.0 to 13.4 ps. The aim
+# rounds 10 + 3.2 + 0.6 ps up to a whole picosecond.
+export FLOW_ROUTE_HOLD_MARGIN = 14
