@@ -13,7 +13,7 @@ LAYERS = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"
 def routing(path, names):
     """Shapes of the named nets, by layer: each segment and via as written in the DEF."""
     text = open(path).read()
-    body = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    body = text[text.index("\nNETS "):text.index("\nEND NETS") + 1]
     shapes = {}
     for entry in re.findall(r"^ *- .*?;\n", body, re.M | re.S):
         name = entry.split()[1].replace("\\", "")
@@ -143,14 +143,16 @@ def main():
                                  ("cells resized", "cells_resized", 1.0), ("cells moved", "cells_moved", 1.0),
                                  ("nets rerouted", "nets_rerouted", 1.0)]:
         values = [report["figures"].get(figure) for report in (before, after)]
-        out.append(f"{label:<27} " + " ".join(f"{value * scale:<20.2f}" if isinstance(value, (int, float)) else f"{'-':<20}" for value in values))
+        text = [f"{value:.0f}" if figure.startswith(("cells", "nets")) and isinstance(value, (int, float))
+                else f"{value * scale:.2f}" if isinstance(value, (int, float)) else "-" for value in values]
+        out.append(f"{label:<27} " + " ".join(f"{item:<20}" for item in text))
     out.append("=========================== ==================== ====================")
     out.append("")
     for report in (before, after):
         value, text = slack(report, "setup/func/SS")
         out.append(f"Worst setup path of {report['name']} at SS: {text}.")
         out.append("")
-    open(args.output, "w").write("\n".join(out))
+    open(args.output, "w").write("\n".join(line.rstrip() for line in out) + "\n")
     print(f"meco_table: {len(used)} spares, {len(names)} nets, masks changed on "
           f"{', '.join(layer for layer in LAYERS if changed_layers.get(layer))}; wrote {args.output}")
     return 0
