@@ -210,3 +210,70 @@ setup from +21.4 to +18.6 ps at SS on the updated kit, and the ECO changed 18
 cells of the 8 paths under its 20 ps target to a faster flavour in place
 (runs 15 and 17, ``runs/10_kit_update_eco.rst``). Its insertion delay at SS
 reached 302.4 ps on the updated kit.
+
+Metal-only ECO of the 1.2 GHz grade
+-----------------------------------
+
+Revision 2 of the grade, ``glb_tile_1200-meco``, reads ``0x474C02nn`` from ``ID`` and adds
+``STATUS.DRAIN_STALL`` (:doc:`interface`). It is made from the grade's routed layout
+without a new cell: the change is mapped onto the spare cells that the grade carries in
+its base layers (:doc:`specification`), and only the masks of M1 to M5 and of the vias
+V1 to V4 are redrawn. Revision 1's base layers and its M6 to M9 masks are used as they are.
+
+Change
+~~~~~~
+
+The RTL change is a patch, ``eco/rev2_rtl.patch``, and the testbench's is
+``eco/rev2_tb.patch``. ``make meco_sources`` copies ``rtl/`` and ``tb/`` to
+``build/meco/src`` and applies both, and fails on a hunk that needs fuzz or an offset,
+since the patches are made against the frozen sources. Every other build, the grade's
+revision 1 among them, is built from the unchanged sources. The change adds one flop to
+the sequencer, its clear and its read in STATUS, and changes the ``ID`` constant.
+
+ECO stage
+~~~~~~~~~
+
+``make GRADE=1200 meco`` works in a flow variant of its own
+(``build/flow_1200/results/asap7/glb_tile/meco``):
+
+#. It synthesizes the patched RTL into ``build/flow_1200/meco/synth``, the reference that
+   sign-off proves the layout against (``files.synth``).
+#. ``flow/meco.tcl`` loads a copy of the grade's final database and reads the gate list
+   ``eco/rev2_gates.tcl``. Each gate names its spare function, its inputs and the pins
+   that it takes over, in the nets of synthesis. The list was derived from the RTL change
+   by hand, and sign-off's equivalence check is its proof. The script finds the free
+   spares by their names and tied inputs, and takes for each gate the nearest free spare
+   of its function to the driver of the gate's place net. It taps each input on the
+   nearest net that carries the signal with the same polarity, through buffers and
+   inverter pairs, and with no wire on the held layers. It moves the used inputs off
+   their island's tie cell, moves the pins that the gates take over, removes a net that
+   is left with its driver alone, and takes the wires off every changed net.
+#. ``flow/meco_route.tcl`` reads the patched layout from DEF in a session of its own. It
+   takes every other net out and leaves its wires and vias on M1 to M5 behind as
+   obstructions, so that the router can neither move nor cross them, and routes the
+   changed nets on M2 to M5. A single router violation stops the stage.
+#. ``flow/meco_load.tcl`` writes the routed wires into the patched database, which keeps
+   the base layout's order of pins and cells, and the flow's final report and GDS merge
+   follow.
+
+Each step writes to ``reports/asap7/glb_tile/meco/meco.txt``. The stage needs no timing
+repair of its own. Where a new net ran across the tile, the gate list says where each
+gate stands and where a spare buffer or delay cell goes (``runs/29_metal_eco.rst``).
+
+Sign-off
+~~~~~~~~
+
+``signoff/glb_tile_1200_meco.toml`` includes the grade's locked limits and names the
+patched RTL's design file and netlist. Its ``[frozen]`` table starts from the grade's
+routed DEF, keeps the ports, pins, pin order, outline, base layers (the same cells in
+the same places, fill included) and clock tree, and holds the wires, vias and fill of M6
+to M9 and V5 to V8. Its goals are 0 cells added, removed, resized and moved, 118.0 mW and
+10 ps of hold at FF. The grade's release targets apply through its limits.
+
+Results
+~~~~~~~
+
+Run 88's ECO (``make signoff``) uses 16 spare cells in four islands and reroutes 30 nets.
+Its table is that of ``make meco_table``:
+
+.. include:: ../runs/meco_table.rst

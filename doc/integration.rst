@@ -8,7 +8,8 @@ edge.
 Which build to integrate
 ------------------------
 
-There are three builds of the same RTL:
+There are three builds of revision 1 of the RTL and one of revision 2
+(:doc:`interface`, Revisions):
 
 =================== ============ ================================ =====================================
 Build               Core clock   Kit                              For
@@ -19,6 +20,9 @@ Build               Core clock   Kit                              For
                                  frozen layout (:doc:`eco`)       top uses the updated kit
 ``glb_tile_1200``   1.2 GHz      late update, from synthesis on   the accelerator's faster part, on the
                                                                   updated kit
+``glb_tile_1200``   1.2 GHz      late update, by a metal-only     the faster part at revision 2, with
+revision 2                       ECO of the grade (:doc:`eco`)    ``STATUS.DRAIN_STALL``
+(``-meco``)
 =================== ============ ================================ =====================================
 
 The frozen build and its ECO differ only in the cells that the ECO resizes and adds, and
@@ -31,6 +35,12 @@ and pin order file with ``glb_tile``'s (:doc:`own_checks`). Inside the outline t
 differs: a 10 um halo on the register files' pin edge, and its own placement, clock tree
 and routing. The power grid and the M8 and M9 straps are the same.
 
+Revision 2 of the grade is built on revision 1's base layers and its M6 to M9 masks.
+Only the masks of M1 to M5 and their vias differ, so the two revisions share the
+outline, pins, abstract and power grid, and its views serve the same slot
+(``make GRADE=1200 same_slot_meco``). A part that mixes the two revisions tells them
+apart by ``ID``.
+
 Views
 -----
 
@@ -38,7 +48,8 @@ Views
 views_eco`` writes the ECO's to ``build/views_eco/`` and ``make GRADE=1200 views``
 the 1.2 GHz grade's to ``build/views_1200/``, under the same names. A top at
 1.06 GHz takes ``build/views/`` or ``build/views_eco/`` as its kit is, and the faster
-part takes ``build/views_1200/``:
+part takes ``build/views_1200/``, or ``build/views_1200_meco/`` (``make GRADE=1200 views_meco``)
+for revision 2:
 
 =================== ================================== ===============================================
 View                File                               How the top uses it
@@ -74,8 +85,8 @@ cells. Their port budgets refer to registers inside the tile
 (``-reference_pin``), so they serve flat timing with the netlist and the
 SPEF, and are not meant for timing against the Liberty views.
 
-``make views_read``, ``make views_read_eco`` and ``make GRADE=1200 views_read``
-read the views back as your
+``make views_read``, ``make views_read_eco``, ``make GRADE=1200 views_read`` and
+``make GRADE=1200 views_read_meco`` read the views back as your
 top does (run 47, and run 27 in ``runs/17_views_read.rst``). They compare the LEF with the
 pin order file and the netlist, and time each corner's Liberty view under a
 wrapper against the port budgets below. A port that no cell uses (15 of the

@@ -1,5 +1,5 @@
-Scan, reset, hold buffer and slot checks
-========================================
+Scan, reset, hold buffer, slot and spare checks
+===============================================
 
 Two simulations cover what sign-off does not: a shift through every scan chain
 of the stitched netlist, and a four-state run in which no control output may be
@@ -221,6 +221,43 @@ passes only if the item fails at ``drain_valid`` (``runs/27_link_register_rule.r
 that the check fails against another period. ``make grade_cells`` counts the grade's
 routed cells against the banned list and the SLVT share of 35%, with the same script
 as ``eco_cells``, whose bad input ``eco_cells_fails`` shows failing.
+
+Spare cells
+-----------
+
+``make GRADE=1200 spare_check`` checks the grade's spare islands in a placed
+(``SPARE_STAGE=3_3_place_gp``, the default) or routed (``SPARE_STAGE=6_final``) DEF with
+``scripts/check_spares.py``. It groups the cells named ``spare_<island>_<function>`` by
+island and checks that every island holds every spare function of the plan
+(:doc:`specification`), that the spares are 1% to 2% of the placed cells, and that every
+point of the rows, taken 0.5 um apart along both edges of every row, lies within 20 um
+of a whole island. It prints the mean and largest distance, and names the island that
+alone reaches the most points. A DEF without rows, spares or sizes for their cells fails.
+``make GRADE=1200 spare_check_fails`` removes that island's 15 cells from a copy of the
+DEF and passes only if the coverage then fails. Both run in CI on the grade's global
+placement and in ``make signoff`` on its routed layout.
+
+Metal-only ECO
+--------------
+
+``make signoff`` runs these on revision 2 of the grade, ``glb_tile_1200-meco``, after its
+sign-off run:
+
+=========================== ===================================================================
+Target (with GRADE=1200)    What it runs
+=========================== ===================================================================
+``views_meco``              the hand-off views of the ECO's layout
+``views_read_meco``         those views read back at 833 ps against the port budgets
+``same_slot_meco``          its abstract and pin order file against ``glb_tile``'s
+``clock_insertion_meco``    insertion delay and skew of its clock tree at each corner
+``hold_count_meco``         its hold buffers against the bound of 1,685
+``scan_flush_meco``         scan shift through its routed netlist, spare flops included
+``reset_x_meco``            the reset check on the patched RTL, its netlist and the layout
+``meco_table``              the before and after table of the ECO (``runs/meco_table.rst``)
+=========================== ===================================================================
+
+The bad inputs of ``same_slot``, ``clock_insertion``, ``hold_count``, ``scan_flush`` and
+``reset_x`` are shown failing on the grade and on ``glb_tile``, with the same scripts.
 
 Worst paths by group
 --------------------

@@ -113,6 +113,12 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 83  10      release run        0 (+38.7)    0        +12.1      0 edges    0        7,917      ``26_release_1_3.rst``
 84  10      ECO release run    0 (+31.0)    0        +12.3      0 edges    0        7,921      ``26_release_1_3.rst``
 85  10      grade release run  0 (+22.8)    0        +11.4      0 edges    0        8,077      ``26_release_1_3.rst``
+86  10      grade, sign-off    0 (+14.5)    0        +11.8      0 edges    0        8,155      ``28_spare_cells.rst``
+87  10      metal ECO, partial 0 (+14.5)    0        +11.8      0 edges    0        8,155      ``29_metal_eco.rst``
+88  10      sign-off, clean    0 (+38.7)    0        +12.1      0 edges    0        7,917      ``30_release_1_4.rst``
+88  10      ECO, clean         0 (+31.0)    0        +12.3      0 edges    0        7,921      ``30_release_1_4.rst``
+88  10      grade, clean       0 (+14.5)    0        +11.8      0 edges    0        8,155      ``30_release_1_4.rst``
+88  10      metal ECO, clean   0 (+14.5)    0        +11.8      0 edges    0        8,155      ``30_release_1_4.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
@@ -174,6 +180,15 @@ project's build (``27_link_register_rule.rst``). Run 82 is ``make signoff`` of c
 in a clean clone, the layouts of release 1.3, and runs 83 to 85 are the release runs of the
 three configurations on them (``26_release_1_3.rst``).
 
+Runs 86 to 92 lead to release 1.4. Run 86 rebuilt the grade from the floorplan with spare
+cells, the test mode's select repaired as a timed net and the derived hold aim, with a
+whole sign-off in the project's build (``28_spare_cells.rst``). Run 87 is the metal-only ECO
+of revision 2 on run 86's layout, ``glb_tile_1200-meco``, in five attempts judged by partial
+and whole sign-off runs (``29_metal_eco.rst``); its row gives the last attempt's timing. Rows
+marked "metal ECO" are of that level, timed at 833 ps on the updated kit. Run 88 is ``make
+signoff`` of commit 0191d43 in a clean clone, the layouts of release 1.4, and runs 89 to 92
+are the release runs of the four configurations on them (``30_release_1_4.rst``).
+
 RTL freeze
 ----------
 
@@ -187,8 +202,9 @@ outline is a die of 205.362 x 136.890 um (28,112 um2) and a core of 203.202 x 13
 (27,377 um2) at 51.9% starting utilization, and it did not change.
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off runs of ``make signoff``
-in run 82, for all three configurations. It is written by ``signoff run CONFIG --record``, which
+in run 88, for all four configurations. It is written by ``signoff run CONFIG --record``, which
 ``make signoff`` calls, and each later whole run compares its figures with it. Release 1.0's
 figures in it were those of run 27, release 1.1's those of run 47, release 1.2's those of
-run 61, and release 1.3's first those of run 77. ``runs/eco_table.rst`` is written by ``make eco_table``
-from the two runs' reports.
+run 61, and release 1.3's those of runs 77 and 82. ``runs/eco_table.rst`` is written by ``make eco_table``
+from the two runs' reports, and ``runs/meco_table.rst`` by ``make meco_table`` from the grade's
+and its metal-only ECO's.

@@ -49,10 +49,23 @@ if {[info exists ::env(CORRELATION_SESSION)]} {
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
         set unannotated $nets
     }
+
+    # Leave out the spare cells' open outputs, which drive no net
+    set open_spares 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+                    incr open_spares
+                }
+            }
+        }
+    }
+    set unannotated [expr {$unannotated - $open_spares}]
     if {$unannotated > 0.01 * $nets} {
         fail "$spef leaves $unannotated of $nets nets without parasitics"
     }
-    progress "$mode on $parasitics parasitics: $spef read, $unannotated of $nets nets without parasitics"
+    progress "$mode on $parasitics parasitics: $spef read, $unannotated of $nets nets without parasitics, besides $open_spares open spare outputs"
 
     # Read the constraints after the parasitics
     # The port budgets take their reference register from the clock arrivals on the wires that
