@@ -51,6 +51,20 @@ one design repair after each setup repair, after the clock tree and after global
 so the select's nets are timed from the port's driving cell and repaired like any other.
 INVxp67 stays barred from the grade's repairs.
 
+The repair lifts the case analysis in the functional mode alone, which needs the layout
+tool to keep each mode's constants apart. A probe on run 86's database, with the flow's
+two modes read as ``flow/modes.tcl`` reads them, gave::
+
+  PROBE mode func port scan_en logic value 'X'
+  PROBE mode func port scan_mode logic value '0'
+  PROBE mode shift port scan_en logic value '1'
+  PROBE mode shift port scan_mode logic value '1'
+
+(``scan_en`` is free in the flow's functional mode on purpose, for hold repair). OpenROAD's
+own timer, which the project's analysis scripts use, keeps only the constants of the
+constraints read last, which is why ``make hold_correlation`` times each mode in a session
+of its own.
+
 ``make GRADE=1200 static_nets`` reads the routed layout and the tree stage's log. On run
 82's layout it found that the 60 um limit had served no select net. The resizer names its
 long-wire buffers ``max_length<n>``: 544 were added after the tree (``Inserted 544 buffers

@@ -71,6 +71,30 @@ Attempt 5: the second delay cell
 8.2 um away. Sign-off's timing gave +14.5 ps of setup at SS and +11.8 ps of hold at FF,
 the base layout's own worst ends, on 30 rerouted nets.
 
+Paths that the ECO slowed
+-------------------------
+
+The worst path of each group, timed by ``make layout_groups`` on the flow's extraction at
+SS, before and after the ECO:
+
+===================== =========================================== ===========================================
+Group                 Grade (run 86)                              Revision 2 (run 87)
+===================== =========================================== ===========================================
+register to register  +32.1 ps, ``gen_col[6].u_col.sum_first`` to +17.1 ps, ``u_core_reset.second_stage`` to
+                      ``accumulator[30]``                         ``u_weight.u_scoreboard.occupancy[3]``
+into memories         +353.7 ps                                   +353.7 ps
+out of memories       +394.8 ps                                   +394.7 ps
+from inputs           +35.9 ps, ``drain_ready`` to                +27.5 ps, the same path
+                      ``u_drain.drain_data[64]``
+to outputs            +68.3 ps, to ``fill_ready``                 +66.7 ps, to ``drain_valid``
+===================== =========================================== ===========================================
+
+The stall flop's reset term taps the sequencer's reset on ``net4374``, the net of that
+signal nearest the drain link below the held layers, and the wire to the drain link slows
+the paths through that branch of the reset tree, from at least +32.1 ps to +17.1 ps. The delay cells at the
+drain link load ``drain_ready``'s buffered net and cost its input paths 8.4 ps. Both stay
+positive, and sign-off's worst setup at SS, on another path, is the grade's own.
+
 Before and after
 ----------------
 
