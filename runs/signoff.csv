@@ -31,16 +31,31 @@ glb_tile-eco,timed_endpoints,53258
 glb_tile-eco,wire_length_um,321060
 glb_tile_1200,bench_cycles,19143
 glb_tile_1200,bench_mac_util_pct,96.29
-glb_tile_1200,cell_area_um2,8077.48
+glb_tile_1200,cell_area_um2,8154.93
 glb_tile_1200,core_area_um2,27377.4
 glb_tile_1200,die_area_um2,28112
 glb_tile_1200,excepted_endpoints,152
 glb_tile_1200,exceptions,10
-glb_tile_1200,hold_slack_ns,0.011397
+glb_tile_1200,hold_slack_ns,0.011775
 glb_tile_1200,max_delays_ns,0.833
 glb_tile_1200,period_ns,0.833
-glb_tile_1200,power_mw,115.287
-glb_tile_1200,setup_slack_ns,0.02284
+glb_tile_1200,power_mw,115.25
+glb_tile_1200,setup_slack_ns,0.014464
 glb_tile_1200,synth_cells,45666
-glb_tile_1200,timed_endpoints,53258
-glb_tile_1200,wire_length_um,335043
+glb_tile_1200,timed_endpoints,53370
+glb_tile_1200,wire_length_um,339139
+glb_tile_1200-meco,bench_cycles,19143
+glb_tile_1200-meco,bench_mac_util_pct,96.29
+glb_tile_1200-meco,cell_area_um2,8154.93
+glb_tile_1200-meco,core_area_um2,27377.4
+glb_tile_1200-meco,die_area_um2,28112
+glb_tile_1200-meco,excepted_endpoints,152
+glb_tile_1200-meco,exceptions,10
+glb_tile_1200-meco,hold_slack_ns,0.011775
+glb_tile_1200-meco,max_delays_ns,0.833
+glb_tile_1200-meco,period_ns,0.833
+glb_tile_1200-meco,power_mw,115.25
+glb_tile_1200-meco,setup_slack_ns,0.014464
+glb_tile_1200-meco,synth_cells,45532
+glb_tile_1200-meco,timed_endpoints,53372
+glb_tile_1200-meco,wire_length_um,339540
