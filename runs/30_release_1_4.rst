@@ -34,19 +34,19 @@ Verdicts
      - Own checks
    * - ``glb_tile``
      - SIGNOFF PASS (27 passed)
-     - REL89
+     - SIGNOFF PASS (28 passed) (run 89)
      - all passed
    * - ``glb_tile-eco``
      - SIGNOFF PASS (28 passed)
-     - REL90
+     - SIGNOFF PASS (29 passed) (run 90)
      - all passed
    * - ``glb_tile_1200``
      - SIGNOFF PASS (27 passed)
-     - REL91
+     - SIGNOFF PASS (28 passed) (run 91)
      - all passed
    * - ``glb_tile_1200-meco``
      - SIGNOFF PASS (28 passed)
-     - REL92
+     - SIGNOFF PASS (29 passed) (run 92)
      - all passed
 
 ``signoff/pending`` is empty and ``signoff lock`` passes in the project's checkout. The
@@ -97,7 +97,26 @@ coverage was 99.74% of lines and branches.
 The release runs (runs 89 to 92), ``signoff run signoff/NAME.toml --release`` in the same
 clone on the same layouts::
 
-RELEASE_EXCERPTS
+    figures: bench_mac_util_pct=96.29 bench_cycles=19143 synth_cells=44769
+      die_area_um2=28112 core_area_um2=27377 cell_area_um2=7917.2 wire_length_um=3.2093e+05
+      power_mw=100.76 period_ns=0.943 setup_slack_ns=0.03869 hold_slack_ns=0.012096
+      timed_endpoints=53258 exceptions=10 excepted_endpoints=152 max_delays_ns=0.943
+    SIGNOFF PASS glb_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    figures: bench_mac_util_pct=96.29 bench_cycles=19143 synth_cells=44769
+      die_area_um2=28112 core_area_um2=27377 cell_area_um2=7920.5 wire_length_um=3.2106e+05
+      power_mw=101.13 period_ns=0.943 setup_slack_ns=0.030952 hold_slack_ns=0.012254
+      timed_endpoints=53258 exceptions=10 excepted_endpoints=152 max_delays_ns=0.943
+    SIGNOFF PASS glb_tile-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    figures: bench_mac_util_pct=96.29 bench_cycles=19143 synth_cells=45666
+      die_area_um2=28112 core_area_um2=27377 cell_area_um2=8154.9 wire_length_um=3.3914e+05
+      power_mw=115.25 period_ns=0.833 setup_slack_ns=0.014464 hold_slack_ns=0.011775
+      timed_endpoints=53370 exceptions=10 excepted_endpoints=152 max_delays_ns=0.833
+    SIGNOFF PASS glb_tile_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    figures: bench_mac_util_pct=96.29 bench_cycles=19143 synth_cells=45532
+      die_area_um2=28112 core_area_um2=27377 cell_area_um2=8154.9 wire_length_um=3.3954e+05
+      power_mw=115.25 period_ns=0.833 setup_slack_ns=0.014464 hold_slack_ns=0.011775
+      timed_endpoints=53372 exceptions=10 excepted_endpoints=152 max_delays_ns=0.833
+    SIGNOFF PASS glb_tile_1200-meco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 Before and after
 ----------------

@@ -119,6 +119,10 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 88  10      ECO, clean         0 (+31.0)    0        +12.3      0 edges    0        7,921      ``30_release_1_4.rst``
 88  10      grade, clean       0 (+14.5)    0        +11.8      0 edges    0        8,155      ``30_release_1_4.rst``
 88  10      metal ECO, clean   0 (+14.5)    0        +11.8      0 edges    0        8,155      ``30_release_1_4.rst``
+89  10      release run        0 (+38.7)    0        +12.1      0 edges    0        7,917      ``30_release_1_4.rst``
+90  10      ECO release run    0 (+31.0)    0        +12.3      0 edges    0        7,921      ``30_release_1_4.rst``
+91  10      grade release run  0 (+14.5)    0        +11.8      0 edges    0        8,155      ``30_release_1_4.rst``
+92  10      metal ECO release  0 (+14.5)    0        +11.8      0 edges    0        8,155      ``30_release_1_4.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
