@@ -2,6 +2,7 @@
   "top": "glb_tile",
   "files": [
     "rtl/glb_pkg.sv",
+    "rtl/glb_banks_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",

@@ -2,6 +2,7 @@
   "top": "glb_tile",
   "files": [
     "build/meco/src/rtl/glb_pkg.sv",
+    "build/meco/src/rtl/glb_banks_pkg.sv",
     "build/meco/src/rtl/clock_gate.sv",
     "build/meco/src/rtl/sync_2ff.sv",
     "build/meco/src/rtl/reset_sync.sv",

@@ -517,6 +517,147 @@ Limits of the revision 2 checks:
   revision 2 sources is 781 of 783 lines and 386 of 387 branches, the misses being
   those of revision 1.
 
+Wide derivative
+---------------
+
+``glb_tile_wide`` builds the input and weight buffets from two single-port
+``fakeram_256x128`` banks each, in place of four ``fakeram_256x64``. Bank ``b``
+holds bits ``128b+127`` to ``128b`` of every 256-bit line, so a fill half writes
+one bank, and a read of any slice reads the whole bank that holds it. The
+partial-sum buffet keeps its four ``fakeregfile_128x64``.
+``designs/glb_tile_wide.json`` compiles ``rtl/glb_banks_wide_pkg.sv`` in place
+of ``rtl/glb_banks_pkg.sv``, which selects the ``gen_wide_port`` banks of
+``glb_buffet``. The testbench is the one above without any change, and it
+drives the same ports with the same traffic.
+
+The memory model ``tb/macros/fakeram_256x128.sv`` uses the port names of the
+kit's LEF and Liberty views. A write replaces the addressed word. ``rd_out``
+changes only on a read and keeps the last word read through writes and idle
+cycles. The Liberty view defines ``rd_out`` only as a read of ``addr_in`` at
+the rising edge of ``clk`` and gives no value for a write or for ``ce_in``
+low. ``sram_sp_256x128`` samples ``rd_out`` only in the cycle after a read, so
+no result depends on that choice. With a copy of the model that changed
+``rd_out`` on every write and idle cycle, every run gave the same port trace.
+The kit's Verilog view is not used as a model because its write ORs the new
+data into the old word.
+
+Sign-off of the derivative's sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To check the derivative's sources, run from the project root::
+
+    signoff run signoff/glb_tile_wide.toml --only lock,design,bench,coverage,mutants --out build/signoff_wide_ver
+
+The same command on ``signoff/glb_tile.toml`` with ``--out
+build/signoff_base_ver`` checks ``glb_tile`` as it now reads
+``rtl/glb_banks_pkg.sv``. Both runs ended in ``SIGNOFF PARTIAL`` with the
+five checks passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Figure
+     - Bar
+     - ``glb_tile_wide``
+     - ``glb_tile``
+   * - Bench runs passed
+     - all
+     - 9 of 9
+     - 9 of 9
+   * - Throughput on ``workload`` (``bench_mac_util_pct``)
+     - 87.5%
+     - 96.29% (19,143 cycles)
+     - 96.29% (19,143 cycles)
+   * - Lines covered
+     - 90%
+     - 99.743% (776 of 778)
+     - 99.743% (776 of 778)
+   * - Branches covered
+     - 90%
+     - 99.74% (383 of 384)
+     - 99.74% (383 of 384)
+   * - Mutants caught, all
+     - 85%
+     - 90% (27 of 30)
+     - 90% (27 of 30)
+   * - Mutants caught, control
+     - 70%
+     - 100% (20 of 20)
+     - 100% (20 of 20)
+
+The ``glb_tile`` figures equal those of release 1.4. Its mutant figure lies at
+the upper end of its range because the equivalence proof of the
+``streams_done`` mutant finished in both runs. The lines and the branch that
+are not covered are the same in both, at ``rtl/glb_sequencer.sv`` lines 839
+and 840. They carry the cycle counters into their upper 16 bits, and no job of
+the bench lasts 65,536 cycles.
+
+The two draws differ only where the bank wrappers differ. In the derivative's
+draw, a mutant of the reset logic of ``sram_sp_256x128`` was caught in the
+overall draw and another in the control draw, and ``data_load`` stuck at 1 in
+the same wrapper was set aside and redrawn under sign-off's rule for a RAM's
+idle pins. Both draws proved the same four mutants equivalent and left the
+same three alive. Each survivor was also written into a copy of the
+derivative's RTL and run through the nine entries with ``+trace``. Not one
+fill, drain or AHB transfer differed from the unchanged RTL in any cycle, and
+the unchanged derivative gave the same trace as ``glb_tile``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - No.
+     - Change
+     - Why the bench does not catch it
+   * - 24
+     - Bit 0 of a slot's offset inverted in ``slot_freed`` of the partial-sum
+       scoreboard (``rtl/glb_scoreboard.sv`` line 224), which decides whether
+       a shrink must wait for an outstanding update
+     - The sequencer shrinks the partial-sum buffet only by ``WL`` lines, and
+       ``L`` = 2 with ``N_COL`` = 10, so the amount is always even. An offset
+       and the same offset with bit 0 inverted then lie on the same side of
+       the bound, and the shrink waits in the same cycles. A shrink of
+       an odd amount, as in case 3 of the buffet unit test, would show it.
+   * - 25
+     - Group 0's staging credit taken by group 1's read+update instead of
+       group 0's own (``rtl/glb_scoreboard.sv`` line 271)
+     - The partial-sum stream issues line 0 (group 0) and then line 1
+       (group 1) of every pixel, with at most a drain read between them.
+       Group 0's credit is therefore taken a few cycles late but always
+       before group 0's next read+update checks it. Only a command order that
+       the sequencer never issues would show it.
+   * - 33
+     - Bit 2 of group 0's ``staging_grown`` stuck at 1 in the sequencer
+       (``rtl/glb_sequencer.sv`` line 782), so group 0's staging count never
+       reads zero and the last tap waits only on group 1's count
+     - Group 0's read+update of a pixel always arrives before group 1's, so
+       group 1's count never exceeds group 0's, and group 1's check alone
+       holds the last tap in the same cycles. The RTL assertion
+       ``staging_never_overfilled`` fails in every run of the bench's own
+       build (at 447 ns in ``workload``), but the mutant build carries no
+       assertions. With one
+       column group (``N_COL`` up to 8) the ``late_psum_rows`` scenarios
+       would catch it.
+
+All three are equivalent at the tile's ports with ``N_COL`` = 10, but none is
+equivalent as a change of its own module, and sign-off's equivalence proof
+settled none of them. They are the survivors 24, 25 and 33 of ``glb_tile``'s
+draw, listed under "Changes that no port-level test can show". Note that the
+bank change does not touch the partial-sum scoreboard or the sequencer.
+
+Not yet run on the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks above ran on the RTL only. The bench on the derivative's netlists,
+the equivalence proof of its netlist against the RTL and the scan flush
+through its chains are run by the layout flow and are to follow. The
+four-state simulation was not run on the derivative's sources. The buffet
+unit test (``make buffet_rules``) can't be built with
+``rtl/glb_banks_wide_pkg.sv``, because its harness preloads the SRAM models
+of the four 256x64 banks by their hierarchical paths, so the 256x128 banks
+have no unit test of their own.
+
 What is not checked
 -------------------
 

@@ -2,6 +2,7 @@
 
 module glb_buffet
   import glb_pkg::*;
+  import glb_banks_pkg::*;
 #(
   parameter int KIND = BUFFET_INPUT,
   parameter int N_COL = 10,
@@ -162,7 +163,7 @@ module glb_buffet
         .read_data     (read_data[bank])
       );
     end
-  end else begin : gen_single_port
+  end else if (!WIDE_BANKS) begin : gen_single_port
     for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
       localparam logic HIGH = bank >= 2;
 
@@ -176,6 +177,33 @@ module glb_buffet
         .write_data   (fill_data[BANK_BITS*(bank%2) +: BANK_BITS]),
         .read_data    (read_data[bank])
       );
+    end
+  end else begin : gen_wide_port
+    // Two 256x128 banks, as glb_tile_wide has them: bank b holds bits 128b+127:128b of a line,
+    // which are 64-bit banks 2b and 2b+1 above
+    // A fill half writes both 64-bit banks of one pair, so each conflict between a fill half and
+    // a read falls in the same cycles as with four banks.
+    for (genvar bank = 0; bank < BANKS / 2; bank++) begin : gen_bank
+      localparam logic HIGH = bank >= 1;
+
+      logic                   read_enable;
+      logic [2*BANK_BITS-1:0] wide_read_data;
+
+      assign read_enable = |bank_read[2*bank +: 2];
+
+      sram_sp_256x128 u_bank (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .read_enable  (read_enable),
+        .write_enable (|bank_fill[2*bank +: 2]),
+        .address      (read_enable ? read_address : fill_address),
+        .data_load    (fill_valid & (fill_high == HIGH)),
+        .write_data   (fill_data),
+        .read_data    (wide_read_data)
+      );
+
+      assign read_data[2*bank] = wide_read_data[BANK_BITS-1:0];
+      assign read_data[2*bank+1] = wide_read_data[2*BANK_BITS-1:BANK_BITS];
     end
   end
 

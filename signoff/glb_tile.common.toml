@@ -1,5 +1,7 @@
-# Settings that every build shares: the frozen build, the ECO and the 1.2 GHz grade
-# Each build names its own modes, since the grade's functional constraints have their own period.
+# Settings that every build shares: the frozen build, the ECO, the 1.2 GHz grade, its metal-only
+# ECO and the wide derivative
+# Each build names its own modes, since the grade's functional constraints have their own period,
+# and its own memories (signoff/glb_tile.macros.toml or signoff/glb_tile_wide.macros.toml).
 
 # Power at full clock activity, fed as the accelerator feeds the tile
 # The bumps stand on a 43.2 x 34.2 um checkerboard, rows alternating between the rails, so
@@ -30,15 +32,6 @@ sources.VSS = [
     ["M9", 154.28, 112.20], ["M9", 154.28, 119.70], ["M9", 154.28, 127.20], ["M9", 161.48, 112.20], ["M9", 161.48, 119.70], ["M9", 161.48, 127.20],
     ["M9", 197.48, 112.20], ["M9", 197.48, 119.70], ["M9", 197.48, 127.20],
 ]
-
-# Memories from the kit, with the testbench's models
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # Scan is added by the layout flow
 [[inserted]]

@@ -1,4 +1,4 @@
-include = ["signoff/glb_tile.limits.toml", "signoff/glb_tile.common.toml"]
+include = ["signoff/glb_tile.limits.toml", "signoff/glb_tile.common.toml", "signoff/glb_tile.macros.toml"]
 design = "design.json"
 
 # Modes, functional first

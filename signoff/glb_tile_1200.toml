@@ -1,4 +1,4 @@
-include = ["signoff/glb_tile_1200.limits.toml", "signoff/glb_tile.common.toml", "signoff/kit_update.toml"]
+include = ["signoff/glb_tile_1200.limits.toml", "signoff/glb_tile.common.toml", "signoff/glb_tile.macros.toml", "signoff/kit_update.toml"]
 design = "designs/glb_tile_1200.json"
 
 # Modes, functional first; the functional constraints at the grade's 833 ps

@@ -1,5 +1,5 @@
 name = "glb_tile-eco"
-include = ["signoff/glb_tile.limits.toml", "signoff/glb_tile.common.toml", "signoff/kit_update.toml"]
+include = ["signoff/glb_tile.limits.toml", "signoff/glb_tile.common.toml", "signoff/glb_tile.macros.toml", "signoff/kit_update.toml"]
 design = "design.json"
 
 # Modes, functional first
