@@ -10,8 +10,353 @@ proc progress {message} {
     flush stdout
 }
 
+set scenes {slow fast shift_slow shift_fast}
+set label [dict create slow "func slow" fast "func fast" shift_slow "shift slow" shift_fast "shift fast"]
+set corner_of [dict create slow slow fast fast shift_slow slow shift_fast fast]
+set mode_of_scene [dict create slow func fast func shift_slow shift shift_fast shift]
+set prefix hold
+
+# Read the layout at one corner
+proc read_layout {libraries} {
+    foreach lef $::env(HOLD_LEFS) {
+        read_lef $lef
+    }
+    foreach library $libraries {
+        read_liberty $library
+    }
+    read_def $::env(HOLD_DEF)
+}
+
+# Read the parasitics, then one mode's constraints
+# The port budgets take their reference register from the clock arrivals on the wires that
+# are loaded when the constraints are read, as in sign-off.
+proc read_timing {sdc} {
+    read_spef $::env(HOLD_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+
+# Time one scene in a session of its own
+# The timer keeps only the case analysis of the constraints read last, and the port budgets
+# count from the register nearest the mean clock arrival of every corner in the session, so
+# each mode and corner is read alone.
+if {[info exists ::env(HOLD_SESSION)]} {
+    lassign $::env(HOLD_SESSION) scene sdc libraries table
+    set corner [dict get $corner_of $scene]
+    proc progress {message} {
+        puts "Hold breakdown, [dict get $::label $::scene]: $message"
+        flush stdout
+    }
+
+    # Read the layout
+    # The two clocks of the functional mode share no period, which the search reports at every call.
+    suppress_message STA 1010
+    if {[catch {
+        define_corners $corner
+        read_layout $libraries
+    } message]} {
+        fail "reading the layout: $message, see the messages above"
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Count the placed cells and find the hold buffers
+    set placed 0
+    set masters {}
+    set buffers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set type [$master getType]
+        if {$type eq "BLOCK"} {
+            dict set masters [$master getName] 1
+        }
+        if {![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+            continue
+        }
+        incr placed
+        dict set masters [$master getName] 1
+        if {[regexp "^${prefix}\[0-9\]+\$" [$inst getName]]} {
+            lappend buffers [$inst getName]
+            set area([$inst getName]) [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        }
+    }
+    if {![llength $buffers]} {
+        fail "no instance named ${prefix}<number> in $::env(HOLD_DEF)"
+    }
+
+    # Check that every cell has a timing view
+    set missing {}
+    foreach name [dict keys $masters] {
+        set found 0
+        foreach library [get_libs *] {
+            if {[$library find_liberty_cell $name] ne "NULL"} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing]} {
+        fail "no Liberty at the $corner corner for [llength $missing] cells: [lrange [lsort $missing] 0 5]"
+    }
+
+    # Link the buffers into chains below their first buffer
+    set hold_set {}
+    foreach name $buffers {
+        dict set hold_set $name 1
+    }
+    foreach name $buffers {
+        set cell [get_cells $name]
+        set in_pins [get_pins -of_objects $cell -filter "direction==input"]
+        set out_pins [get_pins -of_objects $cell -filter "direction==output"]
+        if {[llength $in_pins] != 1 || [llength $out_pins] != 1} {
+            fail "$name ([get_property $cell ref_name]) is not a buffer"
+        }
+        set parent($name) ""
+        foreach driver [get_pins -of_objects [get_nets -of_objects [lindex $in_pins 0]] -filter "direction==output"] {
+            set driver_cell [get_name [get_cells -of_objects $driver]]
+            if {[dict exists $hold_set $driver_cell]} {
+                set parent($name) $driver_cell
+            }
+        }
+        set children($name) {}
+        set loads($name) {}
+        set net [get_nets -of_objects [lindex $out_pins 0]]
+        foreach load [get_pins -of_objects $net -filter "direction==input"] {
+            set load_cell [get_name [get_cells -of_objects $load]]
+            if {[dict exists $hold_set $load_cell]} {
+                lappend children($name) $load_cell
+            } else {
+                lappend loads($name) $load
+            }
+        }
+        foreach port [get_ports -of_objects $net -filter "direction==output"] {
+            lappend loads($name) $port
+        }
+        set out_pin($name) [lindex $out_pins 0]
+    }
+    set chains {}
+    set all_loads {}
+    foreach name $buffers {
+        if {$parent($name) ne ""} {
+            continue
+        }
+        lappend chains $name
+        set members($name) {}
+        set stack [list $name]
+        while {[llength $stack]} {
+            set member [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            lappend members($name) $member
+            set chain_of($member) $name
+            lappend stack {*}$children($member)
+            lappend all_loads {*}$loads($member)
+        }
+    }
+    set linked 0
+    foreach chain $chains {
+        incr linked [llength $members($chain)]
+    }
+    if {$linked != [llength $buffers]} {
+        fail "[expr {[llength $buffers] - $linked}] hold buffers belong to no chain (a loop of buffers)"
+    }
+    progress "[llength $buffers] hold buffers among $placed placed cells, [llength $chains] chains, [llength $all_loads] loads below them"
+
+    if {[catch {read_timing $sdc} message]} {
+        fail "reading the parasitics or $sdc: $message, see the messages above"
+    }
+    progress "$::env(HOLD_SPEF) and $sdc read"
+
+    # Report the worst hold
+    set worst_hold ""
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst_hold eq "" || $slack < [lindex $worst_hold 0]} {
+            set worst_hold [list $slack [get_full_name [get_property $path_end endpoint]]]
+        }
+    }
+    if {$worst_hold eq ""} {
+        fail "no hold check"
+    }
+    progress [format "worst hold %.1f ps, at %s" {*}$worst_hold]
+
+    # Find the launch clock arrival of a path from its start point's clock tag
+    proc launch_arrival {path_end} {
+        set path [$path_end path]
+        set start [$path start_path]
+        set tag [split [$start tag]]
+        set edge [expr {[lindex $tag 4] eq "v" ? "fall" : "rise"}]
+        set pins [$path pins]
+        set index [lsearch -exact $pins [$start pin]]
+        if {$index < 0 || $index + 1 >= [llength $pins]} {
+            return ""
+        }
+        set clock_pin [lindex $pins $index+1]
+        set arrival ""
+        set iterator [[lindex [$clock_pin vertices] 0] path_iterator $edge min]
+        while {[$iterator has_next]} {
+            set clock_path [$iterator next]
+            set clock_tag [$clock_path tag]
+            if {[lindex $clock_tag 1] eq $::corner && [string match "*(clock prop)*" $clock_tag]} {
+                set time [expr {[$clock_path arrival] * 1e12}]
+                if {$arrival eq "" || $time < $arrival} {
+                    set arrival $time
+                }
+            }
+        }
+        $iterator finish
+        return $arrival
+    }
+
+    # Classify a path by its endpoint
+    proc endpoint_class {endpoint startpoint} {
+        if {[get_property $endpoint is_port]} {
+            return output
+        }
+        set cell [get_cells -of_objects $endpoint]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock]} {
+            return memory
+        }
+        if {[get_name $endpoint] eq "SI" || [string match scan_lockup_* [get_name $cell]]} {
+            return scan
+        }
+        if {[get_property $startpoint is_port]} {
+            return input
+        }
+        return register
+    }
+
+    # Note each chain's slack without its delay on one path end
+    # The path end objects die with the next search, so each one is read out at once.
+    proc record_path {path_end table} {
+        global prefix chain_of
+        upvar #0 $table worst
+        set arrivals {}
+        set order {}
+        foreach point [get_property $path_end points] {
+            set pin [get_full_name [get_property $point pin]]
+            if {[regexp "^(${prefix}\[0-9\]+)/\[A-Z\]+\$" $pin -> cell] && [info exists chain_of($cell)]} {
+                set chain $chain_of($cell)
+                if {![dict exists $arrivals $chain]} {
+                    lappend order $chain
+                    dict set arrivals $chain first [get_property $point arrival]
+                    dict set arrivals $chain count 0
+                }
+                dict set arrivals $chain last [get_property $point arrival]
+                if {[get_property [get_property $point pin] direction] eq "output"} {
+                    dict set arrivals $chain count [expr {[dict get $arrivals $chain count] + 1}]
+                }
+            }
+        }
+        if {![llength $order]} {
+            return
+        }
+        set slack [get_property $path_end slack]
+        set endpoint [get_property $path_end endpoint]
+        set startpoint [get_property $path_end startpoint]
+        set capture [expr {[$path_end target_clk_delay] * 1e12}]
+        set required [expr {[$path_end data_required_time] * 1e12}]
+        set hold [expr {[$path_end margin] * 1e12}]
+        set arrival [expr {[$path_end data_arrival_time] * 1e12}]
+        if {[get_property $startpoint is_port]} {
+            set launch [get_property [lindex [get_property $path_end points] 0] arrival]
+        } else {
+            set launch [launch_arrival $path_end]
+        }
+        foreach chain $order {
+            set delay [expr {[dict get $arrivals $chain last] - [dict get $arrivals $chain first]}]
+            set without [expr {$slack - $delay}]
+            if {[info exists worst($chain)] && [dict get $worst($chain) without] <= $without} {
+                continue
+            }
+            set worst($chain) [dict create without $without slack $slack delay $delay \
+                count [dict get $arrivals $chain count] endpoint [get_full_name $endpoint] \
+                startpoint [get_full_name $startpoint] class [endpoint_class $endpoint $startpoint] \
+                capture $capture launch $launch arrival $arrival \
+                hold $hold setting [expr {$required - $capture - $hold}]]
+        }
+    }
+
+    # Time every load of a chain
+    set checks 0
+    foreach path_end [find_timing_paths -path_delay min -to $all_loads -group_path_count 1000000 -endpoint_path_count 1] {
+        record_path $path_end at_loads
+        incr checks
+    }
+    progress "$checks hold checks at the loads of the chains"
+
+    # Time chains whose loads are not endpoints here through their last buffers
+    # The breakdown takes these only for chains that no scene times at their loads.
+    set through_count 0
+    foreach chain $chains {
+        if {[info exists at_loads($chain)]} {
+            continue
+        }
+        incr through_count
+        foreach member $members($chain) {
+            if {![llength $loads($member)]} {
+                continue
+            }
+            foreach path_end [find_timing_paths -path_delay min -through $out_pin($member) \
+                -group_path_count 1 -endpoint_path_count 1] {
+                record_path $path_end through_buffers
+            }
+        }
+    }
+    progress "$through_count chains timed through their buffers"
+
+    # Find the setup path of each chain on no hold check, or the constant that stops its paths
+    foreach chain $chains {
+        if {[info exists at_loads($chain)] || [info exists through_buffers($chain)]} {
+            continue
+        }
+        foreach member $members($chain) {
+            if {![llength $loads($member)] || [info exists setup($chain)]} {
+                continue
+            }
+            foreach path_end [find_timing_paths -path_delay max -through $out_pin($member) \
+                -group_path_count 1 -endpoint_path_count 1] {
+                set endpoint [get_property $path_end endpoint]
+                set setup($chain) [dict create slack [get_property $path_end slack] endpoint [get_full_name $endpoint] \
+                    class [endpoint_class $endpoint [get_property $path_end startpoint]]]
+                break
+            }
+        }
+        if {![info exists setup($chain)]} {
+            set value [sta::pin_sim_logic_value [lindex [get_pins -of_objects [get_cells $chain] -filter "direction==input"] 0]]
+            if {$value in {0 1}} {
+                set constant($chain) $value
+            }
+        }
+    }
+
+    # Write the session's findings
+    set out_names {}
+    foreach name $buffers {
+        dict set out_names $name [get_full_name $out_pin($name)]
+    }
+    set chain_members {}
+    foreach chain $chains {
+        dict set chain_members $chain $members($chain)
+    }
+    set channel [open $table.new w]
+    puts $channel [list placed $placed buffers $buffers area [array get area] out_pin $out_names \
+        chains $chains members $chain_members worst_hold $worst_hold checks $checks \
+        at_loads [array get at_loads] through_buffers [array get through_buffers] setup [array get setup] \
+        constant [array get constant]]
+    close $channel
+    file rename -force $table.new $table
+    progress "findings written to $table"
+    exit 0
+}
+
 # Check the inputs
-foreach name {HOLD_LEFS HOLD_SLOW_LIBS HOLD_FAST_LIBS HOLD_DEF HOLD_SPEF HOLD_FUNC_SDC HOLD_SHIFT_SDC HOLD_STAGES HOLD_MARGIN_PS} {
+foreach name {HOLD_LEFS HOLD_SLOW_LIBS HOLD_FAST_LIBS HOLD_DEF HOLD_SPEF HOLD_FUNC_SDC HOLD_SHIFT_SDC HOLD_STAGES \
+    HOLD_MARGIN_PS HOLD_DIR} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         fail "$name is not set"
     }
@@ -34,11 +379,22 @@ set margin $::env(HOLD_MARGIN_PS)
 if {![string is double -strict $margin]} {
     fail "HOLD_MARGIN_PS is not a number: $margin"
 }
-set scan_en_free [expr {[info exists ::env(FLOW_SCAN_EN_FREE)] && $::env(FLOW_SCAN_EN_FREE) eq "1"}]
-progress "margin $margin ps, scan_en [expr {$scan_en_free ? {free} : {held at 0}}] in the functional mode"
+set openroad [expr {[info exists ::env(HOLD_OPENROAD)] ? $::env(HOLD_OPENROAD) : "openroad"}]
+set dir $::env(HOLD_DIR)
+file mkdir $dir/liberty
+
+# Read scan_en as the flow or as sign-off reads it in the functional mode
+# The flow leaves scan_en free so that its hold repair sees the shift paths at the functional
+# clocks. Sign-off holds it at 0.
+set scan_en_free [expr {[info exists ::env(HOLD_SCAN_EN_FREE)] && $::env(HOLD_SCAN_EN_FREE) eq "1"}]
+if {$scan_en_free} {
+    set ::env(FLOW_SCAN_EN_FREE) 1
+} else {
+    unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+}
+progress "margin $margin ps, scan_en [expr {$scan_en_free ? {free, as the flow reads it} : {held at 0, as sign-off reads it}}] in the functional mode"
 
 # Read the hold buffer names of each earlier stage
-set prefix hold
 foreach {stage def} $stage_list {
     set channel [open $def]
     set inside 0
@@ -61,328 +417,132 @@ foreach {stage def} $stage_list {
     progress "[dict size $stage_names($stage)] hold buffers in the $stage stage ($def)"
 }
 
-# Quiet the search
-# The two clocks of the functional mode share no period, which the search reports at every call.
-suppress_message STA 1010
-
-# Read the layout with both corners in the functional mode
-# The corners' scenes belong to the mode that is current when they are made, so it is named first.
-set scenes {slow fast shift_slow shift_fast}
-set label [dict create slow "func slow" fast "func fast" shift_slow "shift slow" shift_fast "shift fast"]
-set corner_of [dict create slow slow fast fast shift_slow slow shift_fast fast]
-set libraries [dict create slow $::env(HOLD_SLOW_LIBS) fast $::env(HOLD_FAST_LIBS)]
-if {[catch {
-    foreach lef $::env(HOLD_LEFS) {
-        read_lef $lef
-    }
-    set_mode func
-    define_corners slow fast
-    foreach corner {slow fast} {
-        foreach library [dict get $libraries $corner] {
-            read_liberty -corner $corner $library
-        }
-    }
-    read_def $::env(HOLD_DEF)
-} message]} {
-    fail "reading the layout: $message, see the messages above"
-}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# Count the placed cells and find the hold buffers
-set placed 0
-set masters {}
-set buffers {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set type [$master getType]
-    if {$type eq "BLOCK"} {
-        dict set masters [$master getName] 1
-    }
-    if {![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
-        continue
-    }
-    incr placed
-    dict set masters [$master getName] 1
-    if {[regexp "^${prefix}\[0-9\]+\$" [$inst getName]]} {
-        lappend buffers [$inst getName]
-        set area([$inst getName]) [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-}
-if {![llength $buffers]} {
-    fail "no instance named ${prefix}<number> in $::env(HOLD_DEF)"
-}
-progress "[llength $buffers] hold buffers among $placed placed cells"
-
-# Check that every cell has a timing view at both corners
+# Copy the Liberty of the clock gates without the condition of their clock arc
+# With scan_en held at 1 in shift, the timer passes no rising clock edge through a clock gate
+# whose GCLK arc carries the condition "(ENA) + (!ENA * SE)", and the registers behind the
+# gates go unclocked. The condition is true whenever SE is 1 and unknown in function, so a
+# run-time copy without it times both modes as intended.
 foreach corner {slow fast} {
-    set loaded {}
-    foreach library [get_libs *] {
-        if {[get_property $library filename] in [dict get $libraries $corner]} {
-            lappend loaded $library
+    set copies($corner) {}
+    foreach library $::env(HOLD_[string toupper $corner]_LIBS) {
+        set channel [open $library rb]
+        if {[string match *.gz $library]} {
+            zlib push gunzip $channel
         }
-    }
-    set missing {}
-    foreach name [dict keys $masters] {
-        set found 0
-        foreach library $loaded {
-            if {[$library find_liberty_cell $name] ne "NULL"} {
-                set found 1
-                break
-            }
-        }
-        if {!$found} {
-            lappend missing $name
-        }
-    }
-    if {[llength $missing]} {
-        fail "no Liberty at the $corner corner for [llength $missing] cells: [lrange [lsort $missing] 0 5]"
-    }
-}
-
-# Read the constraints and the parasitics
-# The shift mode gets its scenes before its constraints, so that its port budgets count from the
-# propagated tree. The port budget procedures that the constraints source remember each port that
-# got a reference pin by clock object. The shift mode has clocks of its own, so that record is
-# cleared before its constraints.
-if {[catch {
-    set ::clock_tree_built 1
-    read_sdc $::env(HOLD_FUNC_SDC)
-    set_mode shift
-    define_scene shift_slow -mode shift -liberty $::env(HOLD_SLOW_LIBS)
-    define_scene shift_fast -mode shift -liberty $::env(HOLD_FAST_LIBS)
-    if {[info exists ::clock_arrival::referenced]} {
-        set ::clock_arrival::referenced {}
-    }
-    read_sdc $::env(HOLD_SHIFT_SDC)
-    foreach scene $scenes {
-        read_spef -corner $scene $::env(HOLD_SPEF)
-    }
-} message]} {
-    fail "reading the constraints or parasitics: $message, see the messages above"
-}
-if {[sta::scenes] ne $scenes} {
-    fail "expected the scenes $scenes, found [sta::scenes]"
-}
-progress "modes func and shift, scenes [join [dict values $label] {, }]"
-
-# Report the worst hold of each scene
-foreach scene $scenes {
-    set worst_slack ""
-    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1] {
-        set slack [get_property $path_end slack]
-        if {$worst_slack eq "" || $slack < $worst_slack} {
-            set worst_slack $slack
-            set worst_end [get_full_name [get_property $path_end endpoint]]
-        }
-    }
-    if {$worst_slack eq ""} {
-        fail "no hold check at [dict get $label $scene]"
-    }
-    progress [format "worst hold at %s %.1f ps, at %s" [dict get $label $scene] $worst_slack $worst_end]
-}
-
-# Link the buffers into chains below their first buffer
-set hold_set {}
-foreach name $buffers {
-    dict set hold_set $name 1
-}
-foreach name $buffers {
-    set cell [get_cells $name]
-    set in_pins [get_pins -of_objects $cell -filter "direction==input"]
-    set out_pins [get_pins -of_objects $cell -filter "direction==output"]
-    if {[llength $in_pins] != 1 || [llength $out_pins] != 1} {
-        fail "$name ([get_property $cell ref_name]) is not a buffer"
-    }
-    set parent($name) ""
-    foreach driver [get_pins -of_objects [get_nets -of_objects [lindex $in_pins 0]] -filter "direction==output"] {
-        set driver_cell [get_name [get_cells -of_objects $driver]]
-        if {[dict exists $hold_set $driver_cell]} {
-            set parent($name) $driver_cell
-        }
-    }
-    set children($name) {}
-    set loads($name) {}
-    set net [get_nets -of_objects [lindex $out_pins 0]]
-    foreach load [get_pins -of_objects $net -filter "direction==input"] {
-        set load_cell [get_name [get_cells -of_objects $load]]
-        if {[dict exists $hold_set $load_cell]} {
-            lappend children($name) $load_cell
-        } else {
-            lappend loads($name) $load
-        }
-    }
-    foreach port [get_ports -of_objects $net -filter "direction==output"] {
-        lappend loads($name) $port
-    }
-    set out_pin($name) [lindex $out_pins 0]
-}
-set chains {}
-set all_loads {}
-foreach name $buffers {
-    if {$parent($name) ne ""} {
-        continue
-    }
-    lappend chains $name
-    set members($name) {}
-    set stack [list $name]
-    while {[llength $stack]} {
-        set member [lindex $stack end]
-        set stack [lrange $stack 0 end-1]
-        lappend members($name) $member
-        set chain_of($member) $name
-        lappend stack {*}$children($member)
-        lappend all_loads {*}$loads($member)
-    }
-}
-set linked 0
-foreach chain $chains {
-    incr linked [llength $members($chain)]
-}
-if {$linked != [llength $buffers]} {
-    fail "[expr {[llength $buffers] - $linked}] hold buffers belong to no chain (a loop of buffers)"
-}
-progress "[llength $chains] chains, [llength $all_loads] loads below them"
-
-# Find the launch clock arrival of a path from its start point's clock tag
-proc launch_arrival {path_end scene} {
-    set path [$path_end path]
-    set start [$path start_path]
-    set tag [split [$start tag]]
-    set edge [expr {[lindex $tag 4] eq "v" ? "fall" : "rise"}]
-    set pins [$path pins]
-    set index [lsearch -exact $pins [$start pin]]
-    if {$index < 0 || $index + 1 >= [llength $pins]} {
-        return ""
-    }
-    set clock_pin [lindex $pins $index+1]
-    set arrival ""
-    set iterator [[lindex [$clock_pin vertices] 0] path_iterator $edge min]
-    while {[$iterator has_next]} {
-        set clock_path [$iterator next]
-        set clock_tag [$clock_path tag]
-        if {[lindex $clock_tag 1] eq $scene && [string match "*(clock prop)*" $clock_tag]} {
-            set time [expr {[$clock_path arrival] * 1e12}]
-            if {$arrival eq "" || $time < $arrival} {
-                set arrival $time
-            }
-        }
-    }
-    $iterator finish
-    return $arrival
-}
-
-# Note each chain's slack without its delay on one path end
-# The path end objects die with the next search, so each one is read out at once.
-proc record_path {path_end scene} {
-    global prefix chain_of worst
-    set arrivals {}
-    set order {}
-    foreach point [get_property $path_end points] {
-        set pin [get_full_name [get_property $point pin]]
-        if {[regexp "^(${prefix}\[0-9\]+)/\[A-Z\]+\$" $pin -> cell] && [info exists chain_of($cell)]} {
-            set chain $chain_of($cell)
-            if {![dict exists $arrivals $chain]} {
-                lappend order $chain
-                dict set arrivals $chain first [get_property $point arrival]
-                dict set arrivals $chain count 0
-            }
-            dict set arrivals $chain last [get_property $point arrival]
-            if {[get_property [get_property $point pin] direction] eq "output"} {
-                dict set arrivals $chain count [expr {[dict get $arrivals $chain count] + 1}]
-            }
-        }
-    }
-    if {![llength $order]} {
-        return
-    }
-    set slack [get_property $path_end slack]
-    set endpoint [get_property $path_end endpoint]
-    set startpoint [get_property $path_end startpoint]
-    set capture [expr {[$path_end target_clk_delay] * 1e12}]
-    set required [expr {[$path_end data_required_time] * 1e12}]
-    set hold [expr {[$path_end margin] * 1e12}]
-    set arrival [expr {[$path_end data_arrival_time] * 1e12}]
-    if {[get_property $startpoint is_port]} {
-        set launch [get_property [lindex [get_property $path_end points] 0] arrival]
-    } else {
-        set launch [launch_arrival $path_end $scene]
-    }
-    foreach chain $order {
-        set delay [expr {[dict get $arrivals $chain last] - [dict get $arrivals $chain first]}]
-        set without [expr {$slack - $delay}]
-        if {[info exists worst($chain,$scene)] && [dict get $worst($chain,$scene) without] <= $without} {
+        set text [read $channel]
+        close $channel
+        set removed [regsub -all {(timing_type : combinational_(?:rise|fall);\s*\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*\n} \
+            $text {\1} text]
+        if {!$removed} {
+            lappend copies($corner) $library
             continue
         }
-        set worst($chain,$scene) [dict create without $without slack $slack delay $delay \
-            count [dict get $arrivals $chain count] endpoint $endpoint startpoint $startpoint \
-            capture $capture launch $launch arrival $arrival \
-            hold $hold setting [expr {$required - $capture - $hold}]]
+        set copy $dir/liberty/[file tail $library]
+        if {[string match *.gz $library]} {
+            set copy $dir/liberty/[file rootname [file tail $library]]
+        }
+        set channel [open $copy wb]
+        puts -nonewline $channel $text
+        close $channel
+        lappend copies($corner) $copy
+        progress "[file tail $library]: condition removed from $removed clock gate arcs"
     }
 }
 
-# Time every load of a chain at each scene
+# Start the four sessions side by side, one thread each
+set sdc_of [dict create func $::env(HOLD_FUNC_SDC) shift $::env(HOLD_SHIFT_SDC)]
+set sessions {}
 foreach scene $scenes {
-    set found 0
-    foreach path_end [find_timing_paths -path_delay min -to $all_loads -scenes $scene \
-        -group_path_count 1000000 -endpoint_path_count 1] {
-        record_path $path_end $scene
-        incr found
-    }
-    progress "[dict get $label $scene]: $found hold checks at the loads of the chains"
+    set table $dir/$scene.findings
+    set log $dir/$scene.log
+    file delete $table
+    set ::env(HOLD_SESSION) [list $scene [dict get $sdc_of [dict get $mode_of_scene $scene]] \
+        $copies([dict get $corner_of $scene]) $table]
+    set channel [open "|$openroad -exit -no_init -threads 1 [info script] >& $log" w]
+    lappend sessions [list $scene $channel $log $table]
+    progress "[dict get $label $scene] started, log $log"
 }
+unset ::env(HOLD_SESSION)
 
-# Time chains whose loads are not endpoints through their last buffers
-set through 0
-foreach chain $chains {
-    set timed 0
-    foreach scene $scenes {
-        if {[info exists worst($chain,$scene)]} {
-            set timed 1
+# Wait for them
+set failed 0
+foreach session $sessions {
+    lassign $session scene channel log table
+    if {[catch {close $channel} message] || ![file isfile $table]} {
+        puts "FAIL hold breakdown: the session of [dict get $label $scene] failed, see $log"
+        set failed 1
+    } else {
+        progress "[dict get $label $scene] finished"
+    }
+}
+if {$failed} {
+    foreach session $sessions {
+        lassign $session scene channel log table
+        if {![catch {exec grep -h -E {^(FAIL|Error|\[ERROR)} $log} lines]} {
+            puts $lines
         }
     }
-    if {$timed} {
+    exit 1
+}
+
+# Read the findings of each session
+foreach scene $scenes {
+    set channel [open $dir/$scene.findings]
+    set findings($scene) [read $channel]
+    close $channel
+}
+set first $findings([lindex $scenes 0])
+foreach name {placed buffers chains} {
+    set $name [dict get $first $name]
+}
+array set area [dict get $first area]
+array set out_pin [dict get $first out_pin]
+array set members [dict get $first members]
+foreach chain $chains {
+    foreach member $members($chain) {
+        set chain_of($member) $chain
+    }
+}
+foreach scene $scenes {
+    if {[dict get $findings($scene) buffers] ne $buffers || [dict get $findings($scene) chains] ne $chains} {
+        fail "the sessions of [dict get $label [lindex $scenes 0]] and [dict get $label $scene] found other hold buffers or chains"
+    }
+}
+progress "[llength $buffers] hold buffers among $placed placed cells, [llength $chains] chains"
+foreach scene $scenes {
+    progress [format "worst hold at %s %.1f ps, at %s" [dict get $label $scene] {*}[dict get $findings($scene) worst_hold]]
+}
+foreach scene $scenes {
+    progress "[dict get $label $scene]: [dict get $findings($scene) checks] hold checks at the loads of the chains"
+}
+
+# Take each chain's hold paths at its loads, or through its buffers where no scene times its loads
+set timed {}
+foreach scene $scenes {
+    foreach {chain record} [dict get $findings($scene) at_loads] {
+        set worst($chain,$scene) $record
+        dict set timed $chain 1
+    }
+}
+set through 0
+foreach chain $chains {
+    if {[dict exists $timed $chain]} {
         continue
     }
     incr through
-    foreach member $members($chain) {
-        if {![llength $loads($member)]} {
-            continue
-        }
-        foreach scene $scenes {
-            foreach path_end [find_timing_paths -path_delay min -through $out_pin($member) -scenes $scene \
-                -group_path_count 1 -endpoint_path_count 1] {
-                record_path $path_end $scene
-            }
+    foreach scene $scenes {
+        set records [dict get $findings($scene) through_buffers]
+        if {[dict exists $records $chain]} {
+            set worst($chain,$scene) [dict get $records $chain]
         }
     }
 }
 progress "$through chains timed through their buffers"
 
 # Classify each chain by the path that needs it most
-proc endpoint_class {record} {
-    set endpoint [dict get $record endpoint]
-    set startpoint [dict get $record startpoint]
-    if {[get_property $endpoint is_port]} {
-        return output
-    }
-    set cell [get_cells -of_objects $endpoint]
-    set inst [sta::sta_to_db_inst $cell]
-    if {[[$inst getMaster] isBlock]} {
-        return memory
-    }
-    if {[get_name $endpoint] eq "SI" || [string match scan_lockup_* [get_name $cell]]} {
-        return scan
-    }
-    if {[get_property $startpoint is_port]} {
-        return input
-    }
-    return register
-}
-
-set classes {memory scan register output input}
+set classes {memory scan register output input constant}
 set class_label [dict create memory "Memory inputs" scan "Scan shift (SI, lockup)" register "Register to register" \
-    output "Output ports" input "From input ports"]
+    output "Output ports" input "From input ports" constant "Constant in every scene"]
 set unclassified {}
 foreach chain $chains {
     set limit ""
@@ -403,28 +563,41 @@ foreach chain $chains {
     }
     set limit_of($chain) $limit
     if {$limit ne ""} {
-        set class_of($chain) [endpoint_class $worst($chain,$limit)]
+        set class_of($chain) [dict get $worst($chain,$limit) class]
         continue
     }
 
-    # Classify a chain on no hold check by its setup path
+    # Classify a chain on no hold check by its worst setup path
     set record ""
-    foreach member $members($chain) {
-        if {![llength $loads($member)] || $record ne ""} {
-            continue
-        }
-        foreach path_end [find_timing_paths -path_delay max -through $out_pin($member) -scenes $scenes \
-            -group_path_count 1 -endpoint_path_count 1] {
-            set record [dict create endpoint [get_property $path_end endpoint] startpoint [get_property $path_end startpoint]]
-            break
+    foreach scene $scenes {
+        set records [dict get $findings($scene) setup]
+        if {[dict exists $records $chain]} {
+            set candidate [dict get $records $chain]
+            if {$record eq "" || [dict get $candidate slack] < [dict get $record slack]} {
+                set record $candidate
+            }
         }
     }
-    if {$record eq ""} {
-        lappend unclassified $chain
+    if {$record ne ""} {
+        set class_of($chain) [dict get $record class]
+        progress "chain $chain on no hold check, classified by its setup path to [dict get $record endpoint]"
         continue
     }
-    set class_of($chain) [endpoint_class $record]
-    progress "chain $chain on no hold check, classified by its setup path to [get_full_name [dict get $record endpoint]]"
+
+    # Set apart a chain whose input is constant in every scene
+    # A buffer on scan_en's tree carries no path where sign-off holds scan_en in both modes.
+    set held 0
+    foreach scene $scenes {
+        if {[dict exists [dict get $findings($scene) constant] $chain]} {
+            incr held
+        }
+    }
+    if {$held == [llength $scenes]} {
+        set class_of($chain) constant
+        progress "chain $chain on a net that is constant in every scene"
+        continue
+    }
+    lappend unclassified $chain
 }
 if {[llength $unclassified]} {
     set names {}
@@ -461,7 +634,7 @@ foreach chain $chains {
     set modes {}
     set corners {}
     foreach scene $needed($chain) {
-        dict set modes [lindex [dict get $label $scene] 0] 1
+        dict set modes [dict get $mode_of_scene $scene] 1
         dict set corners [dict get $corner_of $scene] 1
     }
     set mode_of($chain) [expr {[dict size $modes] ? [join [lsort [dict keys $modes]] " and "] : "none"}]
@@ -599,7 +772,7 @@ foreach chain $chains {
     if {$class_of($chain) ne "input" || $limit_of($chain) eq ""} {
         continue
     }
-    regsub {\[.*} [get_full_name [dict get $worst($chain,$limit_of($chain)) startpoint]] {} port
+    regsub {\[.*} [dict get $worst($chain,$limit_of($chain)) startpoint] {} port
     dict incr ports "$port,buffers" [llength $members($chain)]
     if {$mode_of($chain) ne "none"} {
         dict incr ports "$port,needed" [llength $members($chain)]
@@ -661,6 +834,38 @@ foreach class $classes {
 puts "  Launch and Capture are clock arrivals at the registers (Launch is the arrival at an input port). Data runs"
 puts "  from there to the endpoint without the chain. Unc-CR is the uncertainty less the pessimism removal, and"
 puts "  Without is the slack less the chain's delay."
+
+# Pick the median chain of the largest class
+set largest ""
+set largest_count -1
+foreach class $classes {
+    set count [lindex [total "expr {\$::class_of(\$chain) eq {$class}}"] 0]
+    if {$count > $largest_count} {
+        set largest $class
+        set largest_count $count
+    }
+}
+set ranked {}
+foreach chain $chains {
+    if {$class_of($chain) eq $largest && $limit_of($chain) ne ""} {
+        lappend ranked [list [dict get $worst($chain,$limit_of($chain)) without] $chain]
+    }
+}
+set example [lindex [lsort -real -index 0 $ranked] [expr {[llength $ranked] / 2}] 1]
+set example_scene $limit_of($example)
+set example_record $worst($example,$example_scene)
+
+# Read the layout again in the median chain's limiting scene alone
+progress "reading the layout at [dict get $label $example_scene] for the scan hops and the median path"
+suppress_message STA 1010
+if {[catch {
+    define_corners [dict get $corner_of $example_scene]
+    read_layout $copies([dict get $corner_of $example_scene])
+    read_timing [dict get $sdc_of [dict get $mode_of_scene $example_scene]]
+} message]} {
+    fail "reading the layout at [dict get $label $example_scene]: $message, see the messages above"
+}
+set block [ord::get_db_block]
 
 # Follow a clock pin up its tree to the leaf driver and the nearest clock gate
 proc clock_source {inst} {
@@ -744,32 +949,26 @@ foreach relation {{same leaf buffer} {same gate, another leaf} {under another cl
     puts [format "  %-34s %7d %9d %8d" $relation [cell $hops $relation hops] [cell $hops $relation buffered] [cell $hops $relation buffers]]
 }
 
-# Show a typical path of the largest class
-set largest ""
-set largest_count -1
-foreach class $classes {
-    set count [lindex [total "expr {\$::class_of(\$chain) eq {$class}}"] 0]
-    if {$count > $largest_count} {
-        set largest $class
-        set largest_count $count
-    }
-}
-set ranked {}
-foreach chain $chains {
-    if {$class_of($chain) eq $largest && $limit_of($chain) ne ""} {
-        lappend ranked [list [dict get $worst($chain,$limit_of($chain)) without] $chain]
-    }
-}
-set example [lindex [lsort -real -index 0 $ranked] [expr {[llength $ranked] / 2}] 1]
-set record $worst($example,$limit_of($example))
+# Show the median path of the largest class
+# This session holds the same mode and corner as the one that timed the chain, so the slack
+# must come out the same.
+set endpoint [dict get $example_record endpoint]
+set endpoint_object [expr {[llength [get_ports -quiet $endpoint]] ? [get_ports $endpoint] : [get_pins $endpoint]}]
 puts ""
 puts "Median path of the largest class ([dict get $class_label $largest]): chain $example of [llength $members($example)] buffers,"
-puts [format "slack %.1f ps with the chain and %.1f ps without it at %s" [dict get $record slack] [dict get $record without] \
-    [dict get $label $limit_of($example)]]
-report_checks -path_delay min -scenes $limit_of($example) -through $out_pin($example) -to [dict get $record endpoint] \
-    -format full_clock -digits 2
+puts [format "slack %.1f ps with the chain and %.1f ps without it at %s" [dict get $example_record slack] \
+    [dict get $example_record without] [dict get $label $example_scene]]
+set shown ""
+foreach path_end [find_timing_paths -path_delay min -through [get_pins $out_pin($example)] -to $endpoint_object \
+    -group_path_count 1 -endpoint_path_count 1] {
+    set shown [get_property $path_end slack]
+}
+if {$shown eq "" || abs($shown - [dict get $example_record slack]) > 0.01} {
+    fail "the median path times at [expr {$shown eq {} ? {no slack} : $shown}] ps on reading again, not at [dict get $example_record slack] ps"
+}
+report_checks -path_delay min -through [get_pins $out_pin($example)] -to $endpoint_object -format full_clock -digits 2
 
 puts ""
-puts [format "PASS hold breakdown: %d hold buffers, %.1f um2, %.2f%% of %d placed cells, all classified" \
+puts [format "PASS hold breakdown: %d hold buffers, %.1f um2, %.2f%% of %d placed cells, all classified, each scene timed in a session of its own" \
     [llength $buffers] [lindex [total {expr 1}] 2] [expr {100.0 * [llength $buffers] / $placed}] $placed]
 exit 0
