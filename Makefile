@@ -7,13 +7,15 @@ include flow/kit.mk
 DESIGN := glb_tile
 NUM_CORES := 8
 N_COL ?=
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILE := $(if $(filter wide,$(GRADE)),designs/glb_tile_wide.json,design.json)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SHIFT_SDC := constraints/glb_tile.shift.sdc
 SIGNOFF_ECO := signoff/glb_tile_eco.toml
 
-# Speed grade: empty for glb_tile at 1.06 GHz, 1200 for glb_tile_1200 at 1.2 GHz
-# The 1.2 GHz grade is built from synthesis on the updated kit: its Liberty without the banned
-# cells at every stage, and its wire capacitance in the estimates and in extraction.
+# Build: empty for glb_tile at 1.06 GHz, 1200 for the grade glb_tile_1200 at 1.2 GHz, wide for
+# the derivative glb_tile_wide at 1.06 GHz
+# The grade and the derivative are built from synthesis on the updated kit: its Liberty without
+# the banned cells at every stage, and its wire capacitance in the estimates and in extraction.
 GRADE ?=
 KIT_UPDATE := build/kit_update
 BANNED_CELLS := $(KIT_UPDATE)/banned_cells.txt
@@ -46,8 +48,26 @@ GRADE_ORFS := GRADE=$(GRADE) SDC_FILE=$(FUNC_SDC) LIB_DIR=$(KIT_UPDATE)/lib RCX_
 	LAYER_PARASITICS_FILE=$(KIT_UPDATE)/setRC.tcl
 # The updated kit's Liberty at the slow corner, found once the kit update is built
 SLOW_CELL_LIBS = $(foreach vt,$(KIT_VTS),$(foreach group,$(KIT_GROUPS),$(wildcard $(GRADE_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+else ifeq ($(GRADE),wide)
+BUILD := build/flow_wide
+FUNC_SDC := constraints/glb_tile_wide.func.sdc
+SHIFT_SDC := constraints/glb_tile_wide.shift.sdc
+SIGNOFF := signoff/glb_tile_wide.toml
+CORE_PERIOD_PS := 943
+VIEWS ?= build/views_wide
+CHECKS := build/checks_wide
+LAYOUT_IMAGE := doc/images/glb_tile_wide.png
+GRADE_LIB_DIR := $(KIT_UPDATE)/lib
+FLOW_CONFIG := flow/config.mk flow/wide.mk
+GRADE_INPUTS := $(BANNED_CELLS)
+GRADE_PLACE_INPUTS := constraints/glb_tile.pins flow/spare_cells.tcl
+# The derivative's own settings, for the cells that its layout repairs must not pick
+include flow/wide.mk
+GRADE_ORFS := GRADE=$(GRADE) SDC_FILE=$(FUNC_SDC) LIB_DIR=$(KIT_UPDATE)/lib RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
+	LAYER_PARASITICS_FILE=$(KIT_UPDATE)/setRC.tcl
+SLOW_CELL_LIBS = $(foreach vt,$(KIT_VTS),$(foreach group,$(KIT_GROUPS),$(wildcard $(GRADE_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 else
-$(error GRADE is empty for glb_tile or 1200 for glb_tile_1200, not $(GRADE))
+$(error GRADE is empty for glb_tile, 1200 for glb_tile_1200 or wide for glb_tile_wide, not $(GRADE))
 endif
 # Cells barred in layout on the updated kit, besides the xp33 cells that LAYOUT_DONT_USE bars everywhere
 KIT_UPDATE_DONT_USE := SDFHx1_ASAP7_75t_SL
@@ -83,7 +103,7 @@ endef
 
 # Synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-$(eval $(call stamp,synth,design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/kit.mk $(FUNC_SDC) $(GRADE_INPUTS),N_COL=$(N_COL) GRADE=$(GRADE)))
+$(eval $(call stamp,synth,$(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/kit.mk $(FUNC_SDC) $(GRADE_INPUTS),N_COL=$(N_COL) GRADE=$(GRADE)))
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
@@ -201,16 +221,6 @@ floorplan_check_fails:
 cell_mix: $(RESULTS)/3_3_place_gp.odb
 	python3 scripts/cell_mix.py --lib-dir $(GRADE_LIB_DIR) $(if $(GRADE),--banned $(BANNED_CELLS)) --def $(RESULTS)/3_3_place_gp.def --max-slvt 35
 
-# Hold buffers of the routed layout by endpoint class, mode and corner, and the stage that added them
-hold_breakdown: $(RESULTS)/6_final.gds
-	$(call run_script,flow/write_def.tcl,5_1_def,FLOW_STAGE=5_1_grt)
-	FLOW_SCAN_EN_FREE=1 HOLD_MARGIN_PS=10 HOLD_LEFS="$(IMAGE_LEFS)" \
-		HOLD_SLOW_LIBS="$(call corner_libs,SS)" HOLD_FAST_LIBS="$(call corner_libs,FF)" \
-		HOLD_DEF=$(RESULTS)/6_final.def HOLD_SPEF=$(RESULTS)/6_final.spef \
-		HOLD_FUNC_SDC=$(FUNC_SDC) HOLD_SHIFT_SDC=$(SHIFT_SDC) \
-		HOLD_STAGES="cts $(RESULTS)/4_cts.def grt $(RESULTS)/5_1_grt.def route $(RESULTS)/5_route.def" \
-		openroad -exit -no_init -threads 4 scripts/hold_breakdown.tcl | tee $(REPORTS)/hold_breakdown.log
-
 # Worst paths of a saved stage
 PATHS_STAGE ?= 3_place
 paths: $(RESULTS)/$(PATHS_STAGE).odb
@@ -262,7 +272,8 @@ layout_image: $(RESULTS)/6_final.gds
 # Core clock insertion delay and skew on the routed design at each corner
 # Limits of the specification and the design targets derived from them, in ps
 CLOCK_CORNERS := SS TT FF
-CLOCK_LIMITS := CLOCK_MAX_INSERTION_PS=350 CLOCK_MAX_SKEW_PS=80 CLOCK_TARGET_INSERTION_PS=300 CLOCK_TARGET_SKEW_PS=60
+CLOCK_LIMITS := CLOCK_MAX_INSERTION_PS=350 CLOCK_MAX_SKEW_PS=80 CLOCK_TARGET_INSERTION_PS=300 CLOCK_TARGET_SKEW_PS=60 \
+	$(if $(filter wide,$(GRADE)),CLOCK_MEMORIES=8 CLOCK_MEMORY_PINS=12)
 # Memory clock advance that the clock tree aims at, read from the flow settings
 CLOCK_MEMORY_ADVANCE_PS := $(shell cat $(FLOW_CONFIG) | sed -n 's/^export FLOW_MEMORY_CLOCK_ADVANCE_PS *= *//p' | tail -n 1)
 corner_libs_in = $(foreach vt,$(KIT_VTS),$(foreach group,$(KIT_GROUPS),$(firstword $(wildcard $(2)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(MACRO_LIBS)
@@ -374,10 +385,11 @@ views_read_fails:
 		{ echo "views_read_fails: the check did not name fill_valid's edge"; exit 1; }
 	@echo "views_read_fails: fill_valid on the wrong edge failed the check, as it must"
 
-# Same slot at the top: the 1.2 GHz grade's LEF abstract and pin order against glb_tile's
+# Same slot at the top: the 1.2 GHz grade's or the wide derivative's LEF abstract and pin order
+# against glb_tile's
 # Outline, pin set and order, and each pin's direction, layer and shapes must be equal.
 SLOT_BASE_VIEWS := build/views
-SLOT_GRADE_VIEWS := build/views_1200
+SLOT_GRADE_VIEWS := $(if $(filter wide,$(GRADE)),build/views_wide,build/views_1200)
 SLOT_BAD := build/checks/same_slot_fails
 same_slot_run = python3 scripts/compare_abstracts.py --lef $(SLOT_BASE_VIEWS)/glb_tile.lef --pins $(SLOT_BASE_VIEWS)/glb_tile.pins \
 	--other-lef $(1)/glb_tile.lef --other-pins $(1)/glb_tile.pins
@@ -546,13 +558,16 @@ GRADE_SIGNOFF := signoff/glb_tile_1200.toml
 signoff:
 	$(MAKE) clean
 	$(MAKE) GRADE=1200 clean
+	$(MAKE) GRADE=wide clean
 	$(MAKE) kit_update
 	$(MAKE) GRADE=1200 kit_update
-	@status=0; \
+	$(MAKE) GRADE=wide kit_update
+	@rm -f build/signoff_flow_wide.failed; status=0; \
 	$(MAKE) final > build/signoff_flow.log 2>&1 & base=$$!; \
 	$(MAKE) GRADE=1200 final > build/signoff_flow_1200.log 2>&1 & grade=$$!; \
-	wait $$base || status=1; wait $$grade || status=2; \
-	tail -n 5 build/signoff_flow.log build/signoff_flow_1200.log; \
+	$(MAKE) GRADE=wide final > build/signoff_flow_wide.log 2>&1 & wide=$$!; \
+	wait $$base || status=1; wait $$grade || status=2; wait $$wide || touch build/signoff_flow_wide.failed; \
+	tail -n 5 build/signoff_flow.log build/signoff_flow_1200.log build/signoff_flow_wide.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: a layout failed, see build/signoff_flow*.log"; exit 1; fi
 	@status=0; \
 	signoff run $(SIGNOFF) --record || status=1; \
@@ -574,6 +589,15 @@ signoff:
 		same_slot same_slot_fails grade_cells layout_image "spare_check SPARE_STAGE=6_final" "spare_check_fails SPARE_STAGE=6_final"; do \
 		echo "signoff: $$step of the grade"; $(MAKE) --no-print-directory GRADE=1200 $$step || { echo "signoff: $$step of the grade FAILED"; status=1; }; \
 	done; \
+	echo "signoff: the wide derivative"; \
+	if [ -e build/signoff_flow_wide.failed ]; then tail -n 20 build/signoff_flow_wide.log; status=1; fi; \
+	signoff run $(WIDE_SIGNOFF) --record || status=1; \
+	for step in grade_files floorplan_check route_overflow_fails clock_insertion hold_count scan_flush reset_x views views_read \
+		same_slot grade_cells layout_image "spare_check SPARE_STAGE=6_final" "spare_check_fails SPARE_STAGE=6_final" \
+		floorplan_check_fails_wide hold_correlation; do \
+		echo "signoff: $$step of the wide derivative"; $(MAKE) --no-print-directory GRADE=wide $$step || \
+			{ echo "signoff: $$step of the wide derivative FAILED"; status=1; }; \
+	done; \
 	echo "signoff: the metal-only ECO of the grade"; \
 	$(MAKE) --no-print-directory GRADE=1200 meco > build/signoff_flow_meco.log 2>&1 || { tail -n 20 build/signoff_flow_meco.log; status=1; }; \
 	signoff run $(MECO_SIGNOFF) --record || status=1; \
@@ -582,9 +606,14 @@ signoff:
 	done; \
 	exit $$status
 
-# The grade's constraints and design file as scripts/grade_files.py writes them from glb_tile's
+# The grade's or the derivative's constraints and design file as scripts/grade_files.py writes them from glb_tile's
 grade_files:
+ifeq ($(GRADE),wide)
+	python3 scripts/grade_files.py --period-ps 943 --wide --sdc constraints/glb_tile_wide.func.sdc \
+		--shift-sdc constraints/glb_tile_wide.shift.sdc --design designs/glb_tile_wide.json --check
+else
 	python3 scripts/grade_files.py --period-ps 833 --sdc constraints/glb_tile_1200.func.sdc --design designs/glb_tile_1200.json --check
+endif
 
 # The comparison must fail on the constraints of another period
 grade_files_fails:
@@ -623,11 +652,34 @@ spare_check_fails: $(RESULTS)/3_3_place_gp.odb
 		{ echo "spare_check_fails: the coverage did not fail"; exit 1; }
 	@echo "spare_check_fails: the layout without the island failed the coverage, as it must"
 
+# The wide derivative's sign-off configuration, and its floorplan check on a bad input: a copy of
+# its placement with input bank 1 turned upright, so that its pins face away from the channel
+WIDE_SIGNOFF := signoff/glb_tile_wide.toml
+WIDE_BAD := build/checks_wide/floorplan_check_fails
+floorplan_check_fails_wide: $(RESULTS)/3_3_place_gp.odb
+	@test "$(GRADE)" = wide || { echo "floorplan_check_fails_wide: run it with GRADE=wide"; exit 1; }
+	@rm -rf $(WIDE_BAD) && mkdir -p $(WIDE_BAD)
+	sed -E 's/^( *- u_input\.gen_wide_port\.gen_bank\\\[1\\\]\.u_bank\.u_macro fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \) )S /\1N /' \
+		$(RESULTS)/3_3_place_gp.def > $(WIDE_BAD)/turned.def
+	@test "$$(diff $(RESULTS)/3_3_place_gp.def $(WIDE_BAD)/turned.def | grep -c '^>')" -eq 1 || \
+		{ echo "floorplan_check_fails_wide: input bank 1 was not turned"; exit 1; }
+	python3 scripts/check_floorplan.py --def $(WIDE_BAD)/turned.def --lef $(KIT_DIR)/lef $(addprefix --config ,$(FLOW_CONFIG)) \
+		--expect-failure "macro orientation" | tee $(WIDE_BAD)/run.log
+	@grep -q "FAIL macro orientation: .*input bank 1 is N, not S" $(WIDE_BAD)/run.log || \
+		{ echo "floorplan_check_fails_wide: the check did not name input bank 1"; exit 1; }
+
 # The grade's steps in continuous integration, each the same step of the build with GRADE=1200
 GRADE_CI_STEPS := global_place equivalence early floorplan_check cell_mix spare_check spare_check_fails
 .PHONY: $(addprefix grade_,$(GRADE_CI_STEPS))
 $(addprefix grade_,$(GRADE_CI_STEPS)):
 	$(MAKE) --no-print-directory GRADE=1200 $(patsubst grade_%,%,$@)
+
+# The wide derivative's steps in continuous integration, each the same step with GRADE=wide
+WIDE_CI_STEPS := grade_files global_place equivalence early floorplan_check floorplan_check_fails_wide cell_mix spare_check \
+	spare_check_fails
+.PHONY: floorplan_check_fails_wide $(addprefix wide_,$(WIDE_CI_STEPS))
+$(addprefix wide_,$(WIDE_CI_STEPS)):
+	$(MAKE) --no-print-directory GRADE=wide $(patsubst wide_%,%,$@)
 
 # Revision 2 of the grade, glb_tile_1200-meco: the patched RTL, and a metal-only ECO of the
 # grade's routed layout onto its spare cells, with the masks of M6 to M9 and V5 to V8 held
@@ -713,7 +765,7 @@ bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # Unit test of the global buffet's shrink rules
-BUFFET_RULES_RTL := $(filter rtl/glb_pkg.sv rtl/sram_%.sv rtl/glb_scoreboard.sv rtl/glb_buffet.sv,$(RTL_FILES))
+BUFFET_RULES_RTL := $(filter rtl/glb_pkg.sv rtl/glb_banks_pkg.sv rtl/sram_%.sv rtl/glb_scoreboard.sv rtl/glb_buffet.sv,$(RTL_FILES))
 BUFFET_RULES_BENCH := tests/buffet/buffet_harness.sv tests/buffet/buffet_rules_tb.sv
 BUFFET_RULES_BAD := build/buffet_rules_fails
 
@@ -762,20 +814,22 @@ model:
 # The steps on a placed design count as failed without running when their build's global
 # placement fails.
 CI_STEPS := bench floorplan_check_fails buffet_rules buffet_rules_fails global_place equivalence early floorplan_check cell_mix \
-	grade_files grade_files_fails $(addprefix grade_,$(GRADE_CI_STEPS))
+	grade_files grade_files_fails $(addprefix grade_,$(GRADE_CI_STEPS)) $(addprefix wide_,$(WIDE_CI_STEPS))
 CI_PLACED := equivalence early floorplan_check cell_mix
 CI_GRADE_PLACED := $(addprefix grade_,$(filter-out global_place,$(GRADE_CI_STEPS)))
+CI_WIDE_PLACED := $(addprefix wide_,$(filter-out grade_files global_place,$(WIDE_CI_STEPS)))
 ci:
-	@passed=0; failed=0; placed=1; grade_placed=1; \
+	@passed=0; failed=0; placed=1; grade_placed=1; wide_placed=1; \
 	for step in $(CI_STEPS); do \
 		if { [ $$placed -eq 0 ] && [[ " $(CI_PLACED) " == *" $$step "* ]]; } || \
-			{ [ $$grade_placed -eq 0 ] && [[ " $(CI_GRADE_PLACED) " == *" $$step "* ]]; }; then \
+			{ [ $$grade_placed -eq 0 ] && [[ " $(CI_GRADE_PLACED) " == *" $$step "* ]]; } || \
+			{ [ $$wide_placed -eq 0 ] && [[ " $(CI_WIDE_PLACED) " == *" $$step "* ]]; }; then \
 			failed=$$((failed + 1)); echo "ci: $$step not run, no placed design"; continue; \
 		fi; \
 		echo "ci: $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; [ $$step != global_place ] || placed=0; \
-			[ $$step != grade_global_place ] || grade_placed=0; fi; \
+			[ $$step != grade_global_place ] || grade_placed=0; [ $$step != wide_global_place ] || wide_placed=0; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

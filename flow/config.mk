@@ -121,3 +121,8 @@ export GDS_ALLOW_EMPTY = fake.*
 ifeq ($(GRADE),1200)
 include flow/grade_1200.mk
 endif
+
+# Wide derivative: the derivative's own settings
+ifeq ($(GRADE),wide)
+include flow/wide.mk
+endif

@@ -12,7 +12,8 @@ KIT_GROUPS := AO INVBUF OA SEQ SIMPLE
 SLOW_CELL_LIBS := $(foreach vt,$(KIT_VTS),$(foreach group,$(KIT_GROUPS),$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
 # Memories, typical views only
-MACRO_NAMES := fakeram_256x64 fakeregfile_128x64
+# The wide derivative takes 256x128 banks in place of the 256x64 ones.
+MACRO_NAMES := $(if $(filter wide,$(GRADE)),fakeram_256x128,fakeram_256x64) fakeregfile_128x64
 MACRO_LIBS := $(foreach m,$(MACRO_NAMES),$(KIT_LIB_DIR)/$(m).lib)
 MACRO_LEFS := $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/lef/$(m).lef)
 

@@ -10,7 +10,10 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 set halo $::env(FLOW_MACRO_HALO)
 
 # Find the banks by master and instance name
-# Each buffet holds four banks, gen_bank[b].u_bank, whose memory is u_macro.
+# Each buffet holds four banks, gen_bank[b].u_bank, whose memory is u_macro. The wide derivative
+# has two 256x128 banks in each of the input and weight buffets.
+set wide [expr {[info exists ::env(FLOW_WIDE_BANKS)] && $::env(FLOW_WIDE_BANKS)}]
+set ram_master [expr {$wide ? "fakeram_256x128" : "fakeram_256x64"}]
 set banks {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -21,15 +24,16 @@ foreach inst [$block getInsts] {
     if {![regexp {^u_(input|weight|psum)\..*gen_bank\\?\[([0-9]+)\\?\].*u_macro$} $name -> buffet bank]} {
         utl::error FLW 901 "Macro $name ($master) is no bank of a buffet."
     }
-    set expected [expr {$buffet eq "psum" ? "fakeregfile_128x64" : "fakeram_256x64"}]
+    set expected [expr {$buffet eq "psum" ? "fakeregfile_128x64" : $ram_master}]
     if {$master ne $expected} {
         utl::error FLW 902 "Bank $name is $master, not $expected."
     }
     dict set banks $buffet $bank $inst
 }
 foreach buffet {input weight psum} {
-    if {![dict exists $banks $buffet] || [dict size [dict get $banks $buffet]] != 4} {
-        utl::error FLW 903 "The $buffet buffet does not have four banks."
+    set count [expr {$wide && $buffet ne "psum" ? 2 : 4}]
+    if {![dict exists $banks $buffet] || [dict size [dict get $banks $buffet]] != $count} {
+        utl::error FLW 903 "The $buffet buffet does not have $count banks."
     }
 }
 
@@ -54,16 +58,46 @@ set pair_pitch [expr {($core_x1 - $band_x0) / 4.0}]
 puts [format "Macros: column band from x = %.2f um, pair pitch %.2f um" $band_x0 $pair_pitch]
 
 # Place the south row: input bank mirrored beside weight bank, pins facing a shared channel
+# A wide pair spans two pitches, under the four columns that its banks serve. Flipped north to
+# south, a wide bank has its data pins at the north end and its address and clock at the south.
 set south_y [snap $core_y0 $m4_pitch]
-foreach bank {0 1 2 3} {
+set input_orient MY
+set weight_orient R0
+set south_banks {0 1 2 3}
+if {$wide} {
+    set south_banks {0 1}
+    if {[info exists ::env(FLOW_WIDE_FLIP)] && $::env(FLOW_WIDE_FLIP)} {
+        set input_orient R180
+        set weight_orient MX
+
+        # Raise the row until the flipped pins lie on M4 tracks
+        # The pins sit on tracks with the bank upright; flipped, each pin centre is at the
+        # bank's height less its upright offset, half a track away from the upright grid.
+        set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+        lassign [$m4_grid getGridY] m4_origin m4_next
+        set m4_step [expr {$m4_next - $m4_origin}]
+        set ram [[dict get $banks input 0] getMaster]
+        set clock_box [lindex [[lindex [[$ram findMTerm clk] getMPins] 0] getGeometry] 0]
+        set flipped_centre [expr {[$ram getHeight] - ([$clock_box yMin] + [$clock_box yMax]) / 2}]
+        set row_y [expr {round($south_y * $dbu)}]
+        while {($row_y + $flipped_centre - $m4_origin) % $m4_step} {
+            incr row_y [expr {$dbu / 1000}]
+        }
+        set south_y [expr {double($row_y) / $dbu}]
+    }
+}
+foreach bank $south_banks {
     set centre [expr {$band_x0 + ($bank + 0.5) * $pair_pitch}]
+    if {$wide} {
+        set centre [expr {$band_x0 + (2 * $bank + 1) * $pair_pitch}]
+    }
     set input [dict get $banks input $bank]
     set weight [dict get $banks weight $bank]
     set width [expr {double([[$input getMaster] getWidth]) / $dbu}]
     set input_x [snap [expr {$centre - $channel / 2.0 - $width}] $site_width]
     set weight_x [snap [expr {$centre + $channel / 2.0}] $site_width]
-    place_macro -macro_name [$input getName] -location [list $input_x $south_y] -orientation MY -exact
-    place_macro -macro_name [$weight getName] -location [list $weight_x $south_y] -orientation R0 -exact
+    place_macro -macro_name [$input getName] -location [list $input_x $south_y] -orientation $input_orient -exact
+    place_macro -macro_name [$weight getName] -location [list $weight_x $south_y] -orientation $weight_orient -exact
 }
 
 # Find the vertical M5 tracks and the centre of the register file pins on the west edge

@@ -22,6 +22,9 @@ CLOCK_CORNER_UM = 5.0
 LINK_REACH_UM = 10.0
 EDGE_UM = 0.5
 ORIENTATION = {"input": "FN", "weight": "N", "psum": "N"}
+# The wide derivative's banks may stand flipped north to south, with their pins still facing
+# the shared channel.
+FLIPPED_ORIENTATION = {"input": "S", "weight": "FS", "psum": "N"}
 REGFILE_PIN = ("fakeregfile_128x64", "wdata_in[0]")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
@@ -158,6 +161,10 @@ def bank_of(name):
 def check_macros(check, design, settings, sizes):
     halo = float(settings.get("FLOW_MACRO_HALO", "nan"))
     channel = float(settings.get("FLOW_PIN_CHANNEL", "nan"))
+    wide = settings.get("FLOW_WIDE_BANKS", "0") == "1"
+    orientation = FLIPPED_ORIENTATION if wide and settings.get("FLOW_WIDE_FLIP", "0") == "1" else ORIENTATION
+    pairs = 2 if wide else 4
+    expected = 2 * pairs + 4
     banks = {}
     wrong = []
     for name, item in design["components"].items():
@@ -168,15 +175,15 @@ def check_macros(check, design, settings, sizes):
             wrong.append(f"{name} is no bank")
             continue
         banks[bank] = (name, item)
-        if item["orient"] != ORIENTATION[bank[0]]:
-            wrong.append(f"{bank[0]} bank {bank[1]} is {item['orient']}, not {ORIENTATION[bank[0]]}")
+        if item["orient"] != orientation[bank[0]]:
+            wrong.append(f"{bank[0]} bank {bank[1]} is {item['orient']}, not {orientation[bank[0]]}")
     count = len(banks)
-    check.item("macro orientation", not wrong and count == 12,
-               f"{count} banks, input banks mirrored (FN), weight and psum banks upright (N)"
-               + (f"; {'; '.join(wrong)}" if wrong else ""))
+    check.item("macro orientation", not wrong and count == expected,
+               f"{count} of {expected} banks, input banks mirrored ({orientation['input']}), weight banks "
+               f"{orientation['weight']}, psum banks upright (N)" + (f"; {'; '.join(wrong)}" if wrong else ""))
 
     faces = []
-    for bank in range(4):
+    for bank in range(pairs):
         if ("input", bank) not in banks or ("weight", bank) not in banks:
             faces.append(f"pair {bank} incomplete")
             continue

@@ -52,7 +52,9 @@ foreach cell [get_cells -filter "ref_name=~fake*" *] {
         }
     }
 }
-if {[llength $sinks] < 1000 || $memories < 16} {
+# The tile has 16 memory clock pins, the wide derivative 12 (CLOCK_MEMORY_PINS)
+set expected_pins [expr {[info exists ::env(CLOCK_MEMORY_PINS)] ? $::env(CLOCK_MEMORY_PINS) : 16}]
+if {[llength $sinks] < 1000 || $memories < $expected_pins} {
     puts "FAIL clock insertion: [llength $sinks] clock pins, $memories of them on memories; the design is not the tile"
     exit 1
 }
@@ -119,8 +121,9 @@ puts [format "Clock insertion: registers latest %.1f ps at %s" $register_late $r
 # Both clock pins of a partial-sum memory are measured against all of its launching registers,
 # because the clock tree script places their buffers against that same mean.
 set macros [get_cells -filter "ref_name=~fake*" *]
-if {[llength $macros] < 12} {
-    puts "FAIL clock insertion: [llength $macros] memories, the tile has 12"
+set expected_macros [expr {[info exists ::env(CLOCK_MEMORIES)] ? $::env(CLOCK_MEMORIES) : 12}]
+if {[llength $macros] < $expected_macros} {
+    puts "FAIL clock insertion: [llength $macros] memories, the tile has $expected_macros"
     exit 1
 }
 set advances {}
