@@ -256,3 +256,108 @@ one moderate and five minor points, none serious.
        and flush through the spare flop.
      - ``scan_flush`` on the grade's netlist; patterns from revision 2's netlist are
        left to the test flow
+
+Wide derivative
+---------------
+
+The plan of ``glb_tile_wide`` (the Wide derivative section of :doc:`specification`)
+was reviewed from the requirements and that plan alone, with the kit's memory views for
+sizes and pins. The review worked the conflicts of a fill half, a read of slice 7, the
+second column group, the area and pin channels, and the budgets of the longer wires.
+It found four points that it rated major, none of which stood against the design once
+the layout was timed, and seven minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Conflicts in the first cycle of each fill half: slice ``g`` takes bank ``g/2`` of
+       four, which is ``2h`` or ``2h+1`` exactly when ``g/4 = h``. A high half stops a
+       read of slice 7 and passes slice 2, a first-group weight read waits for either
+       half and a second-group read for the low half only.
+     - none
+     - None needed.
+     - every bench run on the derivative's sources, with the wrapper's
+       ``one_access_a_cycle`` assertion in each wide bank
+   * - W2
+     - Two reads of one pair in the same cycle (slices 1 and 2 of different lines)
+       would read one line for both.
+     - major as raised, none in the design
+     - None needed. The scoreboard issues at most one command a cycle for each buffet,
+       so two reads never meet in one cycle, and the plan now says so.
+     - every bench run, and sign-off's ``rtl`` check of the derivative's netlist
+   * - W3
+     - Slice 7 is bits 255:224, the upper 32 bits of wide bank 1, which are bits 63:32
+       of bank 3 of four, provided the read line is ordered bank 1 over bank 0.
+     - none
+     - None needed. ``read_line`` is built from the four 64-bit halves in order.
+     - every bench run (distinct data in every slice), and the equivalence proof
+   * - W4
+     - Columns 8 and 9 take slices 0 and 1 from wide bank 0, which holds, but the band
+       has no room of its own for them and their distribution register may stand far
+       from pair 0.
+     - major as raised
+     - None needed in the layout: the placer puts columns 8 and 9 beside pair 0's
+       columns, and the path closes within the cycle.
+     - sign-off's ``slack`` check of the chosen layout (run 95)
+   * - W5
+     - The column range of the plan overlapped the west band, and about 1,200 um2 above
+       each pair holds two columns and a link register.
+     - minor
+     - The plan's region table now separates the west band.
+     - the placement density and the floorplan check
+   * - W6
+     - 534 pins face each 8 um channel at 0.288 um, with the wrappers' 534 flops.
+     - minor
+     - None needed: the same pin density as glb_tile's channels.
+     - global route with no overflow, and the router's clean result (run 95)
+   * - W7
+     - Flipped, the write data pins lie 8 to 45 um above the row, not facing the fill
+       register.
+     - minor
+     - The plan now gives the pin positions as they are. The banks stay flipped, because
+       upright their clock pins came out late and the layout took twice the hold buffers.
+     - the layouts of runs 93 and 95
+   * - W8
+     - The 150 um reach of one cycle was not derived, and the two pairs' pins are 91 um
+       apart.
+     - minor
+     - The reach is left to the timed layout.
+     - sign-off's ``slack`` check at SS
+   * - W9
+     - The fill register to pair 1's write data spans up to 256 um in one cycle.
+     - major as raised
+     - None needed: the path meets setup at SS in the timed layout, so no stage is added.
+     - sign-off's ``slack`` check at SS, and the groups report of the release table
+   * - W10
+     - The scoreboard in the west band to the address flops of pair 1 spans up to 195 um
+       within the decision cycle.
+     - major as raised
+     - None needed: the scoreboards are placed near their banks, and the path meets
+       setup at SS.
+     - sign-off's ``slack`` check at SS
+   * - W11
+     - 12 memory clock pins; a memory's 50 ps hold takes buffers on its inputs where its
+       clock is less than 40 ps ahead.
+     - minor
+     - None needed.
+     - ``make GRADE=wide clock_insertion`` and ``hold_count``, and sign-off's hold at FF
+   * - W12
+     - The plan's totals include the specification's full-load figures, which sign-off
+       adds to each memory, so the memories draw 35.4 mW from Liberty alone against
+       47.3 mW in glb_tile.
+     - minor
+     - The plan now says which figures sign-off adds.
+     - sign-off's ``power`` check (``macro_power_mw``)
+   * - W13
+     - The grid at 4.0 mW for each 256x128 bank loads each M4 stripe as in glb_tile; at
+       7 mW it would load it 1.75 times as much.
+     - minor
+     - None needed: the IR drop check takes the Liberty power and the 4.0 mW together.
+     - sign-off's ``ir`` check

@@ -505,3 +505,165 @@ power on the workload is 101 mW at TT, 70 mW of it in the memories (with the
 specification's 2.0 and 1.6 mW a macro added). Of the 3% drop limit, 0.5% is
 left to the accelerator's grid above the bumps and 2.5% is the tile's own
 share, which the grid meets with 1.84% on VDD and 1.50% on VSS (run 9).
+
+Wide derivative
+---------------
+
+``glb_tile_wide`` is glb_tile with two single-port ``fakeram_256x128`` banks in
+each of the input and weight buffets in place of four ``fakeram_256x64``. The
+partial-sum buffet keeps its four ``fakeregfile_128x64``, so the tile has 8
+memories in place of 12. Its ports, registers and ``ID`` (``0x474C01nn``) are
+glb_tile's, because software sees no difference. It is built from synthesis on
+the updated kit at 943 ps, as the 1.2 GHz grade is at 833 ps, and it keeps
+glb_tile's outline, pins and pin order, so that the top can place it in the
+same slot.
+
+Banks
+~~~~~
+
+Bank ``b`` of two holds bits ``128b+127:128b`` of every 256-bit line, which are
+banks ``2b`` and ``2b+1`` of four. The buffet works out its bank enables for
+four banks as before, and the wrapper of the 256x128 bank
+(``sram_sp_256x128``) takes the OR of the two enables of its pair. The
+package ``glb_banks_pkg`` selects the organization. glb_tile reads
+``rtl/glb_banks_pkg.sv`` and the derivative ``rtl/glb_banks_wide_pkg.sv``,
+so glb_tile's elaboration and its names are unchanged.
+
+=============================== ========================= ============================
+Access                          Banks of four             Banks of two
+=============================== ========================= ============================
+input read of slice ``g``       ``g/2``                   ``g/4``
+fill, low half (slices 0 to 3)  0 and 1                   0
+fill, high half (slices 4 to 7) 2 and 3                   1
+weight read, first group        0 to 3                    0 and 1
+weight read, second group       0                         0
+=============================== ========================= ============================
+
+A fill half always takes both banks of one pair, so a read conflicts with a
+fill half in exactly the cycles in which it did with four banks, and the
+hazard check stays a one-cycle decision on the same signals. The scoreboard
+issues at most one command a cycle for each buffet, so two reads never meet
+in one wide bank. Three cases show
+this:
+
+- In the first cycle of a high fill half, an input read of slice 7 needs bank 3
+  of four, which the half takes, so the read waits. With two banks it needs
+  bank 1, which the half takes too. A read of slice 2 needs bank 1 of four or
+  bank 0 of two, neither of which the half takes, so it issues in the same
+  cycle as the fill's write in either organization.
+- A first-group weight read needs every bank and conflicts with either half.
+- A second-group weight read needs bank 0 in both organizations, so it waits
+  for a low half and passes a high half.
+
+A wide bank reads 128 bits where a bank of four read 64. The read register
+beside the bank captures all 128, and the slice select and the column
+wiring take only the slices that they took before. The two halves of a wide
+bank's read data are the read data of the two banks of four, so every line
+that reaches an L0 buffet or the drain is unchanged.
+
+Pipeline
+~~~~~~~~
+
+The derivative adds no pipeline stage. A read reaches its L0 buffet in 5
+cycles, against the bound of 7, and each hazard check decides in one cycle.
+The longer banks put the read data pins of a bank up to 84 um from those of
+its neighbour. The read registers stay beside the pins, and the one cycle
+from a read register to the distribution register or an L0 buffet
+(943 ps less 28 ps of uncertainty) covers about 150 um of buffered wire on
+the slow corner, which is more than the longest of these paths. A
+distribution stage is left in reserve within the 7 cycles.
+
+Floorplan
+~~~~~~~~~
+
+The die is glb_tile's, 205.362 x 136.890 um, with the core at a 1.08 um
+margin (203.2 x 134.7 um). The memory and cell areas are those of glb_tile,
+so the utilization is the same.
+
+============================================ ==================
+Quantity                                     Value
+============================================ ==================
+4 ``fakeram_256x128`` (16.72 x 84 um)        5,618 um2
+4 ``fakeregfile_128x64`` (8.36 x 33.6 um)    1,124 um2
+standard cells, synthesized (run 93)         6,534 um2
+core                                         27,373 um2
+============================================ ==================
+
+An 84 um bank takes 62% of the core's height, so four of them under the
+columns would leave the columns only the 9 um between the south row and the
+register files. The south row therefore holds two pairs. The column band is
+split into four pitches of 45.44 um from x = 22.52 um, as in glb_tile, and
+pair ``b`` (input bank ``b`` mirrored beside weight bank ``b``, pins facing a
+shared 8 um channel) stands centred under pitches ``2b`` and ``2b+1``. These
+are the four columns whose slices the pair holds, and the partial-sum banks
+``2b`` and ``2b+1`` stand above them in the north row, as in glb_tile.
+
+The banks are flipped north to south. The read data pins of a
+``fakeram_256x128`` fill the bottom 37 um of its pin edge, the write data the
+next 37 um, and the address, enable and clock pins the top 6 um. Flipped, the
+read data pins face the columns, the write data pins lie 8 to 45 um above the
+row, and the clock pins stand at the south edge, near the clock entry. Upright,
+the global placement took 221 fewer buffers and 2.8% less wire (run 94), but
+the clock pins at the north end came out up to 14 ps behind the registers
+that launch into the banks, and the routed layout took 1,866 hold buffers
+against 867 (runs 93 and 95).
+
+============= ===============================================================
+Region        Content
+============= ===============================================================
+South row     pair 0 from x = 47.2 to 88.7 um, pair 1 from 138.1 to 179.6 um,
+              each 84 um high
+Columns       the columns between and beside the pairs (x = 22 to 45, 91 to
+              136 and 182 to 204 um), and across the band above them
+North band    the 4 ``fakeregfile_128x64`` as in glb_tile, the fill register
+              under the west half of the north edge and the drain register
+              under the east half
+West band     AHB slave, crossing, sequencer, scan ports
+============= ===============================================================
+
+The pins, the register files' M5 strap rule, the clock entry at the
+southwest corner and the routing layers are glb_tile's. No bank is rotated.
+The pins of a bank are M4 at its west or east edge, and a rotated bank would
+put them on a north or south edge, off the M4 tracks.
+
+Clock and power
+~~~~~~~~~~~~~~~
+
+The clock tree is glb_tile's. The derivative has 12 memory clock pins (one on
+each 256x128 bank, two on each register file) in place of 16, each on a BUFx8
+of its own fed ahead of its launching registers. The memory clock advance is
+derived again on the routed layout from the memories' input and output paths
+(``runs/``), and a memory clock more than 40 ps ahead is hung one level lower,
+as in the 1.2 GHz grade.
+
+The power grid is glb_tile's. Sign-off adds the specification's full-load
+figures, 4.0 mW for each ``fakeram_256x128`` and 1.6 mW for each register file,
+22.4 mW in all as in glb_tile, to what the Liberty view gives. Each 256x128
+bank therefore draws about 7 mW, and its M4 supply stripes reach the core's M5
+straps at 5.4 um over its 16.72 um of width, as the 256x64 banks do.
+
+Every clock edge costs a memory 1.345 pJ in the kit's Liberty view, at
+either width, and the memories are clocked every cycle. The workload's
+access counts add little, because each data pin costs 0.013 pJ a transition
+and run 88 measured 0.004 mW of pin power in each 256x64 bank. The expected
+memory power at 1.06 GHz is then:
+
+================================ ============ ============ =============
+Term (each memory)               256x64       256x128      register file
+================================ ============ ============ =============
+clock, 2 x 1.345 pJ a cycle      2.851 mW     2.851 mW     5.703 mW
+pins and switching (run 88)      0.005 mW     0.008 mW     0.020 mW
+                                               (estimate)
+leakage                          0.129 mW     0.129 mW     0.129 mW
+full load (limits)               2.0 mW       4.0 mW       1.6 mW
+================================ ============ ============ =============
+
+======================== ============= ====================
+Build                    Memories      Power of memories
+======================== ============= ====================
+glb_tile-eco (run 88)    8 + 4         69.7 mW (measured)
+glb_tile_wide            4 + 4         57.8 mW (expected)
+======================== ============= ====================
+
+The 11.9 mW saved takes the tile from 101.1 mW to about 89 mW on the
+workload, if the logic draws what it drew in glb_tile-eco.
