@@ -553,7 +553,7 @@ eco_table: $(ECO_RESULTS)/6_final.gds
 # Each whole run writes its figures to runs/signoff.csv, which later runs are compared with.
 # The own checks run even when sign-off fails, and the target fails if any of them did.
 GRADE_SIGNOFF := signoff/glb_tile_1200.toml
-# The two layouts are built side by side, each on NUM_CORES threads; the sign-off runs follow
+# The three layouts are built side by side, each on NUM_CORES threads; the sign-off runs follow
 # one at a time.
 signoff:
 	$(MAKE) clean
@@ -631,7 +631,7 @@ grade_cells: $(RESULTS)/6_final.gds
 # Spare cells of the grade: islands of every spare function within 20 um of every row point,
 # 1% to 2% of the placed cells, on a placed or a routed layout
 SPARE_STAGE ?= 3_3_place_gp
-SPARE_BAD := build/checks_1200/spare_check_fails
+SPARE_BAD := $(or $(CHECKS),build/checks)/spare_check_fails
 spare_check: $(RESULTS)/3_3_place_gp.odb
 	python3 scripts/check_spares.py --def $(RESULTS)/$(SPARE_STAGE).def --lef $(KIT_DIR)/lef --reach $(FLOW_SPARE_REACH)
 

@@ -244,7 +244,15 @@ Part                      ``ID``         Revision  ``STATUS`` bits
 ``glb_tile``, kit update  ``0x474C01nn`` 1         3:0
 ``glb_tile_1200``         ``0x474C01nn`` 1         3:0
 ``glb_tile_1200`` rev. 2  ``0x474C02nn`` 2         4:0, bit 4 DRAIN_STALL
+``glb_tile_wide``         ``0x474C01nn`` 1         3:0
 ========================= ============== ========= ==================================
+
+``glb_tile_wide`` is a derivative of revision 1 for the accelerator's next part, with
+two 256x128 memories in each of the input and weight buffets in place of four 256x64
+(:doc:`specification`, Wide derivative). Its ports, pins, registers, reset values,
+``ID`` and port budgets are those of ``glb_tile``, and every page of this
+document applies to it unchanged. Software sees no difference and cannot tell it from
+``glb_tile`` by any register, so ``ID`` stays ``0x474C01nn``.
 
 Revision 2 of the 1.2 GHz grade is made from revision 1's base layers by a
 metal-only change (:doc:`eco`). Its RTL is a patch to a copy of the sources, and

@@ -49,6 +49,10 @@ nets of ``scan_mode``, a constant in every mode, on which the layout tool comput
 slew. The grade now lifts the case analysis of ``scan_mode`` in the functional mode for
 one design repair after each setup repair, after the clock tree and after global routing,
 so the select's nets are timed from the port's driving cell and repaired like any other.
+(Correction, ``runs/31_scan_en_tree.rst``: the repair as released times those nets without
+their wires, because the parasitics were estimated with the case analysis set, and it
+repaired nothing in run 86 or run 88. The select's three inverters came from the tree stage's
+setup repair.)
 INVxp67 stays barred from the grade's repairs.
 
 The repair lifts the case analysis in the functional mode alone, which needs the layout
