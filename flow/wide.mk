@@ -14,8 +14,15 @@ export FLOW_WIDE_FLIP = 1
 # Register file pin edge: the grade's wider halo for the pin escapes
 export FLOW_REGFILE_PIN_HALO = 10.0
 
-# Memory clocks: the grade's bound on a memory clock's advance on the routed layout
-export FLOW_MEMORY_CLOCK_ECO_ADVANCE_PS = 40
+# Memory clocks: a memory clock pin more than 50 ps ahead of its launching registers on the
+# routed layout is hung one tree level lower (flow/memory_clock_eco.tcl)
+# The bound keeps the skew of all sinks within its 60 ps target: the latest register stood
+# 8.6 ps after the launching registers of the latest memory (run 99), so a memory may run
+# 60 - 8.6 = 51 ps ahead. The grade's 40 ps hung input bank 1, 42.1 ps ahead, one level lower,
+# where the 84 um bank's feed came out 53 ps later, 11.3 ps behind its registers: that pin
+# became the latest sink (insertion 310.0 ps), and the routed hold repair took 232 buffers,
+# most of them on that bank's inputs (run 99).
+export FLOW_MEMORY_CLOCK_ECO_ADVANCE_PS = 50
 
 # Outline and pins: glb_tile's, so that the top places the derivative in the same slot
 export FLOW_DIE_SIZE = 205.362 136.890
