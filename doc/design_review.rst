@@ -305,7 +305,7 @@ the layout was timed, and seven minor ones.
      - major as raised
      - None needed in the layout: the placer puts columns 8 and 9 beside pair 0's
        columns, and the path closes within the cycle.
-     - sign-off's ``slack`` check of the chosen layout (run 95)
+     - sign-off's ``slack`` check of the chosen layout (run 101)
    * - W5
      - The column range of the plan overlapped the west band, and about 1,200 um2 above
        each pair holds two columns and a link register.
@@ -316,7 +316,7 @@ the layout was timed, and seven minor ones.
      - 534 pins face each 8 um channel at 0.288 um, with the wrappers' 534 flops.
      - minor
      - None needed: the same pin density as glb_tile's channels.
-     - global route with no overflow, and the router's clean result (run 95)
+     - global route with no overflow, and the router's clean result (run 101)
    * - W7
      - Flipped, the write data pins lie 8 to 45 um above the row, not facing the fill
        register.
@@ -346,7 +346,10 @@ the layout was timed, and seven minor ones.
      - 12 memory clock pins; a memory's 50 ps hold takes buffers on its inputs where its
        clock is less than 40 ps ahead.
      - minor
-     - None needed.
+     - None in the tree's aim. The routed layout's bound on a memory clock's advance was
+       derived again, 50 ps in place of the grade's 40 ps, after the grade's bound moved
+       input bank 1 to 11.3 ps behind its registers and cost 115 hold buffers (runs 99 and
+       100).
      - ``make GRADE=wide clock_insertion`` and ``hold_count``, and sign-off's hold at FF
    * - W12
      - The plan's totals include the specification's full-load figures, which sign-off

@@ -23,6 +23,9 @@ Build               Core clock   Kit                              For
 ``glb_tile_1200``   1.2 GHz      late update, by a metal-only     the faster part at revision 2, with
 revision 2                       ECO of the grade (:doc:`eco`)    ``STATUS.DRAIN_STALL``
 (``-meco``)
+``glb_tile_wide``   1.06 GHz     late update, from synthesis on   the accelerator's next part, with two
+                                 the updated kit                  256x128 memories in each of the input
+                                                                  and weight buffets
 =================== ============ ================================ =====================================
 
 The frozen build and its ECO differ only in the cells that the ECO resizes and adds, and
@@ -41,6 +44,14 @@ outline, pins, abstract and power grid, and its views serve the same slot
 (``make GRADE=1200 same_slot_meco``). A part that mixes the two revisions tells them
 apart by ``ID``.
 
+The wide derivative, ``glb_tile_wide``, is revision 1's RTL with other memories
+(:doc:`specification`, Wide derivative): 8 memories in place of 12. Its outline, ports,
+pins, pin order, LEF abstract, power grid and registers are ``glb_tile``'s, and ``make
+GRADE=wide same_slot`` compares its abstract and pin order file with ``glb_tile``'s, so the
+next part's top places it in the same slot. Software cannot tell it from ``glb_tile``: its
+``ID`` is ``0x474C01nn`` (:doc:`interface`). Inside the outline everything differs: the south
+row holds two pairs of 16.72 x 84 um banks, and the placement, tree and routing are its own.
+
 Views
 -----
 
@@ -49,7 +60,21 @@ views_eco`` writes the ECO's to ``build/views_eco/`` and ``make GRADE=1200 views
 the 1.2 GHz grade's to ``build/views_1200/``, under the same names. A top at
 1.06 GHz takes ``build/views/`` or ``build/views_eco/`` as its kit is, and the faster
 part takes ``build/views_1200/``, or ``build/views_1200_meco/`` (``make GRADE=1200 views_meco``)
-for revision 2:
+for revision 2. The next part takes the wide derivative's views, ``build/views_wide/``
+(``make GRADE=wide views``), in every tile slot:
+
+=============================== ============================ ========================
+Part                            Build                        Views
+=============================== ============================ ========================
+accelerator at 1.06 GHz         ``glb_tile``                 ``build/views/``
+accelerator at 1.06 GHz,        ``glb_tile-eco``             ``build/views_eco/``
+updated kit
+faster part, 1.2 GHz            ``glb_tile_1200``            ``build/views_1200/``
+faster part, revision 2         ``glb_tile_1200-meco``       ``build/views_1200_meco/``
+next part, 1.06 GHz             ``glb_tile_wide``            ``build/views_wide/``
+=============================== ============================ ========================
+
+Each folder holds the same files:
 
 =================== ================================== ===============================================
 View                File                               How the top uses it
@@ -67,9 +92,10 @@ SDC, functional     ``glb_tile.sdc``                   the tile's own constraint
 SDC, scan shift     ``glb_tile.shift.sdc``             the same for scan shift at 100 MHz
 =================== ================================== ===============================================
 
-The ECO's and the grade's Liberty views are characterized with the updated kit's
-cells and extraction, and their SPEF is extracted with the updated rules. The grade's
-SDC views hold its 833 ps clock.
+The ECO's, the grade's and the derivative's Liberty views are characterized with the
+updated kit's cells and extraction, and their SPEF is extracted with the updated rules.
+The grade's SDC views hold its 833 ps clock, the derivative's 943 ps, and the
+derivative's scan shift SDC names its 256x128 memories.
 
 Each Liberty view is written in a session with one corner loaded, from
 constraints without the ports' driving cells, so the fast view keeps the fast
@@ -85,8 +111,8 @@ cells. Their port budgets refer to registers inside the tile
 (``-reference_pin``), so they serve flat timing with the netlist and the
 SPEF, and are not meant for timing against the Liberty views.
 
-``make views_read``, ``make views_read_eco``, ``make GRADE=1200 views_read`` and
-``make GRADE=1200 views_read_meco`` read the views back as your
+``make views_read``, ``make views_read_eco``, ``make GRADE=1200 views_read``,
+``make GRADE=1200 views_read_meco`` and ``make GRADE=wide views_read`` read the views back as your
 top does (run 47, and run 27 in ``runs/17_views_read.rst``). They compare the LEF with the
 pin order file and the netlist, and time each corner's Liberty view under a
 wrapper against the port budgets below. A port that no cell uses (15 of the

@@ -631,10 +631,18 @@ Clock and power
 
 The clock tree is glb_tile's. The derivative has 12 memory clock pins (one on
 each 256x128 bank, two on each register file) in place of 16, each on a BUFx8
-of its own fed ahead of its launching registers. The memory clock advance is
-derived again on the routed layout from the memories' input and output paths
-(``runs/``), and a memory clock more than 40 ps ahead is hung one level lower,
-as in the 1.2 GHz grade.
+of its own fed ahead of its launching registers, with the tree's aim of 15 ps.
+On the routed layout a memory clock pin too far ahead of its launching
+registers is hung one tree level lower, as in the 1.2 GHz grade, but the bound
+is derived again for the 84 um banks. It keeps the skew of all sinks within
+its 60 ps target: the latest register stands 8.6 ps after the launching
+registers of the latest bank, so a memory may run up to 51 ps ahead, and the
+bound is 50 ps (the grade's is 40 ps). One tree level at a 256x128 bank's clock
+pin came out 53 ps, so the grade's bound moved input bank 1 from 42.1 ps ahead
+to 11.3 ps behind its registers, which cost 115 hold buffers and set the
+insertion (``runs/33_wide_floorplans.rst``, runs 99 and 100). With 50 ps no
+memory moves, and the memory clocks run 26.7 to 40.2 ps ahead, 33.5 ps on
+average (run 100).
 
 The power grid is glb_tile's. Sign-off adds the specification's full-load
 figures, 4.0 mW for each ``fakeram_256x128`` and 1.6 mW for each register file,

@@ -123,6 +123,14 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 90  10      ECO release run    0 (+31.0)    0        +12.3      0 edges    0        7,921      ``30_release_1_4.rst``
 91  10      grade release run  0 (+14.5)    0        +11.8      0 edges    0        8,155      ``30_release_1_4.rst``
 92  10      metal ECO release  0 (+14.5)    0        +11.8      0 edges    0        8,155      ``30_release_1_4.rst``
+93  10      wide A, sign-off   0 (+37.6)    0        +11.8      not kept   not kept 8,070      ``33_wide_floorplans.rst``
+94  10      wide B, global pl. not timed    not run  not run    not kept   not run  not kept   ``33_wide_floorplans.rst``
+95  10      wide B, routed     not signed   not run  not signed not kept   not kept not kept   ``33_wide_floorplans.rst``
+96  10      wide A, routed     not signed   not run  not signed 0 edges    0        not kept   ``33_wide_floorplans.rst``
+97  10      wide A, routed     not signed   not run  not signed not kept   not kept not kept   ``33_wide_floorplans.rst``
+98  10      wide A, tree stage not timed    not run  not run    not run    not run  not made   ``33_wide_floorplans.rst``
+99  10      wide A, routed     not signed   not run  not signed not kept   0        not kept   ``33_wide_floorplans.rst``
+100 10      wide A, routed     not signed   not run  not signed 0 edges    0        8,071      ``33_wide_floorplans.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of

@@ -2,7 +2,7 @@
 
 # Each target reads a routed layout and writes under ANALYSIS alone. Set CORRELATION_RESULTS,
 # HOLD_RESULTS, STATIC_RESULTS and STATIC_LOGS to analyse a copy of the flow's results and logs.
-.PHONY: hold_correlation hold_breakdown static_nets
+.PHONY: hold_correlation hold_breakdown static_nets release_1_5_table
 ANALYSIS ?= build/analysis/$(basename $(notdir $(SIGNOFF)))
 
 # Hold slack at FF on the flow's parasitics against sign-off's, at the worst ends of both modes
@@ -46,3 +46,56 @@ static_nets:
 		STATIC_FUNC_SDC=$(FUNC_SDC) STATIC_SHIFT_SDC=$(SHIFT_SDC) STATIC_LAYER_RC=$(STATIC_LAYER_RC) \
 		STATIC_CTS_DEF=$(STATIC_RESULTS)/4_cts.def STATIC_CTS_LOG=$(STATIC_LOGS)/4_1_cts.log \
 		openroad -exit -no_init -threads 4 scripts/static_nets.tcl 2>&1 | tee $(ANALYSIS)/static_nets/static_nets.log
+
+# Release 1.5's before and after table: glb_tile-eco against glb_tile_wide, on the routed
+# layouts and the whole sign-off runs of make signoff, written by scripts/release_table.py
+# Run it with GRADE=wide after make signoff.
+RELEASE_TABLE_DIR := build/analysis/release_1_5
+RELEASE_TABLE_SOURCE ?= glb_tile-eco and glb_tile_wide from make signoff
+release_1_5_table:
+	@test "$(GRADE)" = wide || { echo "release_1_5_table: run it with GRADE=wide"; exit 1; }
+	rm -rf $(RELEASE_TABLE_DIR) && mkdir -p $(RELEASE_TABLE_DIR)/eco $(RELEASE_TABLE_DIR)/wide
+	cp build/signoff/glb_tile-eco/report.json $(RELEASE_TABLE_DIR)/eco/report.json
+	cp build/signoff/glb_tile_wide/report.json $(RELEASE_TABLE_DIR)/wide/report.json
+	python3 scripts/cell_mix.py --lib-dir $(KIT_UPDATE)/lib --def build/flow/results/asap7/$(DESIGN)/eco/6_final.def \
+		> $(RELEASE_TABLE_DIR)/eco/cell_mix.txt
+	python3 scripts/cell_mix.py --lib-dir $(KIT_UPDATE)/lib --def $(RESULTS)/6_final.def > $(RELEASE_TABLE_DIR)/wide/cell_mix.txt
+	python3 scripts/hold_count.py --def build/flow/results/asap7/$(DESIGN)/eco/6_final.def --max $(HOLD_BUFFER_BOUND) \
+		> $(RELEASE_TABLE_DIR)/eco/hold_count.txt
+	python3 scripts/hold_count.py --def $(RESULTS)/6_final.def --max $(HOLD_BUFFER_BOUND) > $(RELEASE_TABLE_DIR)/wide/hold_count.txt
+	$(MAKE) --no-print-directory GRADE= layout_groups GROUPS_DEF=build/flow/results/asap7/$(DESIGN)/eco/6_final.def \
+		GROUPS_SPEF=build/flow/results/asap7/$(DESIGN)/eco/6_final.spef GROUPS_LIB_DIR=$(KIT_UPDATE)/lib \
+		GROUPS_LOG=$(RELEASE_TABLE_DIR)/eco/path_groups.log
+	$(MAKE) --no-print-directory GRADE=wide layout_groups GROUPS_LOG=$(RELEASE_TABLE_DIR)/wide/path_groups.log
+	cp build/flow/reports/asap7/$(DESIGN)/eco/clock_insertion_SS.log $(RELEASE_TABLE_DIR)/eco/clock_SS.log
+	cp $(REPORTS)/clock_insertion_SS.log $(RELEASE_TABLE_DIR)/wide/clock_SS.log
+	python3 scripts/release_table.py -o runs/release_1_5_table.rst --source "$(RELEASE_TABLE_SOURCE)" \
+		"glb_tile-eco=$(RELEASE_TABLE_DIR)/eco" "glb_tile_wide=$(RELEASE_TABLE_DIR)/wide"
+
+# Hashes of the five routed layouts' DEF and GDS (dates zeroed), written after make signoff,
+# and compared with runs/layout_hashes.txt to show a rebuild byte for byte the same
+LAYOUT_HASHES := runs/layout_hashes.txt
+LAYOUT_HASHES_SOURCE ?= make signoff
+LAYOUT_HASH_FILES := \
+	glb_tile=build/flow/results/asap7/$(DESIGN)/base/6_final.def,build/flow/results/asap7/$(DESIGN)/base/6_final.gds \
+	glb_tile-eco=build/flow/results/asap7/$(DESIGN)/eco/6_final.def,build/flow/results/asap7/$(DESIGN)/eco/6_final.gds \
+	glb_tile_1200=build/flow_1200/results/asap7/$(DESIGN)/base/6_final.def,build/flow_1200/results/asap7/$(DESIGN)/base/6_final.gds \
+	glb_tile_1200-meco=build/flow_1200/results/asap7/$(DESIGN)/meco/6_final.def,build/flow_1200/results/asap7/$(DESIGN)/meco/6_final.gds \
+	glb_tile_wide=build/flow_wide/results/asap7/$(DESIGN)/base/6_final.def,build/flow_wide/results/asap7/$(DESIGN)/base/6_final.gds
+.PHONY: layout_hashes layout_hashes_check layout_hashes_fails
+layout_hashes:
+	python3 scripts/layout_hashes.py -o $(LAYOUT_HASHES) --source "$(LAYOUT_HASHES_SOURCE)" $(LAYOUT_HASH_FILES)
+layout_hashes_check:
+	python3 scripts/layout_hashes.py --check $(LAYOUT_HASHES) $(LAYOUT_HASH_FILES)
+
+# The comparison must fail on a copy of the derivative's DEF with one placed cell made fixed
+LAYOUT_HASHES_BAD := build/analysis/layout_hashes_fails
+layout_hashes_fails:
+	@rm -rf $(LAYOUT_HASHES_BAD) && mkdir -p $(LAYOUT_HASHES_BAD)
+	sed '0,/ + PLACED /s/ + PLACED / + FIXED /' build/flow_wide/results/asap7/$(DESIGN)/base/6_final.def > $(LAYOUT_HASHES_BAD)/6_final.def
+	@if python3 scripts/layout_hashes.py --check $(LAYOUT_HASHES) \
+		glb_tile_wide=$(LAYOUT_HASHES_BAD)/6_final.def,build/flow_wide/results/asap7/$(DESIGN)/base/6_final.gds \
+		> $(LAYOUT_HASHES_BAD)/run.log 2>&1; then cat $(LAYOUT_HASHES_BAD)/run.log; \
+		echo "layout_hashes_fails: the comparison passed a changed DEF"; exit 1; fi
+	@grep "^DIFFERS glb_tile_wide def" $(LAYOUT_HASHES_BAD)/run.log && grep "^SAME glb_tile_wide gds" $(LAYOUT_HASHES_BAD)/run.log
+	@echo "layout_hashes_fails: the changed DEF failed the comparison, as it must"
