@@ -809,30 +809,39 @@ buffet_rules_fails:
 model:
 	model/run.sh
 
-# Continuous integration: each step runs and counts, and the steps on the placed
-# design count as failed without running when global placement fails
-# The steps on a placed design count as failed without running when their build's global
-# placement fails.
-CI_STEPS := bench floorplan_check_fails buffet_rules buffet_rules_fails global_place equivalence early floorplan_check cell_mix \
-	grade_files grade_files_fails $(addprefix grade_,$(GRADE_CI_STEPS)) $(addprefix wide_,$(WIDE_CI_STEPS))
+# Continuous integration: three chains side by side, each in its own log under build/ci:
+# glb_tile's bench, unit tests and build up to global placement with its checks, and the
+# grade's and the derivative's builds with theirs. The bench and glb_tile's early checks share
+# sign-off's folder, so they run in one chain. The updated kit is made first, because the grade
+# and the derivative both read it. Each step runs and counts, and the steps on a placed design count
+# as failed without running when their build's global placement fails (scripts/ci_chain.sh).
+CI_BASE_STEPS := bench floorplan_check_fails buffet_rules buffet_rules_fails global_place equivalence early \
+	floorplan_check cell_mix
+CI_GRADE_STEPS := grade_files grade_files_fails $(addprefix grade_,$(GRADE_CI_STEPS))
+CI_WIDE_STEPS := $(addprefix wide_,$(WIDE_CI_STEPS))
+CI_STEPS := $(CI_BASE_STEPS) $(CI_GRADE_STEPS) $(CI_WIDE_STEPS)
 CI_PLACED := equivalence early floorplan_check cell_mix
 CI_GRADE_PLACED := $(addprefix grade_,$(filter-out global_place,$(GRADE_CI_STEPS)))
 CI_WIDE_PLACED := $(addprefix wide_,$(filter-out grade_files global_place,$(WIDE_CI_STEPS)))
+CI_LOGS := build/ci
 ci:
-	@passed=0; failed=0; placed=1; grade_placed=1; wide_placed=1; \
-	for step in $(CI_STEPS); do \
-		if { [ $$placed -eq 0 ] && [[ " $(CI_PLACED) " == *" $$step "* ]]; } || \
-			{ [ $$grade_placed -eq 0 ] && [[ " $(CI_GRADE_PLACED) " == *" $$step "* ]]; } || \
-			{ [ $$wide_placed -eq 0 ] && [[ " $(CI_WIDE_PLACED) " == *" $$step "* ]]; }; then \
-			failed=$$((failed + 1)); echo "ci: $$step not run, no placed design"; continue; \
-		fi; \
-		echo "ci: $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
-		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; [ $$step != global_place ] || placed=0; \
-			[ $$step != grade_global_place ] || grade_placed=0; [ $$step != wide_global_place ] || wide_placed=0; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@echo "ci: the updated kit"; \
+	{ $(MAKE) --no-print-directory GRADE=1200 kit_update && $(MAKE) --no-print-directory GRADE=wide kit_update; } \
+		> $(CI_LOGS)/kit_update.log 2>&1 || { tail -n 20 $(CI_LOGS)/kit_update.log; echo "ci: the updated kit FAILED"; }
+	@status=0; export MAKE="$(MAKE)"; \
+	scripts/ci_chain.sh glb_tile global_place "$(CI_PLACED)" $(CI_BASE_STEPS) > $(CI_LOGS)/base.log 2>&1 & base=$$!; \
+	scripts/ci_chain.sh grade grade_global_place "$(CI_GRADE_PLACED)" $(CI_GRADE_STEPS) > $(CI_LOGS)/grade.log 2>&1 & grade=$$!; \
+	scripts/ci_chain.sh wide wide_global_place "$(CI_WIDE_PLACED)" $(CI_WIDE_STEPS) > $(CI_LOGS)/wide.log 2>&1 & wide=$$!; \
+	wait $$base || status=1; wait $$grade || status=1; wait $$wide || status=1; \
+	cat $(CI_LOGS)/base.log $(CI_LOGS)/grade.log $(CI_LOGS)/wide.log; \
+	grep -h "^ci: [a-z_]* chain: " $(CI_LOGS)/base.log $(CI_LOGS)/grade.log $(CI_LOGS)/wide.log \
+		> $(CI_LOGS)/chains.txt || true; \
+	chains=$$(wc -l < $(CI_LOGS)/chains.txt); \
+	passed=$$(awk '{ sum += $$4 } END { print sum + 0 }' $(CI_LOGS)/chains.txt); \
+	failed=$$(awk '{ sum += $$6 } END { print sum + 0 }' $(CI_LOGS)/chains.txt); \
+	echo "ci: $$passed passed, $$failed failed, in $$chains of 3 chains"; \
+	[ $$chains -eq 3 ] && [ $$passed -eq $(words $(CI_STEPS)) ] && [ $$failed -eq 0 ] && [ $$status -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps $(BUILD)/equivalence $(KIT_UPDATE)

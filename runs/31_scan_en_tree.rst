@@ -87,7 +87,9 @@ and of their buffer and inverter trees. It marks every other signal net dont_tou
 ``repair_design``, and lifts exactly the marks that it set, also when the repair fails. Nets
 that were dont_touch before, such as the spare cells' 56 tie nets, keep their mark. The layout
 tool's ``repair_design`` has no option that names nets. With the setting unset, the script
-issues the same commands as before, and no build sets it yet.
+issues the same commands as before. Of the five builds only the wide derivative sets it
+(``flow/wide.mk``); the grade and revision 2 are not rebuilt for it, because revision 2 stands
+on the grade's base.
 
 The grade's tree stage and global route stage were run again with 4 threads from run 88's
 ``3_place.odb`` and ``4_cts.odb``, with the grade's settings:
@@ -127,7 +129,9 @@ Apart from the cells in the table, the cell and net lists before and after each 
 differ only in the select's own nets. The moved cell, ``_048487_``, is a load on the
 ``scan_mode`` net, next to which the repair placed the new BUFx3.
 
-A whole layout and sign-off with the setting were not run. If you set it for a build, note
-that the global route stage then estimates every net again in the middle of its incremental
-routing. That gave the same database here, but it has not been tried on a layout whose
-select needs buffers.
+The wide derivative's layouts (runs 99 to 101, ``runs/33_wide_floorplans.rst``) are the first
+built with the setting. Both stages reported ``54098 other nets held while the 1 nets of
+scan_mode are repaired`` (54,176 and 2 nets at global route) and found nothing over a limit,
+and the derivative's sign-off passed its slew check. The global route stage estimates every
+net again in the middle of its incremental routing; no layout has yet been built with the
+setting on which the select needed buffers.
