@@ -158,32 +158,37 @@ memories with these delays behind that driver:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 24 24 24 18
+   :widths: 10 19 19 19 19 14
 
    * - Corner
      - ``glb_tile``, run 82
      - ``glb_tile-eco``, run 82
      - ``glb_tile_1200``, run 82
+     - ``glb_tile_wide``, run 101
      - Specification
    * - SS
      - 215.3 to 269.7 ps (54.4)
      - 225.5 to 282.1 ps (56.6)
      - 248.1 to 280.1 ps (31.9)
+     - 256.1 to 307.8 ps (51.8)
      - 350 ps (skew 80)
    * - TT
      - 166.3 to 202.0 ps (35.7)
      - 174.0 to 210.8 ps (36.8)
      - 183.9 to 207.1 ps (23.2)
+     - 193.0 to 229.3 ps (36.3)
      - 
    * - FF
      - 138.9 to 165.5 ps (26.5)
      - 145.3 to 172.9 ps (27.6)
      - 148.1 to 167.7 ps (19.6)
+     - 158.0 to 184.5 ps (26.5)
      - 
 
 The figures are the earliest to the latest arrival at the registers and
 memories, with the skew in parentheses (``make clock_insertion``, ``make
-clock_insertion_eco`` and ``make GRADE=1200 clock_insertion``). The earliest sinks are the memories, which the tile
+clock_insertion_eco``, ``make GRADE=1200 clock_insertion`` and ``make GRADE=wide
+clock_insertion``). The earliest sinks are the memories, which the tile
 clocks ahead of the registers that launch into them (a target of 15 ps at SS),
 so that their 50 ps of hold needs fewer buffers. The same check reports the
 skew of the registers and latches alone, and the advance of each memory clock
@@ -193,12 +198,16 @@ build, 19.0 ps on the ECO and 19.7 ps on the 1.2 GHz grade, and the memory
 clock pins run from 14.5 to 46.6 ps ahead of their registers (21.3 ps on
 average) on the frozen build, from 15.8 to 48.6 ps (22.8 ps) on the ECO, and
 from 8.7 to 23.7 ps (16.5 ps) on the grade, where a memory clock more than
-40 ps ahead on the routed layout is hung one tree level lower.
+40 ps ahead on the routed layout is hung one tree level lower. On the wide derivative's
+layout of run 101 the registers span 25.3 ps at SS and the memory clock pins run from 26.7
+to 40.2 ps ahead (33.5 ps on average); its bound is 50 ps
+(:doc:`specification`, Wide derivative).
 
 Each Liberty view also holds the tree
 as clock tree paths, which your tree builder reads. At SS they span 207.1 to
 274.7 ps for the frozen build, 217.2 to 286.1 ps for the ECO and 242.4 to 284.1 ps for
-the grade, behind the same driver (run 82). Balance the router's and the fabric's
+the grade, behind the same driver (run 82), and 249.9 to 319.8 ps for the wide derivative
+(run 101), whose middle is 284.9 ps for ``core_clk`` and 71.2 ps for ``fab_clk``. Balance the router's and the fabric's
 registers to the middle of those paths, which is 240.9, 251.7 and 263.2 ps for
 ``core_clk``, and 75.2, 77.3 and 73.1 ps for ``fab_clk``. The mean arrival that
 sign-off measured at the tile's registers at SS is 251.5, 262.3 and 262.4 ps
@@ -210,7 +219,7 @@ tile's registers:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 18 18 18 18
+   :widths: 14 10 14 15 15 16 16
 
    * - Ports
      - Clock
@@ -218,35 +227,40 @@ tile's registers:
      - Worst slack, frozen
      - Worst slack, ECO
      - Worst slack, 1.2 GHz grade
+     - Worst slack, wide derivative (run 101)
    * - ``fill_*``, ``drain_ready``
      - core_clk
      - 380 ps input, 0 ps hold
      - +56.5 ps setup (SS), +25.4 ps hold (FF)
      - +41.7 ps setup (SS), +28.5 ps hold (FF)
      - +40.0 ps setup (SS), +22.8 ps hold (FF)
+     - +45.7 ps setup (SS), +25.8 ps hold (FF)
    * - ``drain_*``, ``fill_ready``
      - core_clk
      - 425 ps output, 0 ps hold
      - +26.2 ps setup (SS), +37.5 ps hold (FF)
      - +8.3 ps setup (SS), +36.8 ps hold (FF)
      - +46.1 ps setup (SS), +34.3 ps hold (FF)
+     - +152.8 ps setup (SS), +31.8 ps hold (FF)
    * - ``ahb_*`` inputs
      - fab_clk
      - 1.25 ns input
      - +670.0 ps setup (SS), +22.2 ps hold (FF)
      - +659.5 ps setup (SS), +23.2 ps hold (FF)
      - +711.3 ps setup (SS), +21.7 ps hold (FF)
+     - +688.9 ps setup (SS), +18.0 ps hold (FF)
    * - ``ahb_*`` outputs
      - fab_clk
      - 1.25 ns output
      - +596.8 ps setup (SS), +62.5 ps hold (FF)
      - +586.8 ps setup (SS), +63.6 ps hold (FF)
      - +614.0 ps setup (SS), +65.4 ps hold (FF)
+     - +716.0 ps setup (SS), +59.8 ps hold (FF)
 
 The slacks are those of the Liberty views read as your top reads them, with
 28 ps of setup and 8 ps of hold uncertainty and your registers clocked at the
-middle of the tile's insertion (run 82), at each build's own period: 943 ps for the two
-1.06 GHz builds and 833 ps for the grade. The ECO's outputs keep only 8.3 ps
+middle of the tile's insertion (run 82, and run 101 for the wide derivative), at each
+build's own period: 943 ps for the 1.06 GHz builds and 833 ps for the grade. The ECO's outputs keep only 8.3 ps
 of setup at SS in that reading, because the views clock your registers at the
 middle of the tile's insertion, which the early memories pull down, so clock
 the link's capturing registers no earlier than that middle. On the layouts of run 18, flat
@@ -288,24 +302,28 @@ accelerator's grid above the bumps. The tile's analysis holds the M8 and M9
 straps drawn over it and is fed at the bumps, 60 points for VDD and 54 for
 VSS on a 43.2 x 34.2 um checkerboard. The 1.2 GHz grade's analysis takes the
 macros' full-load power scaled by 1200/1060 (2.27 mW for each RAM and 1.82 mW
-for each register file):
+for each register file), and the wide derivative's 4.0 mW for each 256x128 bank and
+1.6 mW for each register file:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 30 30
+   :widths: 10 22 22 22 24
 
    * - Rail
      - Frozen build, run 82
      - ECO, run 82
      - 1.2 GHz grade, run 82
+     - Wide derivative, run 101
    * - VDD
      - 1.68% (11.7 mV)
      - 1.68% (11.8 mV)
      - 1.87% (13.1 mV)
+     - 1.66% (11.6 mV)
    * - VSS
      - 1.48% (10.3 mV)
      - 1.48% (10.4 mV)
      - 1.67% (11.7 mV)
+     - 1.07% (7.5 mV)
 
 The drop of the accelerator's grid from its supply to the bumps must stay
 within the 0.5% that is left.

@@ -1,5 +1,5 @@
-Scan, reset, hold buffer, slot and spare checks
-===============================================
+Scan, reset, hold buffer, slot, spare and layout checks
+=======================================================
 
 Two simulations cover what sign-off does not: a shift through every scan chain
 of the stitched netlist, and a four-state run in which no control output may be
@@ -258,6 +258,32 @@ Target (with GRADE=1200)    What it runs
 
 The bad inputs of ``same_slot``, ``clock_insertion``, ``hold_count``, ``scan_flush`` and
 ``reset_x`` are shown failing on the grade and on ``glb_tile``, with the same scripts.
+
+Wide derivative
+---------------
+
+The same targets run on ``glb_tile_wide`` with ``GRADE=wide``, in ``build/flow_wide`` and
+``build/checks_wide``, and ``make signoff`` runs them after the derivative's sign-off:
+``grade_files``, ``floorplan_check``, ``route_overflow_fails``, ``clock_insertion`` (8
+memories and their 12 clock pins in place of 12 and 16), ``hold_count``, ``scan_flush``,
+``reset_x``, ``views``, ``views_read`` at 943 ps, ``same_slot`` against ``glb_tile``'s
+abstract, ``grade_cells``, ``layout_image``, ``spare_check`` and ``spare_check_fails`` on the
+routed layout, and ``hold_correlation``. The floorplan check holds it to the same rules as
+the other builds, with two bank pairs in the south row, flipped (input banks S, weight
+banks FS). Its bad input, ``make GRADE=wide floorplan_check_fails_wide``, turns input bank 1
+upright in a copy of the placed DEF, and passes only if the orientation rule then fails and
+names that bank.
+
+Layout hashes
+-------------
+
+``make layout_hashes`` writes the SHA-256 of each of the five routed layouts' DEF, and of
+each GDS with the dates of its library and structure records zeroed, to
+``runs/layout_hashes.txt`` (``scripts/layout_hashes.py``). ``make layout_hashes_check``
+compares a rebuild with that file and fails on a missing file, a malformed GDS record or a
+differing hash. ``make layout_hashes_fails`` changes one cell of the derivative's DEF from
+placed to fixed and passes only if the comparison then fails on that DEF and still finds
+the GDS the same.
 
 Worst paths by group
 --------------------

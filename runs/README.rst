@@ -131,6 +131,16 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 98  10      wide A, tree stage not timed    not run  not run    not run    not run  not made   ``33_wide_floorplans.rst``
 99  10      wide A, routed     not signed   not run  not signed not kept   0        not kept   ``33_wide_floorplans.rst``
 100 10      wide A, routed     not signed   not run  not signed 0 edges    0        8,071      ``33_wide_floorplans.rst``
+101 10      sign-off, clean    0 (+38.7)    0        +12.1      0 edges    0        7,917      ``34_release_1_5.rst``
+101 10      ECO, clean         0 (+31.0)    0        +12.3      0 edges    0        7,921      ``34_release_1_5.rst``
+101 10      grade, clean       0 (+14.5)    0        +11.8      0 edges    0        8,155      ``34_release_1_5.rst``
+101 10      metal ECO, clean   0 (+14.5)    0        +11.8      0 edges    0        8,155      ``34_release_1_5.rst``
+101 10      wide, clean        0 (+35.0)    0        +13.4      0 edges    0        8,071      ``34_release_1_5.rst``
+102 10      release run        @            0        +12.1      0 edges    0        7,917      ``34_release_1_5.rst``
+103 10      ECO release run    @            0        +12.3      0 edges    0        7,921      ``34_release_1_5.rst``
+104 10      grade release run  @            0        +11.8      0 edges    0        8,155      ``34_release_1_5.rst``
+105 10      metal ECO release  @            0        +11.8      0 edges    0        8,155      ``34_release_1_5.rst``
+106 10      wide release run   @            0        +13.4      0 edges    0        8,071      ``34_release_1_5.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
@@ -201,6 +211,17 @@ marked "metal ECO" are of that level, timed at 833 ps on the updated kit. Run 88
 signoff`` of commit 0191d43 in a clean clone, the layouts of release 1.4, and runs 89 to 92
 are the release runs of the four configurations on them (``30_release_1_4.rst``).
 
+Runs 93 to 106 lead to release 1.5 and its wide derivative, ``glb_tile_wide``. Runs 93 to 100
+are the derivative's floorplans and settings (``33_wide_floorplans.rst``): floorplan A, its
+bank pairs flipped, in runs 93 and 96 to 100, and floorplan B, upright, in runs 94 and 95.
+Run 93 alone was signed off, with ``--only`` in the project's build; runs 94 to 98 were made
+on a machine that was replaced afterwards, and only the figures that they printed were kept.
+Rows marked "wide" are of that level, timed at 943 ps on the updated kit. Run 101 is ``make
+signoff`` of commit 9c2d97b in a clean clone, the layouts of release 1.5, and runs 102 to 106
+are the release runs of the five configurations on them (``34_release_1_5.rst``). The
+analyses of ``31_scan_en_tree.rst`` and ``32_hold_breakdown.rst`` read run 88's databases
+and reran its grade's tree and global route stages; they made no layout and have no row.
+
 RTL freeze
 ----------
 
@@ -214,9 +235,10 @@ outline is a die of 205.362 x 136.890 um (28,112 um2) and a core of 203.202 x 13
 (27,377 um2) at 51.9% starting utilization, and it did not change.
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off runs of ``make signoff``
-in run 88, for all four configurations. It is written by ``signoff run CONFIG --record``, which
+in run 101, for all five configurations. It is written by ``signoff run CONFIG --record``, which
 ``make signoff`` calls, and each later whole run compares its figures with it. Release 1.0's
 figures in it were those of run 27, release 1.1's those of run 47, release 1.2's those of
-run 61, and release 1.3's those of runs 77 and 82. ``runs/eco_table.rst`` is written by ``make eco_table``
+run 61, release 1.3's those of runs 77 and 82, and release 1.4's those of run 88, which
+run 101 gave again for its four builds. ``runs/eco_table.rst`` is written by ``make eco_table``
 from the two runs' reports, and ``runs/meco_table.rst`` by ``make meco_table`` from the grade's
 and its metal-only ECO's.

@@ -61,16 +61,16 @@ glb_tile_1200-meco,timed_endpoints,53372
 glb_tile_1200-meco,wire_length_um,339540
 glb_tile_wide,bench_cycles,19143
 glb_tile_wide,bench_mac_util_pct,96.29
-glb_tile_wide,cell_area_um2,8072.89
+glb_tile_wide,cell_area_um2,8071.14
 glb_tile_wide,core_area_um2,27377.4
 glb_tile_wide,die_area_um2,28112
 glb_tile_wide,excepted_endpoints,152
 glb_tile_wide,exceptions,10
-glb_tile_wide,hold_slack_ns,0.012836
+glb_tile_wide,hold_slack_ns,0.013371
 glb_tile_wide,max_delays_ns,0.943
 glb_tile_wide,period_ns,0.943
-glb_tile_wide,power_mw,89.9624
-glb_tile_wide,setup_slack_ns,0.037647
+glb_tile_wide,power_mw,90.0099
+glb_tile_wide,setup_slack_ns,0.035013
 glb_tile_wide,synth_cells,44836
 glb_tile_wide,timed_endpoints,53112
-glb_tile_wide,wire_length_um,358654
+glb_tile_wide,wire_length_um,358585
