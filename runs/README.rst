@@ -136,11 +136,11 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 101 10      grade, clean       0 (+14.5)    0        +11.8      0 edges    0        8,155      ``34_release_1_5.rst``
 101 10      metal ECO, clean   0 (+14.5)    0        +11.8      0 edges    0        8,155      ``34_release_1_5.rst``
 101 10      wide, clean        0 (+35.0)    0        +13.4      0 edges    0        8,071      ``34_release_1_5.rst``
-102 10      release run        @            0        +12.1      0 edges    0        7,917      ``34_release_1_5.rst``
-103 10      ECO release run    @            0        +12.3      0 edges    0        7,921      ``34_release_1_5.rst``
-104 10      grade release run  @            0        +11.8      0 edges    0        8,155      ``34_release_1_5.rst``
-105 10      metal ECO release  @            0        +11.8      0 edges    0        8,155      ``34_release_1_5.rst``
-106 10      wide release run   @            0        +13.4      0 edges    0        8,071      ``34_release_1_5.rst``
+102 10      release run        0 (+38.7)    0        +12.1      0 edges    0        7,917      ``34_release_1_5.rst``
+103 10      ECO release run    0 (+31.0)    0        +12.3      0 edges    0        7,921      ``34_release_1_5.rst``
+104 10      grade release run  0 (+14.5)    0        +11.8      0 edges    0        8,155      ``34_release_1_5.rst``
+105 10      metal ECO release  0 (+14.5)    0        +11.8      0 edges    0        8,155      ``34_release_1_5.rst``
+106 10      wide release run   0 (+35.0)    0        +13.4      0 edges    0        8,071      ``34_release_1_5.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
