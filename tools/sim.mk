@@ -42,7 +42,7 @@ define sim_runs
 		status=$$?; \
 		end=$$(date +%s.%N); \
 		last=$$(grep -v '^- ' $$log | tail -n 1); \
-		asserts=$$(grep -c -E 'AssertFail|Assertion failed|%Error' $$log); \
+		asserts=$$(grep -c -E 'AssertFail|Assertion failed|%Error' $$log || true); \
 		printf '%-10s %-12s seed %-3s %6.2f s  exit %s, %s assertion failures, %s\n' \
 			$(1) $$test $$seed $$(echo "$$end - $$start" | bc) $$status $$asserts "$$last"; \
 		if [ $$status -ne 0 ] || [ $$asserts -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=1; fi; \
