@@ -10,7 +10,7 @@ SCAN_STAGE ?= $(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_3_place_gp)
 SCAN_NETLIST := $(CHECKS)/scan/$(SCAN_STAGE).v
 SCAN_REPORT := $(REPORTS)/scan_chains.txt
 
-.PHONY: scan_flush scan_flush_fails reset_x reset_x_fails
+.PHONY: scan_flush scan_flush_fails reset_x reset_x_fails reset_skew reset_skew_fails
 
 # Kit cell models in every flavour
 $(CHECKS_CELLS): tests/cells/cell_models.py
@@ -75,3 +75,36 @@ reset_x_fails: $(SYNTH_NETLIST) $(CHECKS_CELLS)
 	@grep -q 'reset x: FAIL' $(CHECKS)/reset_x/no_reset.log || \
 		{ echo "reset_x_fails: the simulation did not report the unknown outputs"; exit 1; }
 	@echo "reset_x_fails: the missing reset term failed the check, as it must"
+
+# Run the reset skew check on netlist $(1), with a delay ahead of each flop that fab_rst_n reaches;
+# files go to $(2).*
+define reset_skew_run
+rm -f $(2).log; status=0; \
+python3 tests/reset_skew/skew_netlist.py --netlist $(1) --pin fab_rst_n -o $(2).v --package $(2)_pkg.sv || status=1; \
+if [ $$status -eq 0 ]; then \
+	printf '%s\n' -nospecify $(CHECKS_CELLS) $(CHECKS_MACROS) $(2)_pkg.sv $(2).v tests/reset_skew/reset_skew_tb.sv > $(2).f; \
+	start=$$(date +%s); $(CHECKS_SIM) -f $(2).f --top reset_skew_tb > $(2).log 2>&1 || status=1; \
+	grep 'reset skew:' $(2).log || true; echo "reset skew: $(notdir $(2)) took $$(( $$(date +%s) - start )) s"; \
+	grep -q '^reset skew: PASS' $(2).log || status=1; \
+fi; \
+test $$status -eq 0
+endef
+
+reset_skew: $(SYNTH_NETLIST) $(SCAN_NETLIST) $(CHECKS_CELLS)
+	@mkdir -p $(CHECKS)/reset_skew
+	@failed=0; \
+	echo "reset skew: synthesized netlist"; ( $(call reset_skew_run,$(SYNTH_NETLIST),$(CHECKS)/reset_skew/synth) ) || failed=1; \
+	echo "reset skew: scan netlist $(SCAN_STAGE)"; ( $(call reset_skew_run,$(SCAN_NETLIST),$(CHECKS)/reset_skew/$(SCAN_STAGE)) ) || failed=1; \
+	test $$failed -eq 0
+
+# The reset skew check must fail once the core reset's fabric synchronizer also takes fab_rst_n,
+# which gives that pin a second synchronizer in fab_clk
+reset_skew_fails: $(SYNTH_NETLIST) $(CHECKS_CELLS)
+	@mkdir -p $(CHECKS)/reset_skew
+	python3 tests/reset_skew/join_resets.py --netlist $(SYNTH_NETLIST) --flop u_core_reset_fab.first_stage \
+		--pin fab_rst_n -o $(CHECKS)/reset_skew/joined_input.v
+	@if ( $(call reset_skew_run,$(CHECKS)/reset_skew/joined_input.v,$(CHECKS)/reset_skew/joined) ); then \
+		echo "reset_skew_fails: the netlist with two fabric synchronizers of fab_rst_n passed"; exit 1; fi
+	@grep -q '^reset skew: .*STATUS read answered ERROR' $(CHECKS)/reset_skew/joined.log || \
+		{ echo "reset_skew_fails: the simulation did not report an ERROR answer"; exit 1; }
+	@echo "reset_skew_fails: the second fabric synchronizer of fab_rst_n failed the check, as it must"
