@@ -83,7 +83,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth floorplan global_place place cts route final equivalence early \
 	floorplan_check floorplan_check_fails cell_mix hold_breakdown paths images layout_image clock_insertion \
-	clock_insertion_fails clock_tree groups layout_groups same_slot same_slot_fails grade_files grade_files_fails grade_cells route_overflow_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean meco_synth meco spare_check spare_check_fails views_meco views_read_meco same_slot_meco clock_insertion_meco hold_count_meco scan_flush_meco reset_x_meco meco_table
+	clock_insertion_fails clock_tree groups layout_groups same_slot same_slot_fails grade_files grade_files_fails grade_cells route_overflow_fails hold_count hold_count_eco hold_count_fails views views_read views_read_eco views_read_fails signoff bench buffet_rules buffet_rules_fails kit_update eco views_eco clock_insertion_eco eco_cells eco_cells_fails eco_trial eco_trial_fails eco_table model ci clean meco_synth meco spare_check spare_check_fails views_meco views_read_meco same_slot_meco clock_insertion_meco hold_count_meco scan_flush_meco reset_x_meco reset_skew_meco meco_table
 
 .DEFAULT_GOAL := all
 all: place
@@ -571,7 +571,8 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "signoff: a layout failed, see build/signoff_flow*.log"; exit 1; fi
 	@status=0; \
 	signoff run $(SIGNOFF) --record || status=1; \
-	for step in floorplan_check route_overflow_fails clock_insertion clock_insertion_fails hold_count hold_count_fails scan_flush scan_flush_fails reset_x reset_x_fails views views_read views_read_fails layout_image; do \
+	for step in floorplan_check route_overflow_fails clock_insertion clock_insertion_fails hold_count hold_count_fails scan_flush scan_flush_fails reset_x reset_x_fails \
+		reset_skew reset_skew_fails views views_read views_read_fails layout_image; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	echo "signoff: SLVT share of the routed cells"; \
@@ -585,14 +586,14 @@ signoff:
 	done; \
 	echo "signoff: the 1.2 GHz grade"; \
 	signoff run $(GRADE_SIGNOFF) --record || status=1; \
-	for step in grade_files floorplan_check route_overflow_fails clock_insertion hold_count scan_flush reset_x views views_read \
+	for step in grade_files floorplan_check route_overflow_fails clock_insertion hold_count scan_flush reset_x reset_skew views views_read \
 		same_slot same_slot_fails grade_cells layout_image "spare_check SPARE_STAGE=6_final" "spare_check_fails SPARE_STAGE=6_final"; do \
 		echo "signoff: $$step of the grade"; $(MAKE) --no-print-directory GRADE=1200 $$step || { echo "signoff: $$step of the grade FAILED"; status=1; }; \
 	done; \
 	echo "signoff: the wide derivative"; \
 	if [ -e build/signoff_flow_wide.failed ]; then tail -n 20 build/signoff_flow_wide.log; status=1; fi; \
 	signoff run $(WIDE_SIGNOFF) --record || status=1; \
-	for step in grade_files floorplan_check route_overflow_fails clock_insertion hold_count scan_flush reset_x views views_read \
+	for step in grade_files floorplan_check route_overflow_fails clock_insertion hold_count scan_flush reset_x reset_skew views views_read \
 		same_slot grade_cells layout_image "spare_check SPARE_STAGE=6_final" "spare_check_fails SPARE_STAGE=6_final" \
 		floorplan_check_fails_wide hold_correlation; do \
 		echo "signoff: $$step of the wide derivative"; $(MAKE) --no-print-directory GRADE=wide $$step || \
@@ -601,7 +602,8 @@ signoff:
 	echo "signoff: the metal-only ECO of the grade"; \
 	$(MAKE) --no-print-directory GRADE=1200 meco > build/signoff_flow_meco.log 2>&1 || { tail -n 20 build/signoff_flow_meco.log; status=1; }; \
 	signoff run $(MECO_SIGNOFF) --record || status=1; \
-	for step in views_meco views_read_meco same_slot_meco clock_insertion_meco hold_count_meco scan_flush_meco reset_x_meco meco_table; do \
+	for step in views_meco views_read_meco same_slot_meco clock_insertion_meco hold_count_meco scan_flush_meco reset_x_meco \
+		reset_skew_meco meco_table; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory GRADE=1200 $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -760,6 +762,13 @@ reset_x_meco: $(MECO_SYNTH_DIR)/$(DESIGN).v $(MECO_CHECKS)/scan/6_final.v $(CHEC
 	echo "reset x: the ECO's layout"; ( $(call reset_x_run,$(MECO_CHECKS)/scan/6_final.v,-nospecify $(CHECKS_CELLS) $(CHECKS_MACROS),$(MECO_CHECKS)/reset_x/6_final) ) || failed=1; \
 	test $$failed -eq 0
 
+reset_skew_meco: $(MECO_SYNTH_DIR)/$(DESIGN).v $(MECO_CHECKS)/scan/6_final.v $(CHECKS_CELLS)
+	@mkdir -p $(MECO_CHECKS)/reset_skew
+	@failed=0; \
+	echo "reset skew: patched netlist"; ( $(call reset_skew_run,$(MECO_SYNTH_DIR)/$(DESIGN).v,$(MECO_CHECKS)/reset_skew/synth) ) || failed=1; \
+	echo "reset skew: the ECO's layout"; ( $(call reset_skew_run,$(MECO_CHECKS)/scan/6_final.v,$(MECO_CHECKS)/reset_skew/6_final) ) || failed=1; \
+	test $$failed -eq 0
+
 # Testbench, coverage and mutants through sign-off
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
@@ -816,11 +825,11 @@ model:
 # and the derivative both read it. Each step runs and counts, and the steps on a placed design count
 # as failed without running when their build's global placement fails (scripts/ci_chain.sh).
 CI_BASE_STEPS := bench floorplan_check_fails buffet_rules buffet_rules_fails global_place equivalence early \
-	floorplan_check cell_mix
+	floorplan_check cell_mix reset_skew reset_skew_fails
 CI_GRADE_STEPS := grade_files grade_files_fails $(addprefix grade_,$(GRADE_CI_STEPS))
 CI_WIDE_STEPS := $(addprefix wide_,$(WIDE_CI_STEPS))
 CI_STEPS := $(CI_BASE_STEPS) $(CI_GRADE_STEPS) $(CI_WIDE_STEPS)
-CI_PLACED := equivalence early floorplan_check cell_mix
+CI_PLACED := equivalence early floorplan_check cell_mix reset_skew
 CI_GRADE_PLACED := $(addprefix grade_,$(filter-out global_place,$(GRADE_CI_STEPS)))
 CI_WIDE_PLACED := $(addprefix wide_,$(filter-out grade_files global_place,$(WIDE_CI_STEPS)))
 CI_LOGS := build/ci

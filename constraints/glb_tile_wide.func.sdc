@@ -62,7 +62,7 @@ set_output_delay {*}$core_edge -max 283 $scan_outputs
 set_output_delay {*}$core_edge -min 0 $scan_outputs
 
 # Asynchronous resets
-# Each reset pin reaches only the first flops of its reset_sync pairs, which retime both edges, so the wire is only bounded to one core period.
+# Each reset pin reaches only the first flop of its one reset_sync in each domain, which retimes both edges, so the wire is only bounded to one core period.
 # A zero input delay on the clock of each pin's own domain gives the bound a start, and the pins stay asynchronous to both clocks.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]

@@ -315,7 +315,7 @@ of the crossing, which run on ``fab_clk`` (2.5 ns). Clock gates
 storage of each column, the pipeline registers of each column while idle, and
 the sequencer while idle.
 
-Each reset pin goes through a ``reset_sync`` in every domain that it resets.
+Each reset pin goes through exactly one ``reset_sync`` in each clock domain.
 Its two flops retime both edges, the assertion as well as the release, and the
 logic uses the output as a synchronous reset, because no ASAP7 scan flop has
 an asynchronous reset. Retiming the assertion keeps an asynchronous edge off
@@ -328,10 +328,16 @@ their last flop with the synchronized core reset, so that they are low at the
 edge at which the logic behind them is reset. The AHB outputs are forced to
 idle by the synchronized fabric reset in the same way.
 
-The crossing has its own pair of reset synchronizers, one in each domain,
-both fed by the AND of ``core_rst_n`` and ``fab_rst_n``. A reset of either
-domain alone therefore resets both sides of the crossing, and the fabric side
-answers ERROR for core registers while its crossing reset is asserted. The
+Every reset of a domain is formed from the outputs of those two
+synchronizers. The core logic and the AHB slave take their own pin's output,
+and each side of the crossing takes the AND of both outputs in its domain. A
+reset of either domain alone therefore resets both sides of the crossing, and
+the fabric side answers ERROR for core registers while its crossing reset is
+asserted. Because a pin reaches one flop in each domain, every reset that it
+forms in that domain is released at the same edge. Two synchronizers of one
+pin in one domain can take a release that falls in their setup and hold
+window one edge apart, and the AHB slave would then leave reset a cycle
+before the crossing and answer ERROR to a legal access. The
 core side enters reset within 3 ``core_clk`` edges (2.8 ns) and the fabric
 side within 3 ``fab_clk`` edges (7.5 ns), and both leave it 2 to 3 edges after
 the release. The minimum reset width of 4 ``fab_clk`` cycles therefore puts

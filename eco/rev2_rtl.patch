@@ -60,7 +60,7 @@
        WORD_MAC_CYCLES: register_rdata = mac_cycles;
 --- a/rtl/glb_tile.sv
 +++ b/rtl/glb_tile.sv
-@@ -228,6 +228,8 @@
+@@ -232,6 +232,8 @@
      .register_wdata        (register_wdata),
      .register_rdata        (register_rdata),
      .tag_error             (tag_error),

@@ -62,7 +62,8 @@ module glb_drain
   end
 
   // Hold the beat until the router takes it
-  // drain_valid leaves this flop through an AND with the synchronized core reset, whose assertion is asynchronous.
+  // drain_valid leaves this flop through an AND with the synchronized core reset, so that it is low from the edge that
+  // asserts the reset, one edge before this flop is cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;

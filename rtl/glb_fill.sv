@@ -114,7 +114,8 @@ module glb_fill
   end
 
   // Offer room while the skid register stays free
-  // fill_ready leaves this flop through an AND with the synchronized core reset, whose assertion is asynchronous.
+  // fill_ready leaves this flop through an AND with the synchronized core reset, so that it is low from the edge that
+  // asserts the reset, one edge before this flop is cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b1;

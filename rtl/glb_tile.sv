@@ -46,7 +46,8 @@ module glb_tile
   // Resets
   logic core_reset_n;
   logic fab_reset_n;
-  logic crossing_reset_n;
+  logic core_reset_fab_n;
+  logic fab_reset_core_n;
   logic cdc_core_reset_n;
   logic cdc_fab_reset_n;
 
@@ -139,14 +140,20 @@ module glb_tile
   logic                   line_sent;
 
   // Synchronize the resets
-  // The crossing has its own pair, fed by both pins, so that either reset clears both of its sides.
-  assign crossing_reset_n = core_rst_n & fab_rst_n;
-
+  // Each pin has one reset_sync in each domain, and every reset of a domain is formed from those.
+  // Two synchronizers of one pin in one domain can take its release one edge apart.
   reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (core_reset_n)
+  );
+
+  reset_sync u_fab_reset_core (
+    .clk       (core_clk),
+    .rst_in_n  (fab_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (fab_reset_core_n)
   );
 
   reset_sync u_fab_reset (
@@ -156,19 +163,16 @@ module glb_tile
     .rst_out_n (fab_reset_n)
   );
 
-  reset_sync u_cdc_core_reset (
-    .clk       (core_clk),
-    .rst_in_n  (crossing_reset_n),
+  reset_sync u_core_reset_fab (
+    .clk       (fab_clk),
+    .rst_in_n  (core_rst_n),
     .scan_mode (scan_mode),
-    .rst_out_n (cdc_core_reset_n)
+    .rst_out_n (core_reset_fab_n)
   );
 
-  reset_sync u_cdc_fab_reset (
-    .clk       (fab_clk),
-    .rst_in_n  (crossing_reset_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (cdc_fab_reset_n)
-  );
+  // Reset both sides of the crossing on either pin
+  assign cdc_core_reset_n = core_reset_n & fab_reset_core_n;
+  assign cdc_fab_reset_n = fab_reset_n & core_reset_fab_n;
 
   // AHB slave and crossing
   glb_ahb #(

@@ -66,7 +66,7 @@ reason = "the read response is held before its flag toggles and taken only after
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "each reset pin feeds only the first flop of a reset_sync pair in each domain that it resets, which retimes assertion and release"
+reason = "each reset pin feeds only the first flop of one reset_sync in each clock domain, which retimes assertion and release, and every reset of a domain, the crossing side included, is formed from those outputs"
 
 # AHB-Lite sequential transfers
 [[allow]]
