@@ -48,7 +48,9 @@ partial-sum pixel take ``L`` lines, where ``L`` = 1 for ``N_COL`` up to 8 and
 ``L`` = 2 above.
 
 The two clocks are asynchronous to each other. The fabric clock may stop
-while the core runs a job, but not while a reset is asserted. Both links are
+while the core runs a job, but not while a reset is asserted. ``core_clk`` may
+stop while no job runs and neither reset is asserted. A core-register read
+then waits until it runs again. Both links are
 registered at the pins. A signal named in this page changes only after a
 rising edge of its clock, in reset too.
 
@@ -105,17 +107,22 @@ A beat with tag 3 is accepted, discarded, and sets ``STATUS.TAG_ERROR``. It
 does not change the pairing of the other tags.
 
 The three buffets hold 256 input lines, 256 weight lines and 128 partial-sum
-lines. A beat whose buffet has no free line is not accepted, and holds every
-beat behind it, because the link is one ordered stream. ``fill_ready`` can
-also be low for a few cycles while a buffet's banks are busy with reads, so
-the link may hold before the buffet is full, but every line that fits is
-taken in the end. To avoid a deadlock
-the router must send the lines of a job in this order:
+lines. A beat whose buffet has no free line waits in the fill link's two
+registers, so the tile accepts at most two beats beyond its free lines, and it
+holds every beat behind it, because the link is one ordered stream.
+``fill_ready`` can also be low for a few cycles while a buffet's banks are
+busy with reads, so the link may hold before the buffet is full, but every
+line that fits is taken in the end. To avoid a deadlock the router must send
+the lines of a job in this order:
 
 #. the ``9GL`` weight lines,
 #. the partial-sum lines of output row 0, then input rows 0, 1 and 2,
 #. for each output row ``y`` from 1 to ``H-1``: the partial-sum lines of row
    ``y``, then input row ``y+2``.
+
+Input row ``y+2`` may also come before the partial-sum lines of row ``y``.
+Where beats of different tags interleave, the lines must still begin, and end,
+in this order.
 
 A job may be filled before it is started, in whole or in part, and the lines
 of the next job may follow the lines of the current one in the same order.
@@ -146,13 +153,15 @@ the start of a job, and the cycle at which room freed in a full partial-sum
 buffet reaches the fill link, measured against the drain link.
 
 A weight read issues in the cycle after the edge at which its line is counted
-(the edge that takes the line's high half), as long as its column group has an
+(the edge that moves the line's high half from the fill link's registers into
+the bank, one edge after the pins take it), as long as its column group has an
 L0 credit. In that cycle it takes the banks of its column group (all four for
 group 0, bank 0 for group 1), and the low half of the next line, which is due
 in the same cycle, waits one cycle (see Where requests meet below). If you
-write START while the tile is idle and holds no line of another job, and then
-offer the job's weight beats in every cycle, ``fill_ready`` is low in exactly
-``8L`` cycles between the first and the last weight beat. That is one cycle
+write START while the tile is idle and holds no line of another job, and, once
+a STATUS read shows BUSY, offer the job's weight beats in every cycle,
+``fill_ready`` is low in exactly ``8L`` cycles between the first and the last
+weight beat, or 7 for ``G`` = 1 with ``L`` = 1. That is one cycle
 for each of the first ``8L`` lines, which the 8 L0 credits of each column group
 allow. No credit returns in that time, because the columns wait for the input
 lines, which follow the weights.
@@ -174,8 +183,9 @@ Cycle Partial-sum buffet and fill link             Drain path
 5                                                  ``drain_valid`` shows the low half
 ===== ============================================ ==========================================
 
-An update write can delay the waiting half, and older lines in the drain line
-buffer can delay the drain beat. So if the partial-sum buffet is full when the
+An update write can delay the waiting half, and ``fill_ready``, by up to
+``L`` cycles, and older lines in the drain line buffer can delay the drain
+beat. So if the partial-sum buffet is full when the
 drain read of a row's last line issues, and the link holds at a partial-sum
 beat, ``fill_ready`` stays low at least until the cycle before ``drain_valid``
 first shows the low half of that line. This holds for rows 0 to ``H-2`` whenever ``drain_valid`` was low
@@ -288,7 +298,9 @@ Accesses to core registers are executed in the core domain in the order in
 which they were issued, writes and reads alike. A read returns the value
 after every earlier write has taken effect. A write completes on the bus
 before it takes effect in the core, so a read that follows it is the way to
-know that it has.
+know that it has. While ``core_clk`` runs, the core executes a write within 8
+``fab_clk`` cycles of its completion on the bus, and every access leaves the
+crossing within 8 ``fab_clk`` cycles of its completion.
 
 Resets
 ------
@@ -323,11 +335,12 @@ core registers   reset to 0 at edge 3                     unchanged
 crossing         flushed, accesses not yet executed are   flushed, accesses not yet executed are
                  lost                                     lost
 AHB port         ERROR for core registers from edge 3 of  idle from edge 2 of ``fab_clk``
-                 ``fab_clk`` until the release has        (``ahb_hreadyout`` high, ``ahb_hresp``
-                 crossed, at most 4 ``fab_clk`` cycles    OKAY, ``ahb_hrdata`` 0), transfers
-                 after the release. A transfer in         ignored until 2 to 3 ``fab_clk`` cycles
-                 progress ends with ERROR. ``ID`` reads   after the release
-                 OKAY.
+                 ``fab_clk`` at the latest (either        (``ahb_hreadyout`` high, ``ahb_hresp``
+                 response at edges 1 and 2) until the     OKAY, ``ahb_hrdata`` 0), transfers
+                 release has crossed, at most 4           ignored until 2 to 3 ``fab_clk`` cycles
+                 ``fab_clk`` cycles after the release. A  after the release
+                 transfer in progress ends with ERROR.
+                 ``ID`` reads OKAY.
 ================ ======================================== ========================================
 
 A fill beat taken at edge 1 or 2 of a core reset is discarded with the rest of

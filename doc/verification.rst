@@ -24,8 +24,8 @@ tools/sim.mk           simulator command lines (``make sim``)
 
 The memory and clock-gate models in ``tb/macros/`` and ``tb/cells/`` are
 compiled with the RTL. The bench reads ``N_COL`` from the ``ID`` register and
-sets ``L`` (lines a pixel) and the widest legal ``W`` from it, so it runs
-unchanged for any ``N_COL`` from 6 to 10.
+sets ``L`` (lines a pixel) and the widest legal ``W`` from it. It is written
+for ``N_COL`` = 10.
 
 Running the bench
 -----------------
@@ -151,10 +151,12 @@ Checks in every run
        row's first beat and ``drain_ready`` high since). The beat that waits
        is the older of the last two beats that the tile took.
      - Link timing
-   * - For a job started while the tile holds no line of another job, whose
-       weight beats are offered in every cycle, ``fill_ready`` is low in
-       exactly ``8L`` cycles between the first and the last weight beat. A job
-       with a gap or a tag 3 beat among its weight beats is only noted.
+   * - For a job started while the tile is idle and holds no line of
+       another job, whose weight beats are offered in every cycle once a
+       STATUS read shows BUSY, ``fill_ready`` is low in exactly ``8L`` cycles
+       between the first and the last weight beat, or 7 for ``G`` = 1 with
+       ``L`` = 1. A job with a gap or a tag 3 beat among its weight beats is
+       only noted.
      - Link timing
 
 A check of ``STATUS`` skips a bit only while the read could have been executed
