@@ -1,6 +1,11 @@
 # Hold repair after detailed routing
 
 # Time both modes on the extracted wires
+# The wires are extracted before the constraints are read, because the port budgets count from
+# the register nearest the mean clock arrival, found as the constraints are read. On global
+# routing's estimates that register stood 7 ps later at the fast corner than on the routed
+# wires, and the repair saw 8 ps more input hold than sign-off.
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 source flow/modes.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
