@@ -3,6 +3,10 @@
 # Load the frozen layout with the updated kit's libraries and layer capacitance
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_frozen.odb 6_0_frozen.sdc
+
+# Extract the wires before the modes are read, so that the port budgets count from the register
+# nearest the mean clock arrival on the routed wires, as in tools/route_hold.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 source flow/modes.tcl
 source flow/power_layers.tcl
 set db [ord::get_db]
