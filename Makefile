@@ -28,7 +28,7 @@ VIEWS ?= build/views
 GRADE_LIB_DIR := $(KIT_LIB_DIR)
 FLOW_CONFIG := flow/config.mk
 GRADE_INPUTS :=
-GRADE_PLACE_INPUTS :=
+GRADE_PLACE_INPUTS := constraints/glb_tile.pins
 GRADE_ORFS :=
 else ifeq ($(GRADE),1200)
 BUILD := build/flow_1200

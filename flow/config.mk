@@ -63,6 +63,9 @@ export FLOW_SCAN_CHAINS = 8
 export FLOW_SCAN_STRIP = 10.0
 export FLOW_SYNC_FIRST_STAGES = *first_stage*
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+# Every build places its pins from release 1.2's file, because the pin placer follows the
+# logic and would move pins under the top's wires whenever the netlist changes
+export FLOW_PIN_FILE = constraints/glb_tile.pins
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl

@@ -18,13 +18,12 @@ export FLOW_REGFILE_PIN_HALO = 10.0
 # register file pins that two rounds of rerouting did not clear.
 export FLOW_MEMORY_CLOCK_ECO_ADVANCE_PS = 40
 
-# Outline and pins: glb_tile's, so that the top can place either grade in the same slot
+# Outline: glb_tile's, so that the top can place either grade in the same slot
 # The outline would otherwise follow the grade's synthesized area (run 71: a die of
-# 205.740 x 137.160 um against 205.362 x 136.890 um), and the pin placer the grade's logic.
-# The pin file gives each pin's size too: placed at the placer's default size, the M6 and M7
-# pins came out 0.070 um long where glb_tile's are 0.069 um (run 72).
+# 205.740 x 137.160 um against 205.362 x 136.890 um). The pins come from glb_tile's pin file
+# (flow/config.mk), which gives each pin's size too: placed at the placer's default size, the
+# M6 and M7 pins came out 0.070 um long where glb_tile's are 0.069 um (run 72).
 export FLOW_DIE_SIZE = 205.362 136.890
-export FLOW_PIN_FILE = constraints/glb_tile.pins
 
 # Weak drivers kept off long wires
 # In run 74 the setup repair after the tree drove a 90 um net of the test mode's select, a

@@ -10,7 +10,7 @@ set middle [format %.3f [expr {$width / 2.0}]]
 if {[info exists ::env(FLOW_PIN_FILE)] && $::env(FLOW_PIN_FILE) ne ""} {
     # Every pin where a pin placement file puts it, on its layer and at its size, as another
     # build placed it (scripts/pin_file.py)
-    # (the 1.2 GHz grade keeps glb_tile's pins, so that the top can place either in the same slot)
+    # (every build keeps release 1.2's pins, so that the top can place any of them in the same slot)
     set file [open $::env(FLOW_PIN_FILE)]
     set placed 0
     while {[gets $file line] >= 0} {

@@ -24,9 +24,8 @@ export FLOW_REGFILE_PIN_HALO = 10.0
 # most of them on that bank's inputs (run 99).
 export FLOW_MEMORY_CLOCK_ECO_ADVANCE_PS = 50
 
-# Outline and pins: glb_tile's, so that the top places the derivative in the same slot
+# Outline: glb_tile's, so that the top places the derivative in the same slot
 export FLOW_DIE_SIZE = 205.362 136.890
-export FLOW_PIN_FILE = constraints/glb_tile.pins
 
 # Weak drivers kept off long wires, and the test mode's select repaired as a timed net
 # The repair works on the select's own nets, on wires estimated again, and holds every other

@@ -3,8 +3,8 @@
 
 Each line gives a signal pin's name, direction, edge and layer, in the order of the pin
 order file, and the centre and size of its shape in the LEF, in um. flow/pins.tcl places
-a build's pins from such a file (FLOW_PIN_FILE), so that the 1.2 GHz grade keeps the pins
-of glb_tile's release 1.2.
+a build's pins from such a file (FLOW_PIN_FILE), so that every build keeps the pins of
+glb_tile's release 1.2.
 
     scripts/pin_file.py --lef build/views/glb_tile.lef --pins build/views/glb_tile.pins -o constraints/glb_tile.pins
 """
