@@ -17,6 +17,11 @@ Target                    What it runs
                           scan netlist
 ``reset_x_fails``         the reset check on a copy in which one flop has lost its reset
                           term, which must fail
+``reset_skew``            the fabric reset released with each flop that ``fab_rst_n``
+                          reaches 30 ps late in turn, on the synthesized netlist and the
+                          scan netlist
+``reset_skew_fails``      the same on a copy in which ``fab_rst_n`` has a second
+                          synchronizer in ``fab_clk``, which must fail
 ========================= ==============================================================
 
 The scan netlist is written from the final routed database once it exists,
@@ -95,6 +100,46 @@ It looks through the data cone of the fill link's ready flop
 (``u_fill.ready_q``) for the first gate input that reset changes. It finds
 that input by evaluating the cells' Liberty functions with the reset asserted
 and released, and it ties the input to its released value.
+
+Reset skew
+----------
+
+A zero-delay simulation takes a reset release in every flop at the same edge,
+so it cannot show two synchronizers of one pin that take a release one edge
+apart. ``tests/reset_skew/skew_netlist.py`` finds every flop whose D input
+``fab_rst_n`` reaches through logic with ``scan_mode`` low. It stops at any
+gate that ``scan_mode`` also reaches, which is where the synchronizers' scan
+bypass sits, and it fails where the pin reaches no flop or a pin other than D.
+It puts a delay cell of the bench ahead of each such D input and lists the
+flops in a package.
+
+``tests/reset_skew/reset_skew_tb.sv`` resets the tile, lets it idle, and then
+pulses ``fab_rst_n`` low for 10 fabric cycles, releasing it 45, 35, 25, 15 and
+5 ps before a fabric edge. It does this once with no flop delayed and once with
+each listed flop 30 ps late, an ordinary difference of wire delay and clock
+arrival between two flops. From two cycles before each release it drives a
+``STATUS`` read into every address phase for 16 cycles. Every read must end
+with OKAY, within 64 cycles, and at least one read after each release must be
+served through the crossing. A read inside the 2 to 3 cycles after the release
+is ignored with a zero-wait OKAY, as the interface allows.
+
+``tests/reset_skew/join_resets.py`` makes the bad input for
+``reset_skew_fails``. It gives the first flop of the core reset's fabric
+synchronizer (``u_core_reset_fab``) the AND of ``core_rst_n`` and
+``fab_rst_n``, so that ``fab_rst_n`` has a second synchronizer in ``fab_clk``
+feeding the crossing. With that flop late and the release 25, 15 or 5 ps before
+an edge, the AHB slave leaves reset an edge before the crossing, and the read
+in the first address phase after it ends with ERROR:
+
+.. code-block:: text
+
+   reset skew: 1445.000 ns: STATUS read answered ERROR (hreadyout 0, hresp 1)
+   reset skew: 1447.500 ns: STATUS read answered ERROR (hreadyout 1, hresp 1)
+   reset skew: 143 reads, 60 served, 6 answered ERROR, 6 failures
+
+On the correct netlist ``fab_rst_n`` reaches two flops, the first flops of
+``u_fab_reset`` (``fab_clk``) and ``u_fab_reset_core`` (``core_clk``), and all
+15 releases pass with 108 reads, 45 of them served.
 
 Results
 -------

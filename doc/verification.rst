@@ -394,6 +394,28 @@ Run ``make buffet_rules``. It prints each step and ends with ``UNIT PASS``.
 ``glb_scoreboard.sv`` whose shrink check ignores the occupancy, and passes
 only when case 1 fails. Both run in CI.
 
+Fabric reset and core registers
+-------------------------------
+
+A fabric reset alone must leave the core registers unchanged, and it resets
+both sides of the crossing. The testbench's ``fab_reset`` run takes its resets
+with the crossing's pointers where a missing core-side reset goes unseen, so
+``tests/fab_reset/fab_reset_registers_tb.sv`` stands beside it as a second
+bench of the same top. It writes ``SHAPE`` 1 to 9 times in turn, which leaves
+the pointers at every position of their range, then pulses ``fab_rst_n`` alone
+for 10 fabric cycles and reads ``SHAPE`` and ``STATUS``. ``SHAPE`` must read
+back the last value written and ``STATUS`` 0, both with OKAY. With the core
+side of the crossing held out of the fabric reset, the core executes the stale
+FIFO entries again after the release, and ``SHAPE`` reads an older value:
+
+.. code-block:: text
+
+   fab reset registers: 1342.500 ns: after 7 writes and a fabric reset, SHAPE read 0 with 00060706, expected 0 with 00070707
+
+The sign-off configurations name it as an extra bench, so that it runs in the
+bench, coverage and mutant checks, and it ends with ``BENCH PASS``. Sign-off
+leaves extra benches out of a release run.
+
 Revision 2
 ----------
 

@@ -81,3 +81,9 @@ names = ["ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[20]", "ahb_hwdata[21]", "
          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
          "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no register has a field in bits 7:6 or 31:20, and the register map ignores writes to bits that no field holds"
+
+# Core registers across a fabric reset taken with the crossing's pointers at every position
+[[extra_bench]]
+top = "fab_reset_registers_tb"
+files = ["tests/fab_reset/fab_reset_registers_tb.sv"]
+plusargs = ["+seed=1"]
