@@ -102,8 +102,10 @@ set repair [expr {[llength $touched] > 0 || $setup_before < $setup_target || $ho
 if {$repair} {
     # Note every cell as it stands, so that only new and changed cells move
     set before [dict create]
+    set places [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
+        dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
     }
 
     # Free the rows and take the routes as the starting guides
@@ -135,10 +137,20 @@ if {$repair} {
     repair_timing -hold -hold_margin $hold_target -hold_missed_only
 
     # Legalize the new and resized cells, with every other cell locked in place
+    # The repair legalizes as it works and can push unchanged neighbours aside, so those go
+    # back to where they stood first. The replaced banned cells keep their legalized places.
     set changed {}
+    set restored 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            lassign [dict get $places $name] x y orient
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $replaced $name]
+                && [concat [$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                incr restored
+            }
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
             }
@@ -173,7 +185,7 @@ if {$repair} {
     }
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 0
-    note $report "repair: [llength $changed] cells new or changed, [dict size $nets] nets of replaced cells unrouted"
+    note $report "repair: [llength $changed] cells new or changed, $restored unchanged cells put back, [dict size $nets] nets of replaced cells unrouted"
 
     # Repair again on the extracted wires where the global routes' estimates left a miss
     # On the layout of run 57 the repair above reached +25.4 ps of setup by its estimates,
