@@ -273,7 +273,7 @@ to M9 and V5 to V8. Its goals are 0 cells added, removed, resized and moved, 118
 Results
 ~~~~~~~
 
-Run 88's ECO (``make signoff``) uses 16 spare cells in four islands and reroutes 30 nets.
+Run 109's ECO (``make signoff``) uses 17 spare cells in four islands and reroutes 33 nets.
 Its table is that of ``make meco_table``:
 
 .. include:: ../runs/meco_table.rst

@@ -129,7 +129,7 @@ synchronizer (``u_core_reset_fab``) the AND of ``core_rst_n`` and
 ``fab_rst_n``, so that ``fab_rst_n`` has a second synchronizer in ``fab_clk``
 feeding the crossing. With that flop late and the release 25, 15 or 5 ps before
 an edge, the AHB slave leaves reset an edge before the crossing, and the read
-in the first address phase after it ends with ERROR:
+in the first address phase after it ends with ERROR (run 109):
 
 .. code-block:: text
 
@@ -137,9 +137,10 @@ in the first address phase after it ends with ERROR:
    reset skew: 1447.500 ns: STATUS read answered ERROR (hreadyout 1, hresp 1)
    reset skew: 143 reads, 60 served, 6 answered ERROR, 6 failures
 
-On the correct netlist ``fab_rst_n`` reaches two flops, the first flops of
-``u_fab_reset`` (``fab_clk``) and ``u_fab_reset_core`` (``core_clk``), and all
-15 releases pass with 108 reads, 45 of them served.
+On the netlists of every build in run 109, synthesized and routed,
+``fab_rst_n`` reaches two flops, the first flops of ``u_fab_reset``
+(``fab_clk``) and ``u_fab_reset_core`` (``core_clk``), and all 15 releases pass
+with 108 reads, 45 of them served.
 
 Results
 -------

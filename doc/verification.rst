@@ -406,7 +406,9 @@ the pointers at every position of their range, then pulses ``fab_rst_n`` alone
 for 10 fabric cycles and reads ``SHAPE`` and ``STATUS``. ``SHAPE`` must read
 back the last value written and ``STATUS`` 0, both with OKAY. With the core
 side of the crossing held out of the fabric reset, the core executes the stale
-FIFO entries again after the release, and ``SHAPE`` reads an older value:
+FIFO entries again after the release, and ``SHAPE`` reads an older value. This
+is the bench on a copy of the RTL in which ``u_fab_reset_core`` takes 1 in
+place of ``fab_rst_n``, the mutant that the testbench misses:
 
 .. code-block:: text
 

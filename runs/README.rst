@@ -141,6 +141,20 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 104 10      grade release run  0 (+14.5)    0        +11.8      0 edges    0        8,155      ``34_release_1_5.rst``
 105 10      metal ECO release  0 (+14.5)    0        +11.8      0 edges    0        8,155      ``34_release_1_5.rst``
 106 10      wide release run   0 (+35.0)    0        +13.4      0 edges    0        8,071      ``34_release_1_5.rst``
+107 10      sign-off, clean    0 (+36.2)    0        +11.8      0 edges    0        7,917      ``35_reset_synchronizers.rst``
+107 10      ECO, clean         0 (+34.8)    0        +12.5      0 edges    0        7,918      ``35_reset_synchronizers.rst``
+107 10      grade, clean       0 (+35.0)    0        +11.8      0 edges    0        8,185      ``35_reset_synchronizers.rst``
+107 10      wide, clean        0 (+41.0)    0        +6.9       0 edges    0        8,144      ``35_reset_synchronizers.rst``
+108 10      sign-off, clean    0 (+35.5)    0        +12.2      0 edges    0        7,993      ``35_reset_synchronizers.rst``
+108 10      ECO, clean         0 (+33.4)    0        +13.5      0 edges    0        7,993      ``35_reset_synchronizers.rst``
+108 10      grade, clean       0 (+35.0)    0        +11.8      0 edges    0        8,185      ``35_reset_synchronizers.rst``
+108 10      metal ECO, clean   0 (+35.4)    0        +11.8      0 edges    0        8,185      ``35_reset_synchronizers.rst``
+108 10      wide, clean        0 (+41.0)    0        +12.2      0 edges    0        8,147      ``35_reset_synchronizers.rst``
+109 10      sign-off, clean    0 (+35.5)    0        +12.2      0 edges    0        7,993      ``35_reset_synchronizers.rst``
+109 10      ECO, clean         0 (+33.4)    0        +13.5      0 edges    0        7,993      ``35_reset_synchronizers.rst``
+109 10      grade, clean       0 (+35.0)    0        +11.8      0 edges    0        8,185      ``35_reset_synchronizers.rst``
+109 10      metal ECO, clean   0 (+35.4)    0        +11.8      0 edges    0        8,185      ``35_reset_synchronizers.rst``
+109 10      wide, clean        0 (+41.0)    0        +12.2      0 edges    0        8,147      ``35_reset_synchronizers.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
@@ -218,7 +232,10 @@ Run 93 alone was signed off, with ``--only`` in the project's build; runs 94 to 
 on a machine that was replaced afterwards, and only the figures that they printed were kept.
 Rows marked "wide" are of that level, timed at 943 ps on the updated kit. Run 101 is ``make
 signoff`` of commit 9c2d97b in a clean clone, the layouts of release 1.5, and runs 102 to 106
-are the release runs of the five configurations on them (``34_release_1_5.rst``). The
+are the release runs of the five configurations on them (``34_release_1_5.rst``). Runs 107
+to 109 are ``make signoff`` of commits a31fb9a, 3fd55c7 and d586075 in clean clones, on the
+RTL with one reset synchronizer for each pin and domain; run 107 built no revision 2, and run
+109's layouts are release 1.6 (``35_reset_synchronizers.rst``). The
 analyses of ``31_scan_en_tree.rst`` and ``32_hold_breakdown.rst`` read run 88's databases
 and reran its grade's tree and global route stages; they made no layout and have no row.
 
@@ -235,10 +252,10 @@ outline is a die of 205.362 x 136.890 um (28,112 um2) and a core of 203.202 x 13
 (27,377 um2) at 51.9% starting utilization, and it did not change.
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off runs of ``make signoff``
-in run 101, for all five configurations. It is written by ``signoff run CONFIG --record``, which
+in run 109, for all five configurations. It is written by ``signoff run CONFIG --record``, which
 ``make signoff`` calls, and each later whole run compares its figures with it. Release 1.0's
 figures in it were those of run 27, release 1.1's those of run 47, release 1.2's those of
-run 61, release 1.3's those of runs 77 and 82, and release 1.4's those of run 88, which
-run 101 gave again for its four builds. ``runs/eco_table.rst`` is written by ``make eco_table``
+run 61, release 1.3's those of runs 77 and 82, release 1.4's those of run 88, which
+run 101 gave again for its four builds, and release 1.5's those of run 101. ``runs/eco_table.rst`` is written by ``make eco_table``
 from the two runs' reports, and ``runs/meco_table.rst`` by ``make meco_table`` from the grade's
 and its metal-only ECO's.
