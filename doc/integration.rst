@@ -161,28 +161,28 @@ memories with these delays behind that driver:
    :widths: 10 19 19 19 19 14
 
    * - Corner
-     - ``glb_tile``, run 82
-     - ``glb_tile-eco``, run 82
-     - ``glb_tile_1200``, run 82
-     - ``glb_tile_wide``, run 101
+     - ``glb_tile``, run 109
+     - ``glb_tile-eco``, run 109
+     - ``glb_tile_1200``, run 109
+     - ``glb_tile_wide``, run 109
      - Specification
    * - SS
-     - 215.3 to 269.7 ps (54.4)
-     - 225.5 to 282.1 ps (56.6)
-     - 248.1 to 280.1 ps (31.9)
-     - 256.1 to 307.8 ps (51.8)
+     - 212.6 to 267.1 ps (54.6)
+     - 222.1 to 279.4 ps (57.3)
+     - 257.6 to 285.4 ps (27.7)
+     - 240.3 to 299.3 ps (59.0)
      - 350 ps (skew 80)
    * - TT
-     - 166.3 to 202.0 ps (35.7)
-     - 174.0 to 210.8 ps (36.8)
-     - 183.9 to 207.1 ps (23.2)
-     - 193.0 to 229.3 ps (36.3)
+     - 164.1 to 201.3 ps (37.2)
+     - 171.5 to 210.5 ps (39.0)
+     - 193.4 to 214.7 ps (21.3)
+     - 182.9 to 221.4 ps (38.5)
      - 
    * - FF
-     - 138.9 to 165.5 ps (26.5)
-     - 145.3 to 172.9 ps (27.6)
-     - 148.1 to 167.7 ps (19.6)
-     - 158.0 to 184.5 ps (26.5)
+     - 137.2 to 166.4 ps (29.2)
+     - 143.2 to 174.0 ps (30.8)
+     - 154.3 to 177.8 ps (23.6)
+     - 151.3 to 178.8 ps (27.5)
      - 
 
 The figures are the earliest to the latest arrival at the registers and
@@ -193,26 +193,24 @@ clocks ahead of the registers that launch into them (a target of 15 ps at SS),
 so that their 50 ps of hold needs fewer buffers. The same check reports the
 skew of the registers and latches alone, and the advance of each memory clock
 pin, which is the mean arrival at the registers that launch into the memory
-less the arrival at the pin. On the layouts of run 82 at SS the registers span 16.3 ps on the frozen
-build, 19.0 ps on the ECO and 19.7 ps on the 1.2 GHz grade, and the memory
-clock pins run from 14.5 to 46.6 ps ahead of their registers (21.3 ps on
-average) on the frozen build, from 15.8 to 48.6 ps (22.8 ps) on the ECO, and
-from 8.7 to 23.7 ps (16.5 ps) on the grade, where a memory clock more than
-40 ps ahead on the routed layout is hung one tree level lower. On the wide derivative's
-layout of run 101 the registers span 25.3 ps at SS and the memory clock pins run from 26.7
-to 40.2 ps ahead (33.5 ps on average); its bound is 50 ps
-(:doc:`specification`, Wide derivative).
+less the arrival at the pin. On the layouts of run 109 at SS the registers span 16.0 ps on
+``glb_tile``, 17.7 ps on the ECO, 19.6 ps on the 1.2 GHz grade and 19.9 ps on the wide
+derivative. The memory clock pins run from 1.3 ps behind to 47.4 ps ahead of their registers
+(24.2 ps ahead on average) on ``glb_tile``, from 0.8 ps behind to 50.0 ps ahead (25.4 ps) on
+the ECO, from 6.0 ps behind to 15.4 ps ahead (7.4 ps) on the grade, where a memory clock more
+than 40 ps ahead on the routed layout is hung one tree level lower, and from 8.3 to 47.5 ps
+ahead (18.5 ps) on the derivative, whose bound is 50 ps (:doc:`specification`, Wide
+derivative).
 
 Each Liberty view also holds the tree
-as clock tree paths, which your tree builder reads. At SS they span 207.1 to
-274.7 ps for the frozen build, 217.2 to 286.1 ps for the ECO and 242.4 to 284.1 ps for
-the grade, behind the same driver (run 82), and 249.9 to 319.8 ps for the wide derivative
-(run 101), whose middle is 284.9 ps for ``core_clk`` and 71.2 ps for ``fab_clk``. Balance the router's and the fabric's
-registers to the middle of those paths, which is 240.9, 251.7 and 263.2 ps for
-``core_clk``, and 75.2, 77.3 and 73.1 ps for ``fab_clk``. The mean arrival that
-sign-off measured at the tile's registers at SS is 251.5, 262.3 and 262.4 ps
-(run 82); the middle of the paths lies before it because the memories, clocked early,
-widen the span of the paths.
+as clock tree paths, which your tree builder reads. At SS they span 204.4 to
+273.4 ps for ``glb_tile``, 213.8 to 284.5 ps for the ECO, 248.0 to 287.6 ps for the grade
+and 236.7 to 308.2 ps for the wide derivative, behind the same driver (run 109). Balance the
+router's and the fabric's registers to the middle of those paths, which is 238.9, 249.1,
+267.8 and 272.4 ps for ``core_clk``, and 81.0, 83.7, 76.1 and 70.5 ps for ``fab_clk``. The
+mean arrival that sign-off measured at the tile's registers at SS is 251.8, 262.4, 265.8 and
+279.4 ps (run 109); the middle of the paths lies before it because the memories, clocked
+early, widen the span of the paths.
 
 The budgets at the ports count from the mean arrival of the clock at the
 tile's registers:
@@ -224,51 +222,52 @@ tile's registers:
    * - Ports
      - Clock
      - Delay outside the tile
-     - Worst slack, frozen
+     - Worst slack, ``glb_tile``
      - Worst slack, ECO
      - Worst slack, 1.2 GHz grade
-     - Worst slack, wide derivative (run 101)
+     - Worst slack, wide derivative
    * - ``fill_*``, ``drain_ready``
      - core_clk
      - 380 ps input, 0 ps hold
-     - +56.5 ps setup (SS), +25.4 ps hold (FF)
-     - +41.7 ps setup (SS), +28.5 ps hold (FF)
-     - +40.0 ps setup (SS), +22.8 ps hold (FF)
-     - +45.7 ps setup (SS), +25.8 ps hold (FF)
+     - +60.2 ps setup (SS), +25.2 ps hold (FF)
+     - +55.4 ps setup (SS), +27.5 ps hold (FF)
+     - +38.8 ps setup (SS), +27.6 ps hold (FF)
+     - +62.9 ps setup (SS), +22.1 ps hold (FF)
    * - ``drain_*``, ``fill_ready``
      - core_clk
      - 425 ps output, 0 ps hold
-     - +26.2 ps setup (SS), +37.5 ps hold (FF)
-     - +8.3 ps setup (SS), +36.8 ps hold (FF)
-     - +46.1 ps setup (SS), +34.3 ps hold (FF)
-     - +152.8 ps setup (SS), +31.8 ps hold (FF)
+     - +36.0 ps setup (SS), +38.7 ps hold (FF)
+     - +53.3 ps setup (SS), +38.1 ps hold (FF)
+     - +43.4 ps setup (SS), +30.6 ps hold (FF)
+     - +191.6 ps setup (SS), +37.0 ps hold (FF)
    * - ``ahb_*`` inputs
      - fab_clk
      - 1.25 ns input
-     - +670.0 ps setup (SS), +22.2 ps hold (FF)
-     - +659.5 ps setup (SS), +23.2 ps hold (FF)
-     - +711.3 ps setup (SS), +21.7 ps hold (FF)
-     - +688.9 ps setup (SS), +18.0 ps hold (FF)
+     - +707.0 ps setup (SS), +29.6 ps hold (FF)
+     - +691.4 ps setup (SS), +31.6 ps hold (FF)
+     - +589.0 ps setup (SS), +21.0 ps hold (FF)
+     - +667.3 ps setup (SS), +20.7 ps hold (FF)
    * - ``ahb_*`` outputs
      - fab_clk
      - 1.25 ns output
-     - +596.8 ps setup (SS), +62.5 ps hold (FF)
-     - +586.8 ps setup (SS), +63.6 ps hold (FF)
-     - +614.0 ps setup (SS), +65.4 ps hold (FF)
-     - +716.0 ps setup (SS), +59.8 ps hold (FF)
+     - +676.6 ps setup (SS), +60.3 ps hold (FF)
+     - +668.9 ps setup (SS), +61.2 ps hold (FF)
+     - +582.3 ps setup (SS), +67.1 ps hold (FF)
+     - +627.3 ps setup (SS), +57.8 ps hold (FF)
 
 The slacks are those of the Liberty views read as your top reads them, with
 28 ps of setup and 8 ps of hold uncertainty and your registers clocked at the
-middle of the tile's insertion (run 82, and run 101 for the wide derivative), at each
-build's own period: 943 ps for the 1.06 GHz builds and 833 ps for the grade. The ECO's outputs keep only 8.3 ps
-of setup at SS in that reading, because the views clock your registers at the
-middle of the tile's insertion, which the early memories pull down, so clock
-the link's capturing registers no earlier than that middle. On the layouts of run 18, flat
+middle of the tile's insertion (run 109), at each build's own period: 943 ps for the 1.06 GHz
+builds and 833 ps for the grade. The views clock your registers at the middle of the tile's
+insertion, which the early memories pull down, so clock the link's capturing registers no
+earlier than that middle. Revision 2's views give +38.0 ps of setup at the link inputs,
++33.6 ps at the link outputs and +496.7 ps at the AHB inputs, and the grade's figures
+elsewhere to within 0.1 ps. On the layouts of run 18, flat
 timing of the routed tile with its own constraints differed from the views
 by up to 21 ps, and gave less hold slack at the link inputs than the views
 did, so keep that margin, or time the ports flat with the netlist, SPEF and
 SDC views (``runs/17_views_read.rst``). That comparison was not repeated on
-the layouts of runs 27, 47, 61, 77 and 82.
+later layouts, run 109's among them.
 
 The tile is one flat level, so its sign-off timing is already flat timing of
 the whole tile: every path from a port to a register, and between registers,
@@ -310,20 +309,20 @@ for each register file), and the wide derivative's 4.0 mW for each 256x128 bank 
    :widths: 10 22 22 22 24
 
    * - Rail
-     - Frozen build, run 82
-     - ECO, run 82
-     - 1.2 GHz grade, run 82
-     - Wide derivative, run 101
+     - ``glb_tile``, run 109
+     - ECO, run 109
+     - 1.2 GHz grade, run 109
+     - Wide derivative, run 109
    * - VDD
-     - 1.68% (11.7 mV)
-     - 1.68% (11.8 mV)
-     - 1.87% (13.1 mV)
-     - 1.66% (11.6 mV)
-   * - VSS
-     - 1.48% (10.3 mV)
-     - 1.48% (10.4 mV)
      - 1.67% (11.7 mV)
-     - 1.07% (7.5 mV)
+     - 1.68% (11.7 mV)
+     - 1.87% (13.1 mV)
+     - 1.67% (11.7 mV)
+   * - VSS
+     - 1.70% (11.9 mV)
+     - 1.72% (12.0 mV)
+     - 2.37% (16.6 mV)
+     - 1.06% (7.5 mV)
 
 The drop of the accelerator's grid from its supply to the bumps must stay
 within the 0.5% that is left.
