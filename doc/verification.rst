@@ -691,9 +691,11 @@ What is not checked
   ``scan_in`` with ``scan_en`` and ``scan_mode`` low and checks nothing on
   ``scan_out``, whose value in functional mode is not specified.
 * ``drain_data`` while ``drain_valid`` is low, which is not defined.
-* The setup and hold window of the reset synchronizers. The simulation
-  samples a pin at the first edge after it changes, so a run never shows
-  edge 1 one edge late, and the bench only allows for it.
+* The setup and hold window of the reset synchronizers, in the testbench. The
+  simulation samples a pin at the first edge after it changes, so a run never
+  shows edge 1 one edge late, and the bench only allows for it. The reset skew
+  check (:doc:`own_checks`) delays the flops that ``fab_rst_n`` reaches on the
+  netlists, one at a time. No check delays those of ``core_rst_n``.
 * A fabric reset and a core reset asserted together, other than at power-on.
 * A credit returned too many to the drain line buffer's counter. Its 2 bits
   wrap from 3 to 0, which the credit-range assertion can't see. The drain
