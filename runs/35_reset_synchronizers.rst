@@ -132,5 +132,25 @@ The synthesized netlists grew by about 300 standard cells with the new reset str
 against sign-off's reference register, account for most of the rest. Revision 2 uses 17
 spare cells in four islands and reroutes 33 nets (``runs/meco_table.rst``).
 
-Not run: the release runs (``--release``) of these layouts, ``make hold_breakdown``, and the
-comparison of flat timing with the views.
+Release runs 110 to 114
+-----------------------
+
+``signoff run --release`` on run 109's layouts, one at a time in the clean clone, 7 to 9
+minutes each:
+
+.. code-block:: text
+
+   SIGNOFF PASS glb_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS glb_tile-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS glb_tile_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS glb_tile_1200-meco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL glb_tile_wide (not signed off): 26 passed; failed: mutants, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+A release run leaves the extra bench out, so ``u_fab_reset_core.first_stage`` stuck at 1
+survives in every build there. The grade's testbench caught the ``streams_done`` mutant in
+run 112 (26 of 30) but not in run 109 (25 of 30); the derivative's missed it in both runs 109
+and 114 (``fail all: 83.333 % (at least 85), 25 of 30 caught``), and its placed cell goal
+fails as well, since a release allows nothing open.
+
+Not run: ``make hold_breakdown`` on these layouts, and the comparison of flat timing with
+the views.

@@ -155,6 +155,11 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 109 10      grade, clean       0 (+35.0)    0        +11.8      0 edges    0        8,185      ``35_reset_synchronizers.rst``
 109 10      metal ECO, clean   0 (+35.4)    0        +11.8      0 edges    0        8,185      ``35_reset_synchronizers.rst``
 109 10      wide, clean        0 (+41.0)    0        +12.2      0 edges    0        8,147      ``35_reset_synchronizers.rst``
+110 10      release run        0 (+35.5)    0        +12.2      0 edges    0        7,993      ``35_reset_synchronizers.rst``
+111 10      ECO release run    0 (+33.4)    0        +13.5      0 edges    0        7,993      ``35_reset_synchronizers.rst``
+112 10      grade release run  0 (+35.0)    0        +11.8      0 edges    0        8,185      ``35_reset_synchronizers.rst``
+113 10      metal ECO release  0 (+35.4)    0        +11.8      0 edges    0        8,185      ``35_reset_synchronizers.rst``
+114 10      wide release run   0 (+41.0)    0        +12.2      0 edges    0        8,147      ``35_reset_synchronizers.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
@@ -235,7 +240,8 @@ signoff`` of commit 9c2d97b in a clean clone, the layouts of release 1.5, and ru
 are the release runs of the five configurations on them (``34_release_1_5.rst``). Runs 107
 to 109 are ``make signoff`` of commits a31fb9a, 3fd55c7 and d586075 in clean clones, on the
 RTL with one reset synchronizer for each pin and domain; run 107 built no revision 2, and run
-109's layouts are release 1.6 (``35_reset_synchronizers.rst``). The
+109's layouts are release 1.6, and runs 110 to 114 are their release runs
+(``35_reset_synchronizers.rst``). The
 analyses of ``31_scan_en_tree.rst`` and ``32_hold_breakdown.rst`` read run 88's databases
 and reran its grade's tree and global route stages; they made no layout and have no row.
 
