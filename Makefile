@@ -571,7 +571,7 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "signoff: a layout failed, see build/signoff_flow*.log"; exit 1; fi
 	@status=0; \
 	signoff run $(SIGNOFF) --record || status=1; \
-	for step in floorplan_check route_overflow_fails clock_insertion clock_insertion_fails hold_count hold_count_fails scan_flush scan_flush_fails reset_x reset_x_fails \
+	for step in sim_fab_reset_fails floorplan_check route_overflow_fails clock_insertion clock_insertion_fails hold_count hold_count_fails scan_flush scan_flush_fails reset_x reset_x_fails \
 		reset_skew reset_skew_fails views views_read views_read_fails layout_image; do \
 		echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
@@ -824,7 +824,7 @@ model:
 # sign-off's folder, so they run in one chain. The updated kit is made first, because the grade
 # and the derivative both read it. Each step runs and counts, and the steps on a placed design count
 # as failed without running when their build's global placement fails (scripts/ci_chain.sh).
-CI_BASE_STEPS := bench floorplan_check_fails buffet_rules buffet_rules_fails global_place equivalence early \
+CI_BASE_STEPS := bench sim_fab_reset_fails floorplan_check_fails buffet_rules buffet_rules_fails global_place equivalence early \
 	floorplan_check cell_mix reset_skew reset_skew_fails
 CI_GRADE_STEPS := grade_files grade_files_fails $(addprefix grade_,$(GRADE_CI_STEPS))
 CI_WIDE_STEPS := $(addprefix wide_,$(WIDE_CI_STEPS))

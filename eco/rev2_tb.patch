@@ -280,7 +280,7 @@
        end
        check_registers("after a long burst");
      endtask
-@@ -2302,6 +2437,334 @@
+@@ -2320,6 +2455,334 @@
        run_job(new_job(2, 3, 6, 1), 0, 0);
      endtask
  
@@ -615,7 +615,7 @@
      // Start one scenario's job. A job whose lines the scenario before has queued comes with queued set.
      task run_scenario(scenario_t s, glb_job j, bit queued, int hold, output longint start_edge);
        if (!queued) begin
-@@ -2444,6 +2907,9 @@
+@@ -2462,6 +2925,9 @@
        "fab_reset": steps.test_fab_reset();
        "idle_reset": steps.test_idle_reset();
        "scoreboard": steps.test_scoreboard();

@@ -2249,6 +2249,24 @@ module glb_tile_tb;
       wait_fab(8);
       check_registers("after a fabric reset while idle");
       run_job(new_job(1, 2, 5, 0), 0, 0);
+
+      // Reset the fabric side with the crossing's pointers at each position
+      // Writes done 10 cycles before have been executed. A core side left out of the reset would execute old entries again.
+      note("fabric resets after 1 to 8 writes");
+      for (int writes = 1; writes <= 8; writes++) begin
+        for (int i = 1; i <= writes; i++)
+          reg_write(REG_SHAPE, shape_word(i, writes, 1 + (i + writes) % 8));
+        wait_fab(10);
+        drive_fab_reset(1'b0);
+        wait_fab(4);
+        first = new(1'b1, REG_SHAPE, shape_word(2, 2, 2));
+        second = new(1'b1, REG_CTRL, 32'h1);
+        fab_reset_release(first, second);
+        ignored_after_release(first);
+        ignored_after_release(second);
+        wait_fab(8);
+        check_registers($sformatf("after %0d writes and a fabric reset", writes));
+      end
     endtask
 
     task test_idle_reset();
