@@ -256,14 +256,20 @@ Runs
        fabric edges after the release (two writes, then two ``ID`` reads). A
        second one while a read is in progress, followed by the fabric clock
        stopped for 600 core cycles once the reset is released. A third while
-       idle, asserted at a ``fab_clk`` edge.
+       idle, asserted at a ``fab_clk`` edge. Then, for 1 to 8 writes, that
+       many ``SHAPE`` writes with distinct values, 10 fabric cycles for the
+       core to execute them, a fabric reset, and a ``SHAPE`` write and a
+       ``START`` due in the first two address phases after its release.
      - The AHB port is idle (``ahb_hreadyout`` high, OKAY, ``ahb_hrdata`` 0)
        from edge 2, the read in progress either answered before it or
        dropped, transfers in reset and at the first two edges after it get a
        zero-wait OKAY and have no effect, the ``ID`` read at the third edge is
        ignored or answered, the one at the fourth is answered, the posted
        write is either executed or lost, the jobs complete
-       with correct data and the core registers keep their values.
+       with correct data and the core registers keep their values. After
+       each of the last eight resets the two writes are ignored, and every
+       core register, ``SHAPE`` included, holds the last value written
+       before the reset.
    * - ``idle_reset``
      - A job finishes and DONE stays set (the second time also TAG_ERROR and
        SHAPE_ERROR), the core idles for 60 cycles, the core reset is held for
@@ -398,25 +404,25 @@ Fabric reset and core registers
 -------------------------------
 
 A fabric reset alone must leave the core registers unchanged, and it resets
-both sides of the crossing. The testbench's ``fab_reset`` run takes its resets
-with the crossing's pointers where a missing core-side reset goes unseen, so
-``tests/fab_reset/fab_reset_registers_tb.sv`` stands beside it as a second
-bench of the same top. It writes ``SHAPE`` 1 to 9 times in turn, which leaves
-the pointers at every position of their range, then pulses ``fab_rst_n`` alone
-for 10 fabric cycles and reads ``SHAPE`` and ``STATUS``. ``SHAPE`` must read
-back the last value written and ``STATUS`` 0, both with OKAY. With the core
-side of the crossing held out of the fabric reset, the core executes the stale
-FIFO entries again after the release, and ``SHAPE`` reads an older value. This
-is the bench on a copy of the RTL in which ``u_fab_reset_core`` takes 1 in
-place of ``fab_rst_n``, the mutant that the testbench misses:
+both sides of the crossing. The ``fab_reset`` run ends with eight fabric resets
+taken after 1 to 8 executed ``SHAPE`` writes, so that the crossing's pointers
+stand at each position when the reset comes. With the core side of the
+crossing held out of the fabric reset, the core executes stale FIFO entries
+again after the release, and ``SHAPE`` reads an older value. ``make
+sim_fab_reset_fails`` builds the bench on a copy of the RTL in which
+``u_fab_reset_core`` takes 1 in place of ``fab_rst_n`` and passes only when the
+``fab_reset`` run fails there on register ``00c`` (``SHAPE``). It does:
 
 .. code-block:: text
 
-   fab reset registers: 1342.500 ns: after 7 writes and a fabric reset, SHAPE read 0 with 00060706, expected 0 with 00070707
+   4124.587 ns BENCH ERROR after 4 writes and a fabric reset: register 00c reads 00080403, expected 00010404 (mask ffffffff)
 
-The sign-off configurations name it as an extra bench, so that it runs in the
-bench, coverage and mutant checks, and it ends with ``BENCH PASS``. Sign-off
-leaves extra benches out of a release run.
+The second bench ``tests/fab_reset/fab_reset_registers_tb.sv`` writes ``SHAPE``
+1 to 9 times in turn, pulses ``fab_rst_n`` alone for 10 fabric cycles after
+each group, and reads ``SHAPE`` and ``STATUS``, which must show the last value
+written and 0, both with OKAY. The sign-off configurations name it as an extra
+bench, so it counts in the bench, coverage and mutant checks of a sign-off run
+but not of a release run.
 
 Revision 2
 ----------

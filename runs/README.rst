@@ -160,6 +160,16 @@ Run N_COL   Stage reached      WNS (ps)     TNS (ps) Hold (ps)  Overflow   DRC  
 112 10      grade release run  0 (+35.0)    0        +11.8      0 edges    0        8,185      ``35_reset_synchronizers.rst``
 113 10      metal ECO release  0 (+35.4)    0        +11.8      0 edges    0        8,185      ``35_reset_synchronizers.rst``
 114 10      wide release run   0 (+41.0)    0        +12.2      0 edges    0        8,147      ``35_reset_synchronizers.rst``
+115 10      sign-off, clean    0 (+35.5)    0        +12.2      0 edges    0        7,993      ``36_fab_reset_testbench.rst``
+115 10      ECO, clean         0 (+33.4)    0        +13.5      0 edges    0        7,993      ``36_fab_reset_testbench.rst``
+115 10      grade, clean       0 (+35.0)    0        +11.8      0 edges    0        8,185      ``36_fab_reset_testbench.rst``
+115 10      metal ECO, clean   0 (+35.4)    0        +11.8      0 edges    0        8,185      ``36_fab_reset_testbench.rst``
+115 10      wide, clean        0 (+41.0)    0        +12.2      0 edges    0        8,147      ``36_fab_reset_testbench.rst``
+116 10      release run        0 (+35.5)    0        +12.2      0 edges    0        7,993      ``36_fab_reset_testbench.rst``
+117 10      ECO release run    0 (+33.4)    0        +13.5      0 edges    0        7,993      ``36_fab_reset_testbench.rst``
+118 10      grade release run  0 (+35.0)    0        +11.8      0 edges    0        8,185      ``36_fab_reset_testbench.rst``
+119 10      metal ECO release  0 (+35.4)    0        +11.8      0 edges    0        8,185      ``36_fab_reset_testbench.rst``
+120 10      wide release run   0 (+41.0)    0        +12.2      0 edges    0        8,147      ``36_fab_reset_testbench.rst``
 === ======= ================== ============ ======== ========== ========== ======== ========== =========================
 
 Overflow is the density overflow at the end of global placement (gp), or the number of
@@ -241,7 +251,9 @@ are the release runs of the five configurations on them (``34_release_1_5.rst``)
 to 109 are ``make signoff`` of commits a31fb9a, 3fd55c7 and d586075 in clean clones, on the
 RTL with one reset synchronizer for each pin and domain; run 107 built no revision 2, and run
 109's layouts are release 1.6, and runs 110 to 114 are their release runs
-(``35_reset_synchronizers.rst``). The
+(``35_reset_synchronizers.rst``). Run 115 is ``make signoff`` of commit a135996 in a clean
+clone, with the testbench's new ``fab_reset`` case; it rebuilt run 109's layouts byte for
+byte, and runs 116 to 120 are their release runs (``36_fab_reset_testbench.rst``). The
 analyses of ``31_scan_en_tree.rst`` and ``32_hold_breakdown.rst`` read run 88's databases
 and reran its grade's tree and global route stages; they made no layout and have no row.
 
@@ -258,7 +270,7 @@ outline is a die of 205.362 x 136.890 um (28,112 um2) and a core of 203.202 x 13
 (27,377 um2) at 51.9% starting utilization, and it did not change.
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off runs of ``make signoff``
-in run 109, for all five configurations. It is written by ``signoff run CONFIG --record``, which
+in run 109, for all five configurations, which run 115 wrote again unchanged. It is written by ``signoff run CONFIG --record``, which
 ``make signoff`` calls, and each later whole run compares its figures with it. Release 1.0's
 figures in it were those of run 27, release 1.1's those of run 47, release 1.2's those of
 run 61, release 1.3's those of runs 77 and 82, release 1.4's those of run 88, which
